@@ -1,0 +1,2055 @@
+module yadkin_nfa_tb;
+  import nfa_ref_model::*;
+
+  typedef byte unsigned byte_queue[$];
+  typedef int int_queue[$];
+
+  localparam logic [15:0] ADDRESS_CLASS = 16'h0400;
+  localparam logic [15:0] ADDRESS_START = 16'h0500;
+  localparam logic [15:0] ADDRESS_START_COUNT = 16'h0520;
+  localparam logic [15:0] ADDRESS_ENGINE_STATUS = 16'h0600;
+  localparam logic [15:0] ADDRESS_RING_STATUS = 16'h0700;
+
+  localparam int BUS_QUIET = 0;
+  localparam int BUS_TOGGLE = 1;
+  localparam int BUS_RANDOM = 2;
+
+  localparam bit [255:0] ANY_BYTE = '1;
+
+  // run options and clocks
+
+  real period_ns = 1.0;
+  string test_name = "workload";
+  int seed = 1;
+  real watchdog_ns = 400000.0;
+  bit verbose = 1'b0;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.7;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  // design under test
+
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic [63:0] s_axis_tdata = '0;
+  logic [7:0] s_axis_tkeep = '0;
+  logic s_axis_tuser = 1'b0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic [63:0] m_axis_tdata;
+  logic m_axis_tlast;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic [15:0] ring_in_data = '0;
+  logic ring_in_start = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic [15:0] ring_out_data;
+  logic ring_out_start;
+  logic ring_out_valid;
+  logic [575:0] credit_in_data = '0;
+  logic credit_in_valid = 1'b0;
+  logic [575:0] credit_out_data;
+  logic credit_out_valid;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  yadkin_nfa dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .s_axis_tdata    (s_axis_tdata),
+    .s_axis_tkeep    (s_axis_tkeep),
+    .s_axis_tuser    (s_axis_tuser),
+    .s_axis_tlast    (s_axis_tlast),
+    .s_axis_tvalid   (s_axis_tvalid),
+    .s_axis_tready   (s_axis_tready),
+    .m_axis_tdata    (m_axis_tdata),
+    .m_axis_tlast    (m_axis_tlast),
+    .m_axis_tvalid   (m_axis_tvalid),
+    .m_axis_tready   (m_axis_tready),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in_data    (ring_in_data),
+    .ring_in_start   (ring_in_start),
+    .ring_in_valid   (ring_in_valid),
+    .ring_out_data   (ring_out_data),
+    .ring_out_start  (ring_out_start),
+    .ring_out_valid  (ring_out_valid),
+    .credit_in_data  (credit_in_data),
+    .credit_in_valid (credit_in_valid),
+    .credit_out_data (credit_out_data),
+    .credit_out_valid(credit_out_valid),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  nfa_model model = new();
+
+  // verdict
+
+  int error_count = 0;
+
+  function automatic void fail(string reason);
+    error_count++;
+    $display("BENCH FAIL %s at %0d ns: %s", test_name, $time, reason);
+    $error("%s", reason);
+  endfunction
+
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: still running after %0.0f ns", watchdog_ns));
+        $finish;
+      end
+    end
+  end
+
+  function automatic logic [575:0] random_wide();
+    logic [575:0] value;
+    for (int i = 0; i < 18; i++) value[32*i +: 32] = $urandom();
+    return value;
+  endfunction
+
+  // stimulus randomness, reproducible from +seed
+  class stimulus_random;
+    int unsigned state;
+
+    function new(int seed);
+      state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+      if (state == 0) state = 1;
+    endfunction
+
+    function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int below(int limit);
+      return int'(next() % limit);
+    endfunction
+
+    function byte_queue text(int length, string letters);
+      byte_queue result;
+      for (int i = 0; i < length; i++) result.push_back(letters[below(letters.len())]);
+      return result;
+    endfunction
+
+    function byte_queue bytes(int length, byte_queue letters);
+      byte_queue result;
+      for (int i = 0; i < length; i++) result.push_back(letters[below(letters.size())]);
+      return result;
+    endfunction
+
+    function byte_queue text_of(string word);
+      byte_queue result;
+      foreach (word[i]) result.push_back(word[i]);
+      return result;
+    endfunction
+
+    function void place(ref byte_queue text, input int offset, input string word);
+      foreach (word[i]) text[offset + i] = word[i];
+    endfunction
+
+    function byte_queue slice(byte_queue text, int start, int size);
+      byte_queue part;
+      for (int i = start; i < start + size && i < text.size(); i++) part.push_back(text[i]);
+      return part;
+    endfunction
+  endclass
+
+  // graph, class map and start table as the bench wants them loaded
+  class graph_builder;
+    bit [255:0] members [64];
+    int class_total;
+    bit [63:0] node [int];
+    int start[$];
+    int start_count;
+    bit [255:0] alphabet;
+    int next_row [8];
+    int next_bank;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      node.delete();
+      start.delete();
+      start_count = -1;
+      class_total = 0;
+      alphabet = '0;
+      foreach (next_row[i]) next_row[i] = 0;
+      next_bank = 0;
+      void'(class_for(ANY_BYTE));
+    endfunction
+
+    function int class_for(bit [255:0] set);
+      for (int i = 0; i < class_total; i++) if (members[i] == set) return i;
+      if (class_total == 64) $fatal(1, "bench: more than 64 classes");
+      members[class_total] = set;
+      return class_total++;
+    endfunction
+
+    function bit [255:0] chars(string text);
+      bit [255:0] set = '0;
+      foreach (text[i]) set[text[i]] = 1'b1;
+      return set;
+    endfunction
+
+    function bit [255:0] char_range(byte unsigned low, byte unsigned high);
+      bit [255:0] set = '0;
+      for (int value = low; value <= high; value++) set[value] = 1'b1;
+      return set;
+    endfunction
+
+    function void use_letters(string letters);
+      alphabet |= chars(letters);
+    endfunction
+
+    function int node_at(int bank);
+      int result = next_row[bank] * 8 + bank;
+      next_row[bank]++;
+      return result;
+    endfunction
+
+    function int new_node();
+      int result = node_at(next_bank);
+      next_bank = (next_bank + 1) % 8;
+      return result;
+    endfunction
+
+    function bit [63:0] node_word(int class_index, bit match, int rule, int_queue successors, int count = -1);
+      bit [63:0] word = '0;
+      foreach (successors[i]) word[10*i +: 10] = 10'(successors[i]);
+      word[42:40] = 3'((count < 0) ? successors.size() : count);
+      word[48:43] = 6'(class_index);
+      word[49] = match;
+      word[61:50] = 12'(rule);
+      return word;
+    endfunction
+
+    function void set_node(int index, bit [255:0] set, bit match, int rule, int_queue successors);
+      node[index] = node_word(class_for(set), match, rule, successors);
+    endfunction
+
+    // a chain of nodes for a literal, first node returned
+    function int literal(string text, int rule);
+      int nodes[$];
+      int_queue successors;
+      foreach (text[i]) nodes.push_back(new_node());
+      foreach (text[i]) begin
+        successors.delete();
+        if (i + 1 < text.len()) successors.push_back(nodes[i + 1]);
+        set_node(nodes[i], chars(text.substr(i, i)), i + 1 == text.len(), rule, successors);
+      end
+      return nodes[0];
+    endfunction
+
+    function bit [63:0] class_word_of(int value);
+      bit [63:0] word = '0;
+      for (int c = 0; c < class_total; c++) word[c] = members[c][value];
+      return word;
+    endfunction
+
+    function bit follows_loader_rule();
+      foreach (node[index]) begin
+        bit [7:0] banks = '0;
+        bit [63:0] word = node[index];
+        for (int s = 0; s < nfa_model::successor_count(word); s++) begin
+          if (banks[word[10*s +: 3]]) return 1'b0;
+          banks[word[10*s +: 3]] = 1'b1;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // 8 or 16 sources that match any byte, each feeding two of 16 leaves in other banks
+    function void workload(int sources, string letters);
+      int_queue successors;
+      clear();
+      use_letters(letters);
+      for (int i = 0; i < 16; i++) begin
+        int base = (i < 8) ? 0 : 8;
+        successors = '{16 + i, 16 + base + (i + 1) % 8};
+        set_node(i, ANY_BYTE, 1'b0, 0, successors);
+      end
+      successors.delete();
+      for (int i = 0; i < 16; i++) begin
+        case (i % 8)
+          0: set_node(16 + i, chars("e"), 1'b1, 12'h100 + i, successors);
+          1: set_node(16 + i, char_range("0", "3"), 1'b1, 12'h100 + i, successors);
+          2: set_node(16 + i, chars("."), 1'b1, 12'h100 + i, successors);
+          3: set_node(16 + i, chars("x"), 1'b1, 12'h100 + i, successors);
+          4: set_node(16 + i, char_range("a", "f"), 1'b0, 0, successors);
+          default: set_node(16 + i, ANY_BYTE, 1'b0, 0, successors);
+        endcase
+      end
+      for (int i = 0; i < sources; i++) start.push_back(i);
+    endfunction
+
+    // at most four active nodes
+    function void partial(string letters);
+      int_queue successors;
+      clear();
+      use_letters(letters);
+      successors = '{2};
+      set_node(0, ANY_BYTE, 1'b0, 0, successors);
+      successors = '{3};
+      set_node(1, ANY_BYTE, 1'b0, 0, successors);
+      successors.delete();
+      set_node(2, chars("e"), 1'b1, 12'h120, successors);
+      set_node(3, char_range("0", "3"), 1'b1, 12'h121, successors);
+      start = '{0, 1};
+    endfunction
+  endclass
+
+  typedef struct {
+    logic [63:0] data;
+    logic [7:0] keep;
+    logic user;
+    logic last;
+  } stream_beat;
+
+  // beats waiting for the payload stream
+  class segment_source;
+    stream_beat queue[$];
+    int next_tag;
+
+    function new();
+      next_tag = 16'h0100;
+    endfunction
+
+    function bit [15:0] new_tag(int step);
+      next_tag += 1 + step;
+      return 16'(next_tag);
+    endfunction
+
+    function void segment(int context_index, bit [15:0] tag, bit first, bit last, bit anchored, byte_queue payload,
+                          int declared = -1, bit [27:0] reserved = '0);
+      stream_beat beat;
+      int length = (declared < 0) ? payload.size() : declared;
+      beat.data = {reserved, anchored, last, first, 1'(context_index), 16'(length), tag};
+      beat.keep = 8'($urandom());
+      beat.user = 1'b1;
+      beat.last = (payload.size() == 0);
+      queue.push_back(beat);
+      for (int start = 0; start < payload.size(); start += 8) begin
+        beat.data = {$urandom(), $urandom()};
+        beat.keep = '0;
+        beat.user = 1'b0;
+        for (int lane = 0; lane < 8; lane++) begin
+          if (start + lane < payload.size()) begin
+            beat.data[8*lane +: 8] = payload[start + lane];
+            beat.keep[lane] = 1'b1;
+          end
+        end
+        beat.last = (start + 8 >= payload.size());
+        queue.push_back(beat);
+      end
+    endfunction
+
+    function void raw_beats(int count);
+      stream_beat beat;
+      for (int i = 0; i < count; i++) begin
+        beat.data = {$urandom(), $urandom()};
+        beat.keep = 8'hFF;
+        beat.user = 1'b0;
+        beat.last = (i == count - 1);
+        queue.push_back(beat);
+      end
+    endfunction
+
+    function byte_queue part(byte_queue text, int start, int size);
+      byte_queue result;
+      for (int i = start; i < start + size && i < text.size(); i++) result.push_back(text[i]);
+      return result;
+    endfunction
+
+    function void job(int context_index, bit [15:0] tag, byte_queue payload, int segment_size, bit anchored = 1'b0);
+      int start = 0;
+      do begin
+        segment(context_index, tag, start == 0, start + segment_size >= payload.size(), anchored,
+                part(payload, start, segment_size));
+        start += segment_size;
+      end while (start < payload.size());
+    endfunction
+
+    // segments of two jobs, one of each context, in turn
+    function void pair(bit [15:0] tag0, byte_queue payload0, bit [15:0] tag1, byte_queue payload1,
+                       int segment_size0, int segment_size1 = -1, bit anchored = 1'b0);
+      int start0 = 0;
+      int start1 = 0;
+      if (segment_size1 < 0) segment_size1 = segment_size0;
+      while (start0 < payload0.size() || start1 < payload1.size()) begin
+        if (start0 < payload0.size()) begin
+          segment(0, tag0, start0 == 0, start0 + segment_size0 >= payload0.size(), anchored,
+                  part(payload0, start0, segment_size0));
+          start0 += segment_size0;
+        end
+        if (start1 < payload1.size()) begin
+          segment(1, tag1, start1 == 0, start1 + segment_size1 >= payload1.size(), anchored,
+                  part(payload1, start1, segment_size1));
+          start1 += segment_size1;
+        end
+      end
+    endfunction
+  endclass
+
+  class planned_segment;
+    int context_index;
+    bit [15:0] tag;
+    bit first;
+    bit last;
+    bit anchored;
+    byte unsigned payload[$];
+  endclass
+
+  stimulus_random stimulus;
+  graph_builder graph = new();
+  segment_source source = new();
+
+  // core reset as the synchronizer sees it: it acts on the second edge after the pin falls
+  // and ends on the second edge after it rises
+
+  longint cycle = 0;
+  bit core_reset_active = 1'b1;
+  bit core_reset_enforced = 1'b0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  longint core_reset_end_cycle = 0;
+  realtime core_reset_end_time = 0;
+  int core_resets = 0;
+
+  // payload stream source
+
+  int source_gap_percent = 0;
+  bit source_flush_on_reset = 1'b1;
+  bit source_presenting = 1'b0;
+
+  // ingress monitor
+
+  bit ingress_in_segment = 1'b0;
+  byte_queue ingress_bytes;
+  int ingress_dropped_count = 0;
+  bit ingress_dropped_pending = 1'b0;
+  int ingress_payload_bytes = 0;
+  int ingress_descriptors = 0;
+  longint first_descriptor_cycle = -1;
+  longint descriptor_after_reset_cycle = -1;
+  bit [255:0] class_loaded = '0;
+
+  // result stream sink
+
+  int sink_ready_percent = 100;
+  bit result_stalled = 1'b0;
+  logic [63:0] result_held_data = '0;
+  logic result_held_last = 1'b0;
+  int records_seen = 0;
+  int matches_seen = 0;
+  int closes_seen = 0;
+  int closes_since_reset = 0;
+  int discarded_closes_since_reset = 0;
+  longint last_close_cycle = 0;
+
+  // through bus
+
+  int bus_mode = BUS_QUIET;
+  bit bus_valid_pipe [2] = '{1'b0, 1'b0};
+  bit bus_known_pipe [2] = '{1'b0, 1'b0};
+  logic [575:0] bus_held_pipe [2] = '{'0, '0};
+  logic [575:0] bus_held = '0;
+  bit bus_known = 1'b0;
+  int bus_samples = 0;
+  int credits_checked = 0;
+
+  function automatic void check_bus();
+    if (bus_samples >= 2) begin
+      if (credit_out_valid !== bus_valid_pipe[1])
+        fail($sformatf("credit_out_valid is %0b, credit_in_valid two cycles earlier was %0b", credit_out_valid,
+                       bus_valid_pipe[1]));
+      else if (bus_known_pipe[1] && credit_out_data !== bus_held_pipe[1])
+        fail($sformatf("credit_out_data differs from the last valid credit_in_data two cycles earlier (valid %0b)",
+                       bus_valid_pipe[1]));
+      if (bus_valid_pipe[1]) credits_checked++;
+    end
+    bus_valid_pipe[1] = bus_valid_pipe[0];
+    bus_known_pipe[1] = bus_known_pipe[0];
+    bus_held_pipe[1] = bus_held_pipe[0];
+    if (credit_in_valid) begin
+      bus_held = credit_in_data;
+      bus_known = 1'b1;
+    end
+    bus_valid_pipe[0] = credit_in_valid;
+    bus_known_pipe[0] = bus_known;
+    bus_held_pipe[0] = bus_held;
+    bus_samples++;
+  endfunction
+
+  function automatic void core_reset_acted();
+    model.core_reset();
+    ingress_in_segment = 1'b0;
+    ingress_dropped_pending = 1'b0;
+    ingress_dropped_count = 0;
+    closes_since_reset = 0;
+    discarded_closes_since_reset = 0;
+    descriptor_after_reset_cycle = -1;
+    core_resets++;
+    if (source_flush_on_reset) begin
+      source.queue.delete();
+      source_presenting = 1'b0;
+    end
+  endfunction
+
+  function automatic void ingress_beat(logic [63:0] data, logic [7:0] keep, logic user, logic last);
+    if (!ingress_in_segment) begin
+      if (!user) begin
+        ingress_dropped_count++;
+        ingress_dropped_pending = 1'b1;
+        return;
+      end
+      if (first_descriptor_cycle < 0) first_descriptor_cycle = cycle;
+      if (descriptor_after_reset_cycle < 0) descriptor_after_reset_cycle = cycle;
+      ingress_descriptors++;
+      if (verbose) $display("%0d ns descriptor context %0d tag 0x%04h length %0d first %0b last %0b anchored %0b", $time,
+                            data[32], data[15:0], data[31:16], data[33], data[34], data[35]);
+      model.begin_segment(int'(data[32]), data[15:0], data[33], data[34], data[35], int'(data[31:16]),
+                          ingress_dropped_pending);
+      ingress_dropped_pending = 1'b0;
+      ingress_bytes.delete();
+      if (last) model.end_segment(ingress_bytes);
+      else ingress_in_segment = 1'b1;
+      return;
+    end
+    if (user) fail("bench: descriptor beat inside a segment");
+    for (int lane = 0; lane < 8; lane++) begin
+      if (keep[lane]) ingress_bytes.push_back(data[8*lane +: 8]);
+    end
+    ingress_payload_bytes += $countones(keep);
+    if (last) begin
+      foreach (ingress_bytes[i]) begin
+        if (i < SEGMENT_LIMIT && !class_loaded[ingress_bytes[i]])
+          fail($sformatf("bench: payload byte 0x%02h has no class word loaded", ingress_bytes[i]));
+      end
+      model.end_segment(ingress_bytes);
+      ingress_in_segment = 1'b0;
+    end
+  endfunction
+
+  function automatic void take_record(logic [63:0] data, logic last);
+    string reason;
+    records_seen++;
+    if (verbose) $display("%0d ns record kind %0b context %0d tag 0x%04h offset %0d rule 0x%03h", $time, data[45], data[44],
+                          data[15:0], data[31:16], data[43:32]);
+    if (data[63:46] != '0) fail($sformatf("result beat 0x%016h has bits 63:46 set", data));
+    if (last !== data[45]) fail($sformatf("m_axis_tlast %0b on a record of kind %0b", last, data[45]));
+    reason = model.check_record(data[45:0]);
+    if (reason != "") begin
+      fail(reason);
+      return;
+    end
+    if (data[45]) begin
+      closes_seen++;
+      closes_since_reset++;
+      if (model.last_job.discarded) discarded_closes_since_reset++;
+      last_close_cycle = cycle;
+    end else begin
+      matches_seen++;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    bit taken;
+    stream_beat beat;
+    cycle++;
+
+    // payload stream
+    taken = 1'b0;
+    if (!core_reset_active && s_axis_tvalid && s_axis_tready) begin
+      taken = 1'b1;
+      void'(source.queue.pop_front());
+      ingress_beat(s_axis_tdata, s_axis_tkeep, s_axis_tuser, s_axis_tlast);
+    end
+
+    // result stream
+    if (!core_reset_active) begin
+      if (result_stalled && (!m_axis_tvalid || m_axis_tdata !== result_held_data || m_axis_tlast !== result_held_last))
+        fail("result stream withdrew or changed a beat that was not taken");
+      if (m_axis_tvalid && m_axis_tready) take_record(m_axis_tdata, m_axis_tlast);
+      result_stalled = m_axis_tvalid && !m_axis_tready;
+      result_held_data = m_axis_tdata;
+      result_held_last = m_axis_tlast;
+    end else begin
+      if (core_reset_enforced && s_axis_tready !== 1'b0) fail("s_axis_tready is high while rst_n is asserted");
+      if (core_reset_enforced && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid is high while rst_n is asserted");
+      result_stalled = 1'b0;
+    end
+
+    check_bus();
+
+    // core reset tracking
+    if (!rst_n) begin
+      core_high_edges = 0;
+      if (core_low_edges < 2) core_low_edges++;
+      if (core_low_edges == 2 && !core_reset_enforced) begin
+        core_reset_enforced = 1'b1;
+        core_reset_active = 1'b1;
+        core_reset_acted();
+      end
+    end else begin
+      core_low_edges = 0;
+      if (core_reset_active) begin
+        core_high_edges++;
+        if (core_high_edges == 2) begin
+          core_reset_active = 1'b0;
+          core_reset_enforced = 1'b0;
+          core_reset_end_cycle = cycle;
+          core_reset_end_time = $realtime;
+        end
+      end
+    end
+
+    // drive the payload stream
+    if (taken) source_presenting = 1'b0;
+    if (!source_presenting) begin
+      if (!core_reset_active && source.queue.size() > 0 && $urandom_range(99) >= source_gap_percent) begin
+        beat = source.queue[0];
+        s_axis_tdata <= beat.data;
+        s_axis_tkeep <= beat.keep;
+        s_axis_tuser <= beat.user;
+        s_axis_tlast <= beat.last;
+        s_axis_tvalid <= 1'b1;
+        source_presenting = 1'b1;
+      end else begin
+        s_axis_tvalid <= 1'b0;
+        s_axis_tdata <= {$urandom(), $urandom()};
+        s_axis_tkeep <= 8'($urandom());
+        s_axis_tuser <= 1'($urandom());
+        s_axis_tlast <= 1'($urandom());
+      end
+    end
+
+    m_axis_tready <= ($urandom_range(99) < sink_ready_percent);
+
+    case (bus_mode)
+      BUS_TOGGLE: begin
+        credit_in_valid <= 1'b1;
+        credit_in_data <= random_wide();
+      end
+      BUS_RANDOM: begin
+        credit_in_valid <= 1'($urandom());
+        credit_in_data <= random_wide();
+      end
+      default: credit_in_valid <= 1'b0;
+    endcase
+  end
+
+  // configuration ring
+
+  typedef struct {
+    logic [15:0] data;
+    logic start;
+  } ring_word;
+
+  typedef struct {
+    logic [15:0] word [8];
+    longint cycle [8];
+    int size;
+  } ring_frame;
+
+  longint ring_cycle = 0;
+  ring_word ring_send_queue[$];
+  ring_word ring_staged_queue[$];
+  longint ring_sent_cycle[$];
+  longint ring_last_sent_cycle = 0;
+  int ring_gap_percent = 0;
+  ring_frame ring_frames[$];
+  ring_frame ring_open;
+  int ring_idle = 0;
+  bit ring_reset_active = 1'b1;
+  bit ring_reset_enforced = 1'b0;
+  int ring_low_edges = 0;
+  int ring_high_edges = 0;
+  longint ring_reset_end_cycle = 0;
+  int ring_accesses = 0;
+  longint ring_latency_max = 0;
+
+  initial ring_open.size = 0;
+
+  function automatic int frame_length(logic [15:0] header);
+    case (header[15:14])
+      2'd0: return 2;
+      2'd1, 2'd2: return 6;
+      default: return 8;
+    endcase
+  endfunction
+
+  function automatic void ring_close_frame();
+    if (ring_open.size > 0) ring_frames.push_back(ring_open);
+    ring_open.size = 0;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_word word;
+    ring_cycle++;
+
+    // ring output
+    if (!ring_reset_active) begin
+      if (ring_out_valid) begin
+        ring_idle = 0;
+        if (ring_out_start) begin
+          ring_close_frame();
+          if (ring_out_data[15:14] == 2'd2) begin
+            while (ring_staged_queue.size() > 0) ring_send_queue.push_back(ring_staged_queue.pop_front());
+          end
+        end else if (ring_open.size == 0) begin
+          fail($sformatf("ring_out word 0x%04h outside a frame", ring_out_data));
+        end
+        if (ring_out_start || ring_open.size > 0) begin
+          if (ring_open.size < 8) begin
+            ring_open.word[ring_open.size] = ring_out_data;
+            ring_open.cycle[ring_open.size] = ring_cycle;
+            ring_open.size++;
+          end
+          if (ring_open.size == frame_length(ring_open.word[0])) ring_close_frame();
+        end
+      end else begin
+        ring_idle++;
+        if (ring_idle > 12) ring_close_frame();
+      end
+    end else begin
+      if (ring_reset_enforced && ring_out_valid !== 1'b0) fail("ring_out_valid is high while ring_rst_n is asserted");
+      ring_open.size = 0;
+    end
+
+    // ring reset tracking
+    if (!ring_rst_n) begin
+      ring_high_edges = 0;
+      if (ring_low_edges < 2) ring_low_edges++;
+      if (ring_low_edges == 2 && !ring_reset_enforced) begin
+        ring_reset_enforced = 1'b1;
+        ring_reset_active = 1'b1;
+      end
+    end else begin
+      ring_low_edges = 0;
+      if (ring_reset_active) begin
+        ring_high_edges++;
+        if (ring_high_edges == 2) begin
+          ring_reset_active = 1'b0;
+          ring_reset_enforced = 1'b0;
+          ring_reset_end_cycle = ring_cycle;
+        end
+      end
+    end
+
+    // ring input
+    if (!ring_reset_active && ring_send_queue.size() > 0 && $urandom_range(99) >= ring_gap_percent) begin
+      word = ring_send_queue.pop_front();
+      ring_in_valid <= 1'b1;
+      ring_in_data <= word.data;
+      ring_in_start <= word.start;
+      ring_sent_cycle.push_back(ring_cycle + 1);
+      ring_last_sent_cycle = ring_cycle + 1;
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_start <= 1'b0;
+      ring_in_data <= 16'($urandom());
+    end
+  end
+
+  task automatic ring_send(logic [15:0] words[$], bit framed = 1'b1);
+    ring_word word;
+    foreach (words[i]) begin
+      word.data = words[i];
+      word.start = framed && (i == 0);
+      ring_send_queue.push_back(word);
+    end
+  endtask
+
+  task automatic ring_stage(logic [15:0] words[$]);
+    ring_word word;
+    foreach (words[i]) begin
+      word.data = words[i];
+      word.start = (i == 0);
+      ring_staged_queue.push_back(word);
+    end
+  endtask
+
+  task automatic ring_wait_frame(output ring_frame frame, output bit got, input int timeout);
+    int waited = 0;
+    while ((ring_frames.size() == 0 || ring_send_queue.size() > 0) && waited < timeout) begin
+      @(negedge ring_clk);
+      if (ring_send_queue.size() == 0) waited++;
+    end
+    got = (ring_frames.size() > 0);
+    if (got) frame = ring_frames.pop_front();
+    else frame.size = 0;
+  endtask
+
+  function automatic logic [15:0] request_header(bit write, int hop);
+    return {write ? 2'd1 : 2'd0, 4'd0, 2'd0, 8'(hop)};
+  endfunction
+
+  function automatic string frame_text(ring_frame frame);
+    string text = "";
+    for (int i = 0; i < frame.size; i++) text = {text, $sformatf(" %04h", frame.word[i])};
+    return text;
+  endfunction
+
+  function automatic void check_response(ring_frame frame, bit write, logic [15:0] address, logic [63:0] data,
+                                         int status, output logic [63:0] read_data);
+    string what = $sformatf("ring %s of 0x%04h: response", write ? "write" : "read", address);
+    read_data = '0;
+    if (frame.size != 6) begin
+      fail($sformatf("%s has %0d words:%s", what, frame.size, frame_text(frame)));
+      return;
+    end
+    if (frame.word[0][15:14] != 2'd2) fail($sformatf("%s header 0x%04h is not of kind 2", what, frame.word[0]));
+    if (frame.word[0][13:10] != 4'(status))
+      fail($sformatf("%s status %0d, expected %0d", what, frame.word[0][13:10], status));
+    if (frame.word[0][9:0] != '0) fail($sformatf("%s header 0x%04h has reserved or hop bits set", what, frame.word[0]));
+    if (frame.word[1] != address) fail($sformatf("%s carries address 0x%04h", what, frame.word[1]));
+    read_data = {frame.word[2], frame.word[3], frame.word[4], frame.word[5]};
+    if (write && status == 0 && read_data != data)
+      fail($sformatf("%s data 0x%016h is not the data written 0x%016h", what, read_data, data));
+    if (!write && status == 1 && read_data != '0)
+      fail($sformatf("%s of an unmapped address returned 0x%016h", what, read_data));
+  endfunction
+
+  bit node_loaded [1024];
+  bit start_loaded [32];
+  bit count_loaded = 1'b0;
+
+  initial begin
+    foreach (node_loaded[i]) node_loaded[i] = 1'b0;
+    foreach (start_loaded[i]) start_loaded[i] = 1'b0;
+  end
+
+  function automatic void note_write(logic [15:0] address, logic [63:0] data);
+    if (address < ADDRESS_CLASS) begin
+      model.write_node(int'(address), data);
+      node_loaded[address] = 1'b1;
+    end else if (address < ADDRESS_START) begin
+      model.write_class(int'(address[7:0]), data);
+      class_loaded[address[7:0]] = 1'b1;
+    end else if (address < ADDRESS_START_COUNT) begin
+      model.write_start(int'(address[4:0]), data[9:0]);
+      start_loaded[address[4:0]] = 1'b1;
+    end else if (address == ADDRESS_START_COUNT) begin
+      model.write_start_count(data[5:0]);
+      count_loaded = 1'b1;
+    end
+  endfunction
+
+  // ring master: one access on the whole ring at a time, asked for through ring_access
+  bit ring_request = 1'b0;
+  bit ring_request_write = 1'b0;
+  logic [15:0] ring_request_address = '0;
+  logic [63:0] ring_request_data = '0;
+  int ring_request_status = 0;
+  int ring_request_timeout = 0;
+  bit ring_request_note = 1'b0;
+  logic [63:0] ring_reply_data = '0;
+  bit ring_reply_done = 1'b0;
+
+  initial begin
+    ring_frame frame;
+    bit got;
+    logic [15:0] words[$];
+    forever begin
+      @(negedge ring_clk);
+      if (ring_request && !ring_reply_done) begin
+        words = '{request_header(ring_request_write, 0), ring_request_address};
+        if (ring_request_write) begin
+          words.push_back(ring_request_data[63:48]);
+          words.push_back(ring_request_data[47:32]);
+          words.push_back(ring_request_data[31:16]);
+          words.push_back(ring_request_data[15:0]);
+        end
+        ring_send(words);
+        ring_wait_frame(frame, got, ring_request_timeout);
+        ring_reply_data = '0;
+        if (!got) begin
+          fail($sformatf("ring %s of 0x%04h: no response within %0d ring cycles", ring_request_write ? "write" : "read",
+                         ring_request_address, ring_request_timeout));
+        end else begin
+          if (frame.cycle[0] - ring_last_sent_cycle > ring_latency_max)
+            ring_latency_max = frame.cycle[0] - ring_last_sent_cycle;
+          ring_accesses++;
+          check_response(frame, ring_request_write, ring_request_address, ring_request_data, ring_request_status,
+                         ring_reply_data);
+          if (ring_request_note) note_write(ring_request_address, ring_request_data);
+        end
+        ring_reply_done = 1'b1;
+      end
+    end
+  end
+
+  task automatic ring_access(bit write, logic [15:0] address, logic [63:0] data, int status,
+                             output logic [63:0] read_data, input int timeout = 150, input bit note = 1'b0);
+    ring_request_note = note;
+    ring_request_write = write;
+    ring_request_address = address;
+    ring_request_data = data;
+    ring_request_status = status;
+    ring_request_timeout = timeout;
+    ring_request = 1'b1;
+    while (!ring_reply_done) @(negedge ring_clk);
+    read_data = ring_reply_data;
+    ring_request = 1'b0;
+    ring_reply_done = 1'b0;
+  endtask
+
+  // configuration through the ring
+
+
+
+  task automatic config_write(logic [15:0] address, logic [63:0] data);
+    logic [63:0] ignored;
+    ring_access(1'b1, address, data, 0, ignored, 150, 1'b1);
+  endtask
+
+  task automatic config_read(logic [15:0] address, output logic [63:0] data);
+    ring_access(1'b0, address, '0, 0, data);
+  endtask
+
+  // reads back a node, class, start or start count word against what was loaded
+  task automatic config_check(logic [15:0] address);
+    logic [63:0] data;
+    logic [63:0] expected;
+    logic [63:0] mask = '1;
+    config_read(address, data);
+    if (address < ADDRESS_CLASS) expected = model.node_word[address];
+    else if (address < ADDRESS_START) expected = model.class_word[address[7:0]];
+    else if (address < ADDRESS_START_COUNT) expected = {54'd0, model.start_entry[address[4:0]]};
+    else begin
+      expected = {58'd0, model.start_count};
+      mask = 64'h3F;
+    end
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("ring read of 0x%04h returned 0x%016h, loaded 0x%016h", address, data, expected));
+  endtask
+
+  task automatic check_engine_status(bit check_busy = 1'b1, bit busy0 = 1'b0, bit busy1 = 1'b0, bit check_closed = 1'b1);
+    logic [63:0] data;
+    int dropped;
+    config_read(ADDRESS_ENGINE_STATUS, data);
+    dropped = (ingress_dropped_count > 65535) ? 65535 : ingress_dropped_count;
+    if (data[15:0] != 16'(dropped))
+      fail($sformatf("ENGINE_STATUS dropped beats %0d, the stream dropped %0d", data[15:0], dropped));
+    if (check_closed && data[31:16] != 16'(closes_since_reset)
+        && data[31:16] != 16'(closes_since_reset - discarded_closes_since_reset))
+      fail($sformatf("ENGINE_STATUS jobs closed %0d, close records since reset %0d", data[31:16], closes_since_reset));
+    if (check_busy && data[33:32] != {busy1, busy0})
+      fail($sformatf("ENGINE_STATUS busy bits %02b, expected %02b", data[33:32], {busy1, busy0}));
+  endtask
+
+  task automatic read_ring_status(logic [1:0] expected);
+    logic [63:0] data;
+    ring_access(1'b0, ADDRESS_RING_STATUS, '0, 0, data);
+    if (data[1:0] != expected) fail($sformatf("RING_STATUS reads %02b, expected %02b", data[1:0], expected));
+  endtask
+
+  task automatic clear_ring_status(logic [1:0] bits);
+    logic [63:0] ignored;
+    ring_access(1'b1, ADDRESS_RING_STATUS, {62'd0, bits}, 0, ignored);
+  endtask
+
+  // writes what differs from the engine's contents
+  task automatic load_graph();
+    int count;
+    foreach (graph.node[node]) begin
+      if (!node_loaded[node] || model.node_word[node] != graph.node[node]) config_write(16'(node), graph.node[node]);
+    end
+    for (int value = 0; value < 256; value++) begin
+      if (graph.alphabet[value] && (!class_loaded[value] || model.class_word[value] != graph.class_word_of(value)))
+        config_write(ADDRESS_CLASS + 16'(value), graph.class_word_of(value));
+    end
+    foreach (graph.start[i]) begin
+      if (!start_loaded[i] || model.start_entry[i] != 10'(graph.start[i]))
+        config_write(ADDRESS_START + 16'(i), 64'(graph.start[i]));
+    end
+    count = (graph.start_count < 0) ? graph.start.size() : graph.start_count;
+    if (!count_loaded || model.start_count != 6'(count)) config_write(ADDRESS_START_COUNT, 64'(count));
+  endtask
+
+  // payloads and jobs
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_idle(string what, int timeout = 80000);
+    int waited = 0;
+    while ((source.queue.size() > 0 || source_presenting || model.outstanding() > 0) && waited < timeout) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= timeout) begin
+      string reason = model.final_check();
+      fail($sformatf("%s: no progress after %0d cycles, %0d beats unsent, %s", what, timeout, source.queue.size(),
+                     reason == "" ? "segments pending" : reason));
+    end
+  endtask
+
+  task automatic wait_payload(int bytes, int timeout = 100000);
+    int waited = 0;
+    int target = ingress_payload_bytes + bytes;
+    while (ingress_payload_bytes < target && waited < timeout) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= timeout) fail($sformatf("payload stream stalled: %0d of %0d bytes taken", ingress_payload_bytes, target));
+  endtask
+
+  task automatic wait_records(int count, int timeout = 100000);
+    int waited = 0;
+    int target = records_seen + count;
+    while (records_seen < target && waited < timeout) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= timeout) fail($sformatf("result stream stalled: %0d of %0d records", records_seen, target));
+  endtask
+
+  task automatic wait_mid_segment(int timeout = 20000);
+    int waited = 0;
+    while (!(ingress_in_segment && ingress_bytes.size() >= 16 && s_axis_tvalid) && waited < timeout) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= timeout) fail("bench: no segment in progress to interrupt");
+  endtask
+
+  function automatic nfa_job job(bit [15:0] tag);
+    nfa_job found = model.job_of(tag);
+    if (found == null) fail($sformatf("bench: no job with tag 0x%04h reached the model", tag));
+    return found;
+  endfunction
+
+  function automatic void expect_status(bit [15:0] tag, bit [11:0] status);
+    nfa_job found = job(tag);
+    if (found != null && found.status != status)
+      fail($sformatf("bench: tag 0x%04h should run with status 0x%03h, the model gives 0x%03h", tag, status, found.status));
+  endfunction
+
+  function automatic void expect_match(bit [15:0] tag, int offset, int rule, int count = 1);
+    nfa_job found = job(tag);
+    if (found != null && found.matches_at(offset, rule) != count)
+      fail($sformatf("bench: tag 0x%04h should match rule 0x%03h %0d times at offset %0d, the model gives %0d",
+                     tag, rule, count, offset, found.matches_at(offset, rule)));
+  endfunction
+
+  function automatic void expect_matches(bit [15:0] tag, int count);
+    nfa_job found = job(tag);
+    if (found != null && found.certain_matches() != count)
+      fail($sformatf("bench: tag 0x%04h should have %0d matches, the model gives %0d", tag, count, found.certain_matches()));
+  endfunction
+
+  // resets
+
+  task automatic core_reset_pulse(int low_cycles, bit queue_job, int context_index, bit [15:0] tag, byte_queue payload);
+    @(negedge clk);
+    #(0.237 * period_ns);
+    rst_n = 1'b0;
+    while (!core_reset_enforced) @(negedge clk);
+    if (queue_job) source.segment(context_index, tag, 1'b1, 1'b1, 1'b0, payload);
+    wait_cycles(low_cycles);
+    #(0.113 * period_ns);
+    rst_n = 1'b1;
+    while (core_reset_active) @(negedge clk);
+  endtask
+
+  task automatic startup();
+    fork
+      begin
+        repeat (6) @(posedge clk);
+        #(0.31 * period_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge ring_clk);
+        #3.3;
+        ring_rst_n = 1'b1;
+      end
+    join
+    while (core_reset_active || ring_reset_active) @(negedge clk);
+    wait_cycles(4);
+  endtask
+
+  // graphs
+
+  localparam string WORKLOAD_LETTERS = "abcdefghijkx0123. ";
+  localparam string LOOP_LETTERS = "abcdexyzk0123456789. ";
+  localparam string MATCH_LETTERS = "abcdemxz. ";
+  localparam string SHORT_LETTERS = "abcde ";
+
+  int bus_mode_pick[2] = '{BUS_TOGGLE, BUS_QUIET};
+  logic [15:0] unmapped[10] = '{16'h0521, 16'h0530, 16'h05FF, 16'h0601, 16'h06FF, 16'h0701, 16'h0800, 16'h1000,
+                                16'h8400, 16'hFFFF};
+  byte_queue no_payload;
+  int start_count_pick[3] = '{32, 63, 0};
+  string anchored_texts[10] = '{"GET /index.html Host: a GET /b POST", "POST /form GET /x POST",
+                                "Host: a.b GET /c Host: d POST", "GET /ab", "POST GET /", "xx", "POST", " GET /",
+                                "Host: x", "POST"};
+
+  // ring frames
+
+  task automatic ring_back_to_back();
+    ring_frame frame;
+    bit got;
+    logic [63:0] data;
+    @(negedge ring_clk);
+    ring_send('{request_header(1'b0, 0), 16'h0000});
+    ring_send('{request_header(1'b0, 0), 16'h0001});
+    ring_wait_frame(frame, got, 150);
+    if (!got) begin
+      fail("back-to-back reads: no response to the first");
+      return;
+    end
+    check_response(frame, 1'b0, 16'h0000, '0, 0, data);
+    if (node_loaded[0] && data != model.node_word[0]) fail("back-to-back reads: first read returned the wrong word");
+    repeat (80) @(negedge ring_clk);
+    if (ring_frames.size() > 0)
+      fail($sformatf("back-to-back reads: the second request was answered:%s", frame_text(ring_frames[0])));
+    ring_frames.delete();
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    bit [15:0] tag0 = source.new_tag(stimulus.below(3));
+    bit [15:0] tag1 = source.new_tag(stimulus.below(3));
+    longint cycles;
+    real per_byte;
+    nfa_job job0;
+    nfa_job job1;
+
+    graph.workload(8, WORKLOAD_LETTERS);
+    load_graph();
+    if (!graph.follows_loader_rule()) fail("bench: workload graph breaks the loader rule");
+    config_check(16'h0003);
+    config_check(ADDRESS_CLASS + "e");
+
+    // throughput
+    bus_mode = BUS_RANDOM;
+    first_descriptor_cycle = -1;
+    source.pair(tag0, stimulus.text(1500, WORKLOAD_LETTERS), tag1, stimulus.text(1500, WORKLOAD_LETTERS), 256);
+    wait_idle("workload throughput");
+    cycles = last_close_cycle - first_descriptor_cycle;
+    per_byte = real'(cycles) / 3000.0;
+    $display("FIGURE cycles_per_byte %0.3f", per_byte);
+    $display("note throughput: %0d cycles for 3000 bytes, %0d records", cycles, records_seen);
+    job0 = job(tag0);
+    job1 = job(tag1);
+    if (job0.max_active != 16 || job1.max_active != 16)
+      fail($sformatf("bench: throughput jobs reach %0d and %0d active nodes, not 16", job0.max_active, job1.max_active));
+
+    // full load: both contexts with 32 active nodes, every bank read, through bus toggling
+    graph.workload(16, WORKLOAD_LETTERS);
+    load_graph();
+    tag0 = source.new_tag(stimulus.below(3));
+    tag1 = source.new_tag(stimulus.below(3));
+    bus_mode = BUS_TOGGLE;
+    first_descriptor_cycle = -1;
+    source.pair(tag0, stimulus.text(768, WORKLOAD_LETTERS), tag1, stimulus.text(768, WORKLOAD_LETTERS), 256);
+    while (first_descriptor_cycle < 0) @(negedge clk);
+    wait_cycles(600);
+    $display("FIGURE full_load_start_ns %0d", $time);
+    #2200;
+    $display("FIGURE full_load_end_ns %0d", $time);
+    job0 = job(tag0);
+    job1 = job(tag1);
+    if (job0.closed || job1.closed) fail("bench: a full-load job closed inside the power window");
+    wait_idle("workload full load");
+    if (job0.max_active != 32 || job1.max_active != 32)
+      fail($sformatf("bench: full-load jobs reach %0d and %0d active nodes, not 32", job0.max_active, job1.max_active));
+    bus_mode = BUS_QUIET;
+  endtask
+
+  task automatic test_idle();
+    bit [15:0] tag = source.new_tag(stimulus.below(3));
+    int records_before;
+    graph.partial(WORKLOAD_LETTERS);
+    load_graph();
+    bus_mode = BUS_QUIET;
+    wait_cycles(200);
+    records_before = records_seen;
+    $display("FIGURE idle_start_ns %0d", $time);
+    #2200;
+    $display("FIGURE idle_end_ns %0d", $time);
+    if (records_seen != records_before) fail("records appeared with no job");
+    check_engine_status();
+    source.job(0, tag, stimulus.text(120, WORKLOAD_LETTERS), 64);
+    wait_idle("job after idle");
+  endtask
+
+  task automatic test_partial();
+    bit [15:0] tag;
+    nfa_job running;
+    graph.partial(WORKLOAD_LETTERS);
+    load_graph();
+
+    foreach (bus_mode_pick[i]) begin
+      string window = (i == 0) ? "partial" : "partial_quiet";
+      tag = source.new_tag(stimulus.below(3));
+      bus_mode = bus_mode_pick[i];
+      first_descriptor_cycle = -1;
+      source.job(0, tag, stimulus.text(1280, WORKLOAD_LETTERS), 256);
+      while (first_descriptor_cycle < 0) @(negedge clk);
+      wait_cycles(500);
+      $display("FIGURE %s_start_ns %0d", window, $time);
+      #2200;
+      $display("FIGURE %s_end_ns %0d", window, $time);
+      running = job(tag);
+      if (running.closed) fail("bench: the partial-load job closed inside the power window");
+      wait_idle("partial load");
+      if (running.max_active > 4) fail($sformatf("bench: partial-load job reaches %0d active nodes", running.max_active));
+    end
+    bus_mode = BUS_QUIET;
+  endtask
+
+  // loops whose successors share the node's bank
+  task automatic test_loops();
+    int_queue successors;
+    bit [15:0] tag0 = source.new_tag(stimulus.below(3));
+    bit [15:0] tag1 = source.new_tag(stimulus.below(3));
+    longint cycles;
+    graph.clear();
+    graph.use_letters(LOOP_LETTERS);
+
+    // a.*b in bank 0
+    successors = '{8, 16};
+    graph.set_node(0, graph.chars("a"), 1'b0, 0, successors);
+    graph.set_node(8, ANY_BYTE, 1'b0, 0, successors);
+    successors.delete();
+    graph.set_node(16, graph.chars("b"), 1'b1, 12'h031, successors);
+    // x+y in bank 1
+    successors = '{1, 9};
+    graph.set_node(1, graph.chars("x"), 1'b0, 0, successors);
+    successors.delete();
+    graph.set_node(9, graph.chars("y"), 1'b1, 12'h032, successors);
+    // c.*d.*e in bank 2
+    successors = '{10, 18};
+    graph.set_node(2, graph.chars("c"), 1'b0, 0, successors);
+    graph.set_node(10, ANY_BYTE, 1'b0, 0, successors);
+    successors = '{26, 34};
+    graph.set_node(18, graph.chars("d"), 1'b0, 0, successors);
+    graph.set_node(26, ANY_BYTE, 1'b0, 0, successors);
+    successors.delete();
+    graph.set_node(34, graph.chars("e"), 1'b1, 12'h033, successors);
+    // [0-9]+\.[0-9]+ in bank 3
+    successors = '{3, 11};
+    graph.set_node(3, graph.char_range("0", "9"), 1'b0, 0, successors);
+    successors = '{19};
+    graph.set_node(11, graph.chars("."), 1'b0, 0, successors);
+    graph.set_node(19, graph.char_range("0", "9"), 1'b1, 12'h034, successors);
+    // k[a-e]*k in bank 4
+    successors = '{12, 20};
+    graph.set_node(4, graph.chars("k"), 1'b0, 0, successors);
+    graph.set_node(12, graph.char_range("a", "e"), 1'b0, 0, successors);
+    successors.delete();
+    graph.set_node(20, graph.chars("k"), 1'b1, 12'h035, successors);
+    // .*z.*z in bank 5, the last z looping on itself
+    successors = '{13, 21};
+    graph.set_node(5, graph.chars("z"), 1'b0, 0, successors);
+    graph.set_node(13, ANY_BYTE, 1'b0, 0, successors);
+    graph.set_node(21, graph.chars("z"), 1'b1, 12'h036, successors);
+    graph.start = '{0, 1, 2, 3, 4, 5};
+    load_graph();
+
+    bus_mode = BUS_RANDOM;
+    first_descriptor_cycle = -1;
+    source.pair(tag0, stimulus.text(768, LOOP_LETTERS), tag1, stimulus.text(768, LOOP_LETTERS), 256);
+    wait_idle("loop-heavy graph");
+    cycles = last_close_cycle - first_descriptor_cycle;
+    $display("FIGURE loop_cycles_per_byte %0.3f", real'(cycles) / 1536.0);
+    expect_status(tag0, 12'h000);
+    expect_status(tag1, 12'h000);
+    if (job(tag0).certain_matches() < 50) fail("bench: loop graph gives too few matches to show a lost node");
+    $display("note loops: %0d and %0d active nodes at most", job(tag0).max_active, job(tag1).max_active);
+  endtask
+
+  task automatic test_matches();
+    int_queue successors;
+    int rule_starts[$];
+    int letter_loop;
+    int dot_chain;
+    int c_node;
+    int any_node;
+    int e_node;
+    bit [15:0] tags[4];
+    byte_queue payloads[2];
+    int places[2][$];
+
+    graph.clear();
+    graph.use_letters(MATCH_LETTERS);
+    rule_starts.push_back(graph.literal("cmd.exe", 12'h011));
+    rule_starts.push_back(graph.literal(".exe", 12'h012));
+    rule_starts.push_back(graph.literal("exe", 12'h013));
+    dot_chain = graph.literal(".exe", 12'h014);
+    letter_loop = graph.new_node();
+    successors = '{letter_loop, dot_chain};
+    graph.set_node(letter_loop, graph.char_range("a", "z"), 1'b0, 0, successors);
+    rule_starts.push_back(letter_loop);
+    rule_starts.push_back(graph.literal("xe", 12'h015));
+    rule_starts.push_back(graph.literal("d.exe", 12'h016));
+    rule_starts.push_back(graph.literal("e", 12'h017));
+    c_node = graph.new_node();
+    any_node = graph.new_node();
+    e_node = graph.new_node();
+    successors = '{any_node, e_node};
+    graph.set_node(c_node, graph.chars("c"), 1'b0, 0, successors);
+    graph.set_node(any_node, ANY_BYTE, 1'b0, 0, successors);
+    successors.delete();
+    graph.set_node(e_node, graph.chars("e"), 1'b1, 12'h018, successors);
+    rule_starts.push_back(c_node);
+    graph.start = rule_starts;
+    load_graph();
+
+    // eight rules ending on the final e of each cmd.exe
+    bus_mode = BUS_RANDOM;
+    foreach (payloads[k]) begin
+      payloads[k] = stimulus.text(240, "abdmxz ");
+      for (int p = 10 + 7 * k; p + 7 < 240; p += 45) begin
+        stimulus.place(payloads[k], p, "cmd.exe");
+        places[k].push_back(p + 6);
+      end
+    end
+    tags[0] = source.new_tag(stimulus.below(3));
+    tags[1] = source.new_tag(stimulus.below(3));
+    source.pair(tags[0], payloads[0], tags[1], payloads[1], 64, 48);
+    wait_idle("eight rules, full rate");
+    foreach (places[k]) begin
+      foreach (places[k][i]) begin
+        for (int rule = 12'h011; rule <= 12'h018; rule++) expect_match(tags[k], places[k][i], rule);
+      end
+    end
+    expect_status(tags[0], 12'h000);
+
+    sink_ready_percent = 20;
+    tags[2] = source.new_tag(stimulus.below(3));
+    tags[3] = source.new_tag(stimulus.below(3));
+    source.pair(tags[2], payloads[1], tags[3], payloads[0], 100);
+    wait_idle("eight rules, slow sink");
+    sink_ready_percent = 100;
+
+    // sixteen matching nodes on every byte, two per bank
+    graph.clear();
+    graph.use_letters(MATCH_LETTERS);
+    graph.start.delete();
+    successors.delete();
+    for (int i = 0; i < 16; i++) begin
+      int node = 64 + i;
+      graph.set_node(node, ANY_BYTE, 1'b1, 12'h200 + i, successors);
+      graph.start.push_back(node);
+    end
+    load_graph();
+    tags[0] = source.new_tag(stimulus.below(3));
+    tags[1] = source.new_tag(stimulus.below(3));
+    source.pair(tags[0], stimulus.text(64, MATCH_LETTERS), tags[1], stimulus.text(64, MATCH_LETTERS), 32);
+    wait_idle("sixteen matches per step");
+    expect_matches(tags[0], 16 * 64);
+    sink_ready_percent = 35;
+    source_gap_percent = 20;
+    tags[2] = source.new_tag(stimulus.below(3));
+    tags[3] = source.new_tag(stimulus.below(3));
+    source.pair(tags[2], stimulus.text(40, MATCH_LETTERS), tags[3], stimulus.text(56, MATCH_LETTERS), 24);
+    wait_idle("sixteen matches per step, slow sink");
+    sink_ready_percent = 100;
+    source_gap_percent = 0;
+  endtask
+
+  task automatic test_anchored();
+    int get_rule;
+    int post_rule;
+    int host_rule;
+    bit [15:0] tags[8];
+    foreach (tags[i]) tags[i] = source.new_tag(stimulus.below(3));
+    graph.clear();
+    foreach (anchored_texts[i]) graph.use_letters(anchored_texts[i]);
+    get_rule = graph.literal("GET /", 12'h021);
+    post_rule = graph.literal("POST", 12'h022);
+    host_rule = graph.literal("Host:", 12'h023);
+    graph.start = '{get_rule, post_rule, host_rule};
+    load_graph();
+    bus_mode = BUS_RANDOM;
+
+    source.segment(0, tags[0], 1, 1, 1, stimulus.text_of(anchored_texts[0]));
+    source.segment(1, tags[1], 1, 1, 1, stimulus.text_of(anchored_texts[1]));
+    source.segment(0, tags[2], 1, 1, 0, stimulus.text_of(anchored_texts[2]));
+    source.segment(1, tags[3], 1, 0, 1, stimulus.text_of(anchored_texts[3]));
+    source.segment(1, tags[3], 0, 1, 0, stimulus.text_of(anchored_texts[4]));
+    source.segment(0, tags[4], 1, 0, 0, stimulus.text_of(anchored_texts[5]));
+    source.segment(0, tags[4], 0, 1, 1, stimulus.text_of(anchored_texts[6]));
+    source.segment(1, tags[5], 1, 1, 1, stimulus.text_of(anchored_texts[7]));
+    source.segment(0, tags[6], 1, 1, 1, stimulus.text_of(anchored_texts[8]));
+    source.segment(1, tags[7], 1, 1, 1, stimulus.text_of(anchored_texts[9]));
+    wait_idle("anchored jobs");
+
+    expect_match(tags[0], 4, 12'h021);
+    expect_matches(tags[0], 1);
+    expect_match(tags[1], 3, 12'h022);
+    expect_matches(tags[1], 1);
+    expect_match(tags[2], 4, 12'h023);
+    expect_match(tags[2], 14, 12'h021);
+    expect_match(tags[2], 21, 12'h023);
+    expect_match(tags[2], 28, 12'h022);
+    expect_matches(tags[2], 4);
+    expect_match(tags[3], 4, 12'h021);
+    expect_matches(tags[3], 1);
+    expect_match(tags[4], 5, 12'h022);
+    expect_matches(tags[5], 0);
+    expect_match(tags[6], 4, 12'h023);
+    expect_match(tags[7], 3, 12'h022);
+
+    // a full start table; a start count over 32 acts as 32, and 0 leaves no active node
+    graph.start.delete();
+    for (int i = 0; i < 32; i++) begin
+      int_queue none;
+      graph.set_node(512 + i, graph.chars("a"), 1'b1, 12'h300 + i, none);
+      graph.start.push_back(512 + i);
+    end
+    foreach (start_count_pick[k]) begin
+      bit [15:0] tag = source.new_tag(stimulus.below(3));
+      graph.start_count = start_count_pick[k];
+      load_graph();
+      source.segment(k % 2, tag, 1, 1, 0, stimulus.text_of("ab a"));
+      wait_idle("start count");
+      expect_matches(tag, (start_count_pick[k] == 0) ? 0 : 64);
+      if (start_count_pick[k] != 0) expect_match(tag, 3, 12'h31F);
+    end
+  endtask
+
+  // four sinks fed by four sources each, so every step merges duplicates
+  task automatic test_contexts();
+    int_queue successors;
+    bit [15:0] tag0;
+    bit [15:0] tag1;
+    graph.clear();
+    graph.use_letters(SHORT_LETTERS);
+    for (int g = 0; g < 4; g++) begin
+      for (int k = 0; k < 4; k++) begin
+        successors = '{16 + g};
+        graph.set_node(4 * g + k, ANY_BYTE, 1'b0, 0, successors);
+        graph.start.push_back(4 * g + k);
+      end
+      successors = '{16 + g, 20 + g};
+      graph.set_node(16 + g, ANY_BYTE, 1'b1, 12'h040 + g, successors);
+      successors = '{16 + (g + 1) % 4};
+      graph.set_node(20 + g, graph.chars("e"), 1'b1, 12'h044 + g, successors);
+    end
+    load_graph();
+    bus_mode = BUS_RANDOM;
+
+    tag0 = source.new_tag(stimulus.below(3));
+    tag1 = source.new_tag(stimulus.below(3));
+    source.pair(tag0, stimulus.text(400, SHORT_LETTERS), tag1, stimulus.text(333, SHORT_LETTERS), 100, 37);
+    wait_idle("two contexts on one graph");
+    expect_match(tag0, 5, 12'h040);
+    expect_status(tag0, 12'h000);
+
+    sink_ready_percent = 60;
+    source_gap_percent = 25;
+    tag0 = source.new_tag(stimulus.below(3));
+    tag1 = source.new_tag(stimulus.below(3));
+    source.pair(tag0, stimulus.text(150, SHORT_LETTERS), tag1, stimulus.text(290, SHORT_LETTERS), 29, 64);
+    wait_idle("two contexts with back-pressure");
+    sink_ready_percent = 100;
+    source_gap_percent = 0;
+  endtask
+
+  task automatic test_core_reset();
+    bit [15:0] tags[6];
+    bit ring_done = 1'b0;
+    realtime response_time = 0;
+    logic [63:0] data;
+    foreach (tags[i]) tags[i] = source.new_tag(stimulus.below(3));
+    graph.workload(8, WORKLOAD_LETTERS);
+    load_graph();
+
+    // ring state survives a core reset
+    ring_back_to_back();
+
+    // reset in mid-payload and mid-traffic; a descriptor waits for the first cycle after it
+    bus_mode = BUS_RANDOM;
+    sink_ready_percent = 60;
+    source.pair(tags[0], stimulus.text(1024, WORKLOAD_LETTERS), tags[1], stimulus.text(1024, WORKLOAD_LETTERS), 256);
+    wait_payload(700);
+    wait_records(20);
+    wait_mid_segment();
+    source_flush_on_reset = 1'b1;
+    core_reset_pulse(3, 1'b1, 1, tags[2], stimulus.text(200, WORKLOAD_LETTERS));
+    sink_ready_percent = 100;
+    wait_idle("job after a core reset");
+    if (descriptor_after_reset_cycle < 0) fail("the descriptor after the reset was never taken");
+    else $display("note descriptor taken %0d cycles after the reset ended",
+                  descriptor_after_reset_cycle - core_reset_end_cycle);
+    if (job(tags[2]).certain_matches() == 0) fail("bench: the job after the reset has no matches");
+    check_engine_status();
+    read_ring_status(2'b01);
+    clear_ring_status(2'b01);
+    read_ring_status(2'b00);
+
+    // a ring access waits for the end of a long reset
+    bus_mode = BUS_TOGGLE;
+    @(negedge clk);
+    #(0.237 * period_ns);
+    rst_n = 1'b0;
+    while (!core_reset_enforced) @(negedge clk);
+    fork
+      begin
+        logic [63:0] value;
+        ring_access(1'b0, 16'h0005, '0, 0, value, 600);
+        if (value != model.node_word[5]) fail("ring read across a core reset returned the wrong word");
+        response_time = $realtime;
+        ring_done = 1'b1;
+      end
+    join_none
+    wait_cycles(300);
+    #(0.113 * period_ns);
+    rst_n = 1'b1;
+    while (core_reset_active) @(negedge clk);
+    while (!ring_done) @(negedge clk);
+    if (response_time < core_reset_end_time) fail("a ring access completed while rst_n was asserted");
+
+    // a ring write that meets a core reset is still carried out
+    data = {$urandom(), $urandom()} & 64'h3FFF_FFFF_FFFF_FFFF;
+    ring_done = 1'b0;
+    fork
+      begin
+        config_write(16'd1000, data);
+        ring_done = 1'b1;
+      end
+    join_none
+    repeat (3) @(negedge ring_clk);
+    core_reset_pulse(3, 1'b0, 0, '0, no_payload);
+    while (!ring_done) @(negedge clk);
+    config_check(16'd1000);
+
+    // the source goes on with the interrupted segment, whose beats are dropped
+    bus_mode = BUS_RANDOM;
+    source_flush_on_reset = 1'b0;
+    source.job(0, tags[3], stimulus.text(480, WORKLOAD_LETTERS), 480);
+    source.job(1, tags[4], stimulus.text(200, WORKLOAD_LETTERS), 100);
+    wait_payload(160);
+    wait_mid_segment();
+    core_reset_pulse(4, 1'b0, 0, '0, no_payload);
+    wait_idle("job after dropped beats");
+    if (ingress_dropped_count == 0) fail("bench: no beats were dropped after the reset");
+    expect_status(tags[4], STATUS_DROPPED_BEATS);
+    check_engine_status();
+
+    // reset while the result stream is stalled
+    source_flush_on_reset = 1'b1;
+    sink_ready_percent = 0;
+    source.pair(tags[5], stimulus.text(400, WORKLOAD_LETTERS), source.new_tag(stimulus.below(3)),
+                stimulus.text(400, WORKLOAD_LETTERS), 200);
+    wait_cycles(2500);
+    core_reset_pulse(2, 1'b0, 0, '0, no_payload);
+    sink_ready_percent = 100;
+    tags[5] = source.new_tag(stimulus.below(3));
+    source.job(0, tags[5], stimulus.text(300, WORKLOAD_LETTERS), 128);
+    wait_idle("job after a reset with a stalled sink");
+    check_engine_status();
+    config_check(16'h0010);
+    config_check(ADDRESS_START_COUNT);
+  endtask
+
+  task automatic test_ring();
+    int_queue successors;
+    bit [15:0] tag = source.new_tag(stimulus.below(3));
+    logic [63:0] data;
+    logic [63:0] value;
+    logic [15:0] words[$];
+    logic [15:0] expected[$];
+    ring_frame frame;
+    bit got;
+    int base;
+    int literal_start;
+
+    // sixteen nodes of one job in bank 0
+    graph.clear();
+    graph.use_letters(SHORT_LETTERS);
+    for (int i = 0; i < 8; i++) begin
+      successors = '{64 + 8 * i};
+      graph.set_node(8 * i, ANY_BYTE, 1'b0, 0, successors);
+      successors.delete();
+      graph.set_node(64 + 8 * i, graph.chars("e"), 1'b1, 12'h050 + i, successors);
+      graph.start.push_back(8 * i);
+    end
+    load_graph();
+
+    // load a second graph while bank 0 is hot
+    bus_mode = BUS_RANDOM;
+    source.job(0, tag, stimulus.text(1024, SHORT_LETTERS), 256);
+    wait_payload(200);
+    ring_gap_percent = 25;
+    ring_latency_max = 0;
+    graph.use_letters("xyz");
+    foreach (graph.next_row[b]) graph.next_row[b] = 40;
+    literal_start = graph.literal("xyzzy", 12'h058);
+    foreach (graph.node[node]) begin
+      if (node >= 320) begin
+        config_write(16'(node), graph.node[node]);
+        config_check(16'(node));
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      config_write(16'(8 * (48 + i)), {$urandom(), $urandom()} & 64'h3FFF_FFFF_FFFF_FFFF);
+      config_check(16'(8 * (48 + i)));
+    end
+    for (int letter = "x"; letter <= "z"; letter++) begin
+      config_write(ADDRESS_CLASS + 16'(letter), graph.class_word_of(letter));
+      config_check(ADDRESS_CLASS + 16'(letter));
+    end
+    config_write(ADDRESS_START + 16'd20, 64'(literal_start));
+    config_check(ADDRESS_START + 16'd20);
+    if (job(tag).closed) fail("bench: the hot job ended before the loading");
+    check_engine_status(1'b1, 1'b1, 1'b0, 1'b0);
+    $display("note loading beside a hot bank: longest access %0d ring cycles", ring_latency_max);
+    ring_gap_percent = 0;
+    wait_idle("hot bank job");
+
+    // the new graph works
+    graph.start.push_back(literal_start);
+    load_graph();
+    tag = source.new_tag(stimulus.below(3));
+    source.job(1, tag, stimulus.text_of("abxyzzy xyzzyxyzzy e"), 8);
+    wait_idle("job on the second graph");
+    expect_match(tag, 6, 12'h058);
+    expect_match(tag, 12, 12'h058);
+    expect_match(tag, 17, 12'h058);
+
+    // a second request while one is pending is dropped without a response
+    ring_back_to_back();
+    read_ring_status(2'b01);
+    clear_ring_status(2'b10);
+    read_ring_status(2'b01);
+    clear_ring_status(2'b00);
+    read_ring_status(2'b01);
+    clear_ring_status(2'b01);
+    read_ring_status(2'b00);
+
+    // a frame that meets a response is lost
+    @(negedge ring_clk);
+    ring_stage('{request_header(1'b0, 3), 16'h0001});
+    ring_send('{request_header(1'b0, 0), 16'h0002});
+    ring_wait_frame(frame, got, 150);
+    if (!got) fail("read before a lost frame: no response");
+    else check_response(frame, 1'b0, 16'h0002, '0, 0, data);
+    repeat (60) @(negedge ring_clk);
+    if (ring_frames.size() > 0) fail($sformatf("a frame that met a response came out:%s", frame_text(ring_frames[0])));
+    ring_frames.delete();
+    ring_staged_queue.delete();
+    read_ring_status(2'b10);
+    clear_ring_status(2'b10);
+    read_ring_status(2'b00);
+
+    // forwarding, one ring_clk cycle later with the same gaps
+    ring_gap_percent = 40;
+    for (int kind = 0; kind < 4; kind++) begin
+      words = '{16'h0000, 16'h1234, 16'hA5A5, 16'h5A5A, 16'h0F0F, 16'hF0F0};
+      case (kind)
+        0: begin words[0] = request_header(1'b0, 255); words = words[0:1]; end
+        1: words[0] = request_header(1'b1, 1);
+        2: words[0] = 16'h8400;
+        default: begin words[0] = 16'hC000 | 16'(stimulus.below(16'h3FFF)); words = words[0:2]; end
+      endcase
+      expected = words;
+      if (kind < 2) expected[0] = words[0] - 16'd1;
+      @(negedge ring_clk);
+      base = ring_sent_cycle.size();
+      ring_send(words);
+      ring_wait_frame(frame, got, 80);
+      if (!got) begin
+        fail($sformatf("frame of kind %0d was not forwarded", kind));
+        continue;
+      end
+      if (frame.size != expected.size())
+        fail($sformatf("forwarded frame has %0d words, sent %0d:%s", frame.size, expected.size(), frame_text(frame)));
+      for (int i = 0; i < frame.size && i < expected.size(); i++) begin
+        if (frame.word[i] != expected[i])
+          fail($sformatf("forwarded word %0d is 0x%04h, expected 0x%04h", i, frame.word[i], expected[i]));
+        if (frame.cycle[i] != ring_sent_cycle[base + i] + 1)
+          fail($sformatf("forwarded word %0d came out %0d ring cycles after it went in", i,
+                         frame.cycle[i] - ring_sent_cycle[base + i]));
+      end
+    end
+    ring_gap_percent = 0;
+
+    // a request cut short is discarded when the next frame starts
+    @(negedge ring_clk);
+    ring_send('{request_header(1'b1, 0), 16'h0010, 16'hDEAD, 16'hBEEF});
+    config_check(16'h0010);
+
+    // unmapped addresses
+    foreach (unmapped[i]) ring_access(1'b0, unmapped[i], '0, 1, data);
+    ring_access(1'b1, 16'h2000, 64'h0123_4567_89AB_CDEF, 1, data);
+    ring_access(1'b1, 16'h0D20, 64'h0000_0000_0000_0001, 1, data);
+    ring_access(1'b1, 16'h8500, 64'h0000_0000_0000_03FF, 1, data);
+    ring_access(1'b1, 16'h0601, 64'h0000_0000_0000_0001, 1, data);
+    config_check(16'h0000);
+    config_check(ADDRESS_START);
+    config_check(ADDRESS_START_COUNT);
+
+    // start entries keep bits 9:0, start count bits 5:0
+    config_write(ADDRESS_START + 16'd31, 64'hDEAD_BEEF_0000_FD55);
+    config_read(ADDRESS_START + 16'd31, data);
+    if (data != 64'h155) fail($sformatf("START[31] reads 0x%016h, expected 0x155", data));
+    config_write(ADDRESS_START_COUNT, 64'hFFFF_FFFF_FFFF_FFC0 | 64'(model.start_count));
+    config_check(ADDRESS_START_COUNT);
+    for (int i = 0; i < 4; i++) begin
+      config_write(16'd1020 + 16'(i), {$urandom(), $urandom()} & 64'h3FFF_FFFF_FFFF_FFFF);
+      config_write(ADDRESS_CLASS + 16'hF0 + 16'(i), {$urandom(), $urandom()});
+    end
+    for (int i = 0; i < 4; i++) begin
+      config_check(16'd1020 + 16'(i));
+      config_check(ADDRESS_CLASS + 16'hF0 + 16'(i));
+    end
+
+    // ring reset alone during an access, and an access in its first cycle after
+    ring_back_to_back();
+    tag = source.new_tag(stimulus.below(3));
+    source.job(1, tag, stimulus.text(600, SHORT_LETTERS), 200);
+    wait_payload(100);
+    @(negedge ring_clk);
+    ring_send('{request_header(1'b0, 0), 16'h0008});
+    while (ring_send_queue.size() > 0) @(negedge ring_clk);
+    repeat (2) @(negedge ring_clk);
+    #1.3;
+    ring_rst_n = 1'b0;
+    while (!ring_reset_enforced) @(negedge ring_clk);
+    value = {$urandom(), $urandom()} & 64'h3FFF_FFFF_FFFF_FFFF;
+    ring_send('{request_header(1'b1, 0), 16'd1010, value[63:48], value[47:32], value[31:16], value[15:0]});
+    repeat (3) @(negedge ring_clk);
+    #2.9;
+    ring_rst_n = 1'b1;
+    while (ring_reset_active) @(negedge ring_clk);
+    ring_wait_frame(frame, got, 200);
+    if (!got) fail("no response to the write sent in the first cycle after the ring reset");
+    else check_response(frame, 1'b1, 16'd1010, value, 0, data);
+    note_write(16'd1010, value);
+    repeat (80) @(negedge ring_clk);
+    if (ring_frames.size() > 0)
+      fail($sformatf("a response came out for the access abandoned by the ring reset:%s", frame_text(ring_frames[0])));
+    ring_frames.delete();
+    read_ring_status(2'b00);
+    config_check(16'd1010);
+
+    // words that follow a ring reset without a frame start are never taken as a header
+    @(negedge ring_clk);
+    ring_send('{request_header(1'b1, 0), 16'd1010, 16'h1111});
+    while (ring_send_queue.size() > 0) @(negedge ring_clk);
+    #1.3;
+    ring_rst_n = 1'b0;
+    while (!ring_reset_enforced) @(negedge ring_clk);
+    ring_send('{request_header(1'b1, 0), 16'd1010, 16'h0123, 16'h4567, 16'h89AB, 16'hCDEF}, 1'b0);
+    repeat (2) @(negedge ring_clk);
+    #2.9;
+    ring_rst_n = 1'b1;
+    while (ring_reset_active) @(negedge ring_clk);
+    while (ring_send_queue.size() > 0) @(negedge ring_clk);
+    config_check(16'd1010);
+    repeat (40) @(negedge ring_clk);
+    if (ring_frames.size() > 0) fail($sformatf("words without a frame start were answered:%s", frame_text(ring_frames[0])));
+    ring_frames.delete();
+
+    wait_idle("job across a ring reset");
+    check_engine_status();
+  endtask
+
+  task automatic test_backpressure();
+    int_queue successors;
+    bit [15:0] tags[8];
+    byte_queue text;
+    foreach (tags[i]) tags[i] = source.new_tag(stimulus.below(3));
+
+    // full load with both streams pushing back
+    graph.workload(16, WORKLOAD_LETTERS);
+    load_graph();
+    bus_mode = BUS_RANDOM;
+    source_gap_percent = 30;
+    sink_ready_percent = 40;
+    source.pair(tags[0], stimulus.text(400, WORKLOAD_LETTERS), tags[1], stimulus.text(400, WORKLOAD_LETTERS), 128, 96);
+    wait_idle("back-pressure on both streams");
+
+    // 24 sources, 8 leaves: 32 active; z or y adds more and overflows
+    graph.clear();
+    graph.use_letters("abcdeyz ");
+    for (int i = 0; i < 8; i++) begin
+      successors = '{40 + i};
+      graph.set_node(i, ANY_BYTE, 1'b0, 0, successors);
+      successors.delete();
+      graph.set_node(40 + i, graph.chars("e"), 1'b1, 12'h060 + i, successors);
+      graph.start.push_back(i);
+    end
+    for (int i = 0; i < 16; i++) begin
+      if (i < 15) begin
+        successors = '{64 + i, 64 + i + 1};
+        graph.set_node(8 + i, graph.chars("z"), 1'b0, 0, successors);
+      end else begin
+        successors = '{64 + 15};
+        graph.set_node(8 + i, graph.chars("y"), 1'b0, 0, successors);
+      end
+      successors.delete();
+      graph.set_node(64 + i, ANY_BYTE, 1'b1, 12'h070 + i, successors);
+      graph.start.push_back(8 + i);
+    end
+    load_graph();
+
+    source.job(0, tags[2], stimulus.text(300, "abcde "), 128);
+    text = stimulus.text(300, "abcde ");
+    text[150] = "y";
+    source.job(1, tags[3], text, 100);
+    source.job(1, tags[4], stimulus.text(200, "abcde "), 64);
+    text = stimulus.text(300, "abcdez ");
+    source.job(0, tags[5], text, 128);
+    text = stimulus.text(50, "abcde ");
+    text[49] = "y";
+    source.job(1, tags[6], text, 50);
+    wait_idle("overflow jobs");
+    expect_status(tags[2], 12'h000);
+    expect_status(tags[3], STATUS_OVERFLOW);
+    expect_status(tags[4], 12'h000);
+    expect_status(tags[5], STATUS_OVERFLOW);
+    if (job(tags[2]).max_active != 32)
+      fail($sformatf("bench: the full list holds %0d nodes, not 32", job(tags[2]).max_active));
+    if (job(tags[6]).status_free != STATUS_OVERFLOW) fail("bench: the last-byte overflow case did not come about");
+    source_gap_percent = 0;
+    sink_ready_percent = 100;
+  endtask
+
+  task automatic test_segments();
+    int_queue successors;
+    bit [15:0] tags[16];
+    int sizes[8] = '{1, 7, 8, 9, 512, 0, 63, 100};
+    byte_queue text;
+    int start;
+    foreach (tags[i]) tags[i] = source.new_tag(stimulus.below(3));
+    graph.clear();
+    graph.use_letters(SHORT_LETTERS);
+    graph.start.push_back(graph.literal("abc", 12'h081));
+    graph.start.push_back(graph.literal("e", 12'h082));
+    load_graph();
+    bus_mode = BUS_RANDOM;
+
+    // an empty job, and one of many segment sizes
+    source.segment(0, tags[0], 1, 1, 0, text);
+    text = stimulus.text(700, SHORT_LETTERS);
+    start = 0;
+    foreach (sizes[i]) begin
+      source.segment(1, tags[1], i == 0, i == 7, 0, stimulus.slice(text, start, sizes[i]));
+      start += sizes[i];
+    end
+    wait_idle("segment sizes");
+    expect_status(tags[0], 12'h000);
+    if (job(tags[1]).length != 700) fail("bench: segment sizes do not add up");
+
+    // first-segment flag on a context with an open job
+    source.segment(0, tags[2], 1, 0, 0, stimulus.text(100, SHORT_LETTERS));
+    source.segment(1, tags[3], 1, 0, 0, stimulus.text(30, SHORT_LETTERS));
+    source.segment(0, tags[4], 1, 1, 0, stimulus.text(50, SHORT_LETTERS));
+    source.segment(1, tags[3], 0, 1, 0, stimulus.text(20, SHORT_LETTERS));
+    wait_idle("job restarted");
+    expect_status(tags[2], STATUS_PAYLOAD_ERROR);
+    expect_status(tags[3], 12'h000);
+    expect_status(tags[4], 12'h000);
+
+    // payload length differs from the length field
+    source.segment(0, tags[5], 1, 1, 0, stimulus.text(90, SHORT_LETTERS), 100);
+    source.segment(1, tags[6], 1, 1, 0, stimulus.text(60, SHORT_LETTERS), 40);
+    source.segment(0, tags[7], 1, 1, 0, stimulus.text(600, SHORT_LETTERS), 600);
+    source.segment(1, tags[8], 1, 1, 0, stimulus.text(80, SHORT_LETTERS), 600);
+    source.segment(0, tags[9], 1, 0, 0, stimulus.text(64, SHORT_LETTERS));
+    source.segment(0, tags[9], 0, 0, 0, stimulus.text(20, SHORT_LETTERS), 30);
+    source.segment(0, tags[9], 0, 1, 0, stimulus.text(33, SHORT_LETTERS));
+    wait_idle("length mismatch");
+    expect_status(tags[5], STATUS_PAYLOAD_ERROR);
+    expect_status(tags[6], STATUS_PAYLOAD_ERROR);
+    expect_status(tags[7], STATUS_PAYLOAD_ERROR);
+    expect_status(tags[8], STATUS_PAYLOAD_ERROR);
+    expect_status(tags[9], STATUS_PAYLOAD_ERROR);
+    if (job(tags[7]).length != 512) fail("bench: the oversized segment should scan 512 bytes");
+
+    // beats where a descriptor is expected
+    source.raw_beats(3);
+    source.segment(1, tags[10], 1, 1, 0, stimulus.text(40, SHORT_LETTERS), -1, 28'hABC_1234);
+    source.raw_beats(2);
+    source.segment(0, tags[11], 1, 1, 0, stimulus.text(40, SHORT_LETTERS));
+    source.segment(0, tags[12], 1, 1, 0, stimulus.text(40, SHORT_LETTERS));
+    wait_idle("dropped beats");
+    expect_status(tags[10], STATUS_DROPPED_BEATS);
+    expect_status(tags[11], STATUS_DROPPED_BEATS);
+    expect_status(tags[12], 12'h000);
+    check_engine_status();
+
+    // continuation segments with no open job, after a core reset
+    source.segment(1, tags[13], 1, 0, 0, stimulus.text(100, SHORT_LETTERS));
+    wait_payload(100);
+    wait_cycles(300);
+    core_reset_pulse(3, 1'b0, 0, '0, no_payload);
+    source.segment(1, tags[13], 0, 1, 0, stimulus.text_of("abc abc e"));
+    source.segment(0, tags[14], 0, 0, 0, stimulus.text_of("abcabc"));
+    source.segment(0, tags[14], 0, 1, 0, stimulus.text_of("eee"));
+    source.segment(0, tags[15], 1, 1, 0, stimulus.text_of("abc e"));
+    wait_idle("segments without a job");
+    expect_status(tags[13], STATUS_PAYLOAD_ERROR);
+    expect_status(tags[14], STATUS_PAYLOAD_ERROR);
+    expect_matches(tags[15], 2);
+    check_engine_status();
+  endtask
+
+  task automatic test_random();
+    planned_segment plans[2][$];
+    planned_segment plan;
+    int ids[$];
+    int uncertain = 0;
+    for (int round = 0; round < 2; round++) begin
+      byte_queue letters;
+      int node_total = 48 + stimulus.below(140);
+      int_queue successors;
+      graph.clear();
+      while (letters.size() < 20) begin
+        byte unsigned value = 8'(stimulus.below(256));
+        if (!graph.alphabet[value]) begin
+          graph.alphabet[value] = 1'b1;
+          letters.push_back(value);
+        end
+      end
+      for (int c = 0; c < ((round == 0) ? 11 : 63); c++) begin
+        bit [255:0] members = '0;
+        foreach (letters[i]) members[letters[i]] = (stimulus.below(100) < 30);
+        void'(graph.class_for(members | (256'd1 << c)));
+      end
+
+      // the second round scatters its nodes over all rows
+      ids.delete();
+      while (ids.size() < node_total) begin
+        int node = (round == 0) ? ids.size() : stimulus.below(1024);
+        bit seen = 1'b0;
+        foreach (ids[k]) if (ids[k] == node) seen = 1'b1;
+        if (!seen) ids.push_back(node);
+      end
+      foreach (ids[n]) begin
+        int count_field;
+        int pick = stimulus.below(100);
+        int present = (pick < 25) ? 0 : (pick < 65) ? 1 : (pick < 85) ? 2 : (pick < 93) ? 3 : 4;
+        successors.delete();
+        for (int s = 0; s < present; s++) successors.push_back(ids[stimulus.below(node_total)]);
+        count_field = (present == 4 && stimulus.below(2) == 1) ? 5 + stimulus.below(3) : present;
+        graph.node[ids[n]] = graph.node_word(stimulus.below(graph.class_total), stimulus.below(100) < 20,
+                                             stimulus.below(4096), successors, count_field);
+      end
+      for (int i = 0; i < 1 + stimulus.below(10); i++) begin
+        int node = ids[stimulus.below(node_total)];
+        bit seen = 1'b0;
+        foreach (graph.start[k]) if (graph.start[k] == node) seen = 1'b1;
+        if (!seen) graph.start.push_back(node);
+      end
+      ring_gap_percent = 20;
+      load_graph();
+      ring_gap_percent = 0;
+
+      // jobs of each context in order, the two contexts mixed at random
+      for (int j = 0; j < 12; j++) begin
+        int context_index = stimulus.below(2);
+        int length = (stimulus.below(5) == 0) ? stimulus.below(8) : stimulus.below(900);
+        byte_queue text = stimulus.bytes(length, letters);
+        bit anchored = (stimulus.below(4) == 0);
+        bit [15:0] tag = source.new_tag(stimulus.below(3));
+        int start = 0;
+        do begin
+          int size = (stimulus.below(6) == 0) ? stimulus.below(513) : 1 + stimulus.below(300);
+          plan = new();
+          plan.context_index = context_index;
+          plan.tag = tag;
+          plan.first = (start == 0);
+          plan.last = (start + size >= length);
+          plan.anchored = anchored;
+          plan.payload = stimulus.slice(text, start, size);
+          plans[context_index].push_back(plan);
+          start += size;
+        end while (start < length);
+      end
+      source_gap_percent = stimulus.below(40);
+      sink_ready_percent = 40 + stimulus.below(61);
+      bus_mode = BUS_RANDOM;
+      while (plans[0].size() > 0 || plans[1].size() > 0) begin
+        int pick = (plans[0].size() == 0) ? 1 : (plans[1].size() == 0) ? 0 : stimulus.below(2);
+        plan = plans[pick].pop_front();
+        source.segment(plan.context_index, plan.tag, plan.first, plan.last, plan.anchored, plan.payload);
+      end
+      wait_idle($sformatf("random round %0d", round));
+    end
+    foreach (model.jobs[i]) uncertain += model.jobs[i].hits.size() - model.jobs[i].certain_matches();
+    $display("note random: %0d of %0d jobs overflowed, %0d matches after an overflow", overflowed(), model.jobs.size(),
+             uncertain);
+    source_gap_percent = 0;
+    sink_ready_percent = 100;
+  endtask
+
+  function automatic int overflowed();
+    int count = 0;
+    foreach (model.jobs[i]) if (model.jobs[i].status[0]) count++;
+    return count;
+  endfunction
+
+  task automatic finish_test();
+    string reason;
+    wait_idle("end of test");
+    wait_cycles(200);
+    reason = model.final_check();
+    if (reason != "") fail(reason);
+    check_engine_status();
+    repeat (20) @(negedge ring_clk);
+    if (ring_frames.size() > 0) fail($sformatf("unexpected ring frame:%s", frame_text(ring_frames[0])));
+    if (records_seen == 0) fail("bench: no record was checked");
+    $display("note %s: %0d records (%0d matches, %0d closes), %0d credits, %0d ring accesses, %0d core resets",
+             test_name, records_seen, matches_seen, closes_seen, credits_checked, ring_accesses, core_resets);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    stimulus = new(seed);
+    startup();
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "partial": test_partial();
+      "loops": test_loops();
+      "matches": test_matches();
+      "anchored": test_anchored();
+      "contexts": test_contexts();
+      "core_reset": test_core_reset();
+      "ring": test_ring();
+      "backpressure": test_backpressure();
+      "segments": test_segments();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule
