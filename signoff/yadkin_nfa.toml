@@ -92,3 +92,9 @@ input_ns = [0.0, 0.55]
 name = "credit_out_*"
 modes = ["shift"]
 output_ns = [0.0, 0.5]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; functional use holds scan_en and test_mode low"

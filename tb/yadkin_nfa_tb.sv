@@ -330,15 +330,15 @@ module yadkin_nfa_tb;
   // beats waiting for the payload stream
   class segment_source;
     stream_beat queue[$];
-    int next_tag;
+    stimulus_random stimulus;
+    bit used_tags [bit [15:0]];
 
-    function new();
-      next_tag = 16'h0100;
-    endfunction
-
-    function bit [15:0] new_tag(int step);
-      next_tag += 1 + step;
-      return 16'(next_tag);
+    // full-width tags, never reused in a run
+    function bit [15:0] new_tag();
+      bit [15:0] tag;
+      do tag = 16'(stimulus.next()); while (used_tags.exists(tag));
+      used_tags[tag] = 1'b1;
+      return tag;
     endfunction
 
     function void segment(int context_index, bit [15:0] tag, bit first, bit last, bit anchored, byte_queue payload,
@@ -1131,11 +1131,48 @@ module yadkin_nfa_tb;
     ring_frames.delete();
   endtask
 
+  // Every start entry is followed by accesses with the same low address bits and by a job
+  // before it is read back, so an entry that takes another access's data shows.
+  task automatic start_entries_apart();
+    int_queue none;
+    int entries[$];
+    bit [15:0] tag;
+    logic [63:0] value;
+    logic [63:0] data;
+    byte_queue text;
+    for (int i = 0; i < 32; i++) begin
+      int node = 544 + (i * 7) % 32;
+      byte unsigned letter = "a" + i % 5;
+      graph.set_node(node, graph.char_range(letter, letter), 1'b1, 12'h600 + i, none);
+      entries.push_back(node);
+    end
+    graph.start = entries;
+    load_graph();
+
+    // same low address bits
+    for (int i = 0; i < 32; i++) begin
+      do value = {$urandom(), $urandom()} & 64'h3FFF_FFFF_FFFF_FFFF; while (value[9:0] == 10'(entries[i]));
+      config_write(16'd768 + 16'(i), value);
+      if (i % 2 == 0) config_write(ADDRESS_CLASS + 16'hE0 + 16'(i), {$urandom(), $urandom()});
+      else config_read(16'd768 + 16'(i), data);
+    end
+
+    // every entry fires on one of the first five bytes
+    tag = source.new_tag();
+    text = stimulus.text(60, SHORT_LETTERS);
+    stimulus.place(text, 0, "abcde");
+    source.job(stimulus.below(2), tag, text, 20);
+    wait_idle("job on 32 start entries");
+    foreach (entries[i]) expect_match(tag, i % 5, 12'h600 + i);
+    for (int i = 0; i < 32; i++) config_check(ADDRESS_START + 16'(i));
+    config_check(ADDRESS_START_COUNT);
+  endtask
+
   // tests
 
   task automatic test_workload();
-    bit [15:0] tag0 = source.new_tag(stimulus.below(3));
-    bit [15:0] tag1 = source.new_tag(stimulus.below(3));
+    bit [15:0] tag0 = source.new_tag();
+    bit [15:0] tag1 = source.new_tag();
     longint cycles;
     real per_byte;
     nfa_job job0;
@@ -1155,6 +1192,7 @@ module yadkin_nfa_tb;
     cycles = last_close_cycle - first_descriptor_cycle;
     per_byte = real'(cycles) / 3000.0;
     $display("FIGURE cycles_per_byte %0.3f", per_byte);
+    if (per_byte > 7.0) fail($sformatf("%0.3f cycles per byte with both contexts busy, over 7.0", per_byte));
     $display("note throughput: %0d cycles for 3000 bytes, %0d records", cycles, records_seen);
     job0 = job(tag0);
     job1 = job(tag1);
@@ -1164,8 +1202,8 @@ module yadkin_nfa_tb;
     // full load: both contexts with 32 active nodes, every bank read, through bus toggling
     graph.workload(16, WORKLOAD_LETTERS);
     load_graph();
-    tag0 = source.new_tag(stimulus.below(3));
-    tag1 = source.new_tag(stimulus.below(3));
+    tag0 = source.new_tag();
+    tag1 = source.new_tag();
     bus_mode = BUS_TOGGLE;
     first_descriptor_cycle = -1;
     source.pair(tag0, stimulus.text(768, WORKLOAD_LETTERS), tag1, stimulus.text(768, WORKLOAD_LETTERS), 256);
@@ -1184,7 +1222,7 @@ module yadkin_nfa_tb;
   endtask
 
   task automatic test_idle();
-    bit [15:0] tag = source.new_tag(stimulus.below(3));
+    bit [15:0] tag = source.new_tag();
     int records_before;
     graph.partial(WORKLOAD_LETTERS);
     load_graph();
@@ -1208,7 +1246,7 @@ module yadkin_nfa_tb;
 
     foreach (bus_mode_pick[i]) begin
       string window = (i == 0) ? "partial" : "partial_quiet";
-      tag = source.new_tag(stimulus.below(3));
+      tag = source.new_tag();
       bus_mode = bus_mode_pick[i];
       first_descriptor_cycle = -1;
       source.job(0, tag, stimulus.text(1280, WORKLOAD_LETTERS), 256);
@@ -1228,9 +1266,10 @@ module yadkin_nfa_tb;
   // loops whose successors share the node's bank
   task automatic test_loops();
     int_queue successors;
-    bit [15:0] tag0 = source.new_tag(stimulus.below(3));
-    bit [15:0] tag1 = source.new_tag(stimulus.below(3));
+    bit [15:0] tag0 = source.new_tag();
+    bit [15:0] tag1 = source.new_tag();
     longint cycles;
+    real per_byte;
     graph.clear();
     graph.use_letters(LOOP_LETTERS);
 
@@ -1279,7 +1318,9 @@ module yadkin_nfa_tb;
     source.pair(tag0, stimulus.text(768, LOOP_LETTERS), tag1, stimulus.text(768, LOOP_LETTERS), 256);
     wait_idle("loop-heavy graph");
     cycles = last_close_cycle - first_descriptor_cycle;
-    $display("FIGURE loop_cycles_per_byte %0.3f", real'(cycles) / 1536.0);
+    per_byte = real'(cycles) / 1536.0;
+    $display("FIGURE loop_cycles_per_byte %0.3f", per_byte);
+    if (per_byte > 7.0) fail($sformatf("%0.3f cycles per byte on the loop-heavy graph, over 7.0", per_byte));
     expect_status(tag0, 12'h000);
     expect_status(tag1, 12'h000);
     if (job(tag0).certain_matches() < 50) fail("bench: loop graph gives too few matches to show a lost node");
@@ -1332,8 +1373,8 @@ module yadkin_nfa_tb;
         places[k].push_back(p + 6);
       end
     end
-    tags[0] = source.new_tag(stimulus.below(3));
-    tags[1] = source.new_tag(stimulus.below(3));
+    tags[0] = source.new_tag();
+    tags[1] = source.new_tag();
     source.pair(tags[0], payloads[0], tags[1], payloads[1], 64, 48);
     wait_idle("eight rules, full rate");
     foreach (places[k]) begin
@@ -1344,8 +1385,8 @@ module yadkin_nfa_tb;
     expect_status(tags[0], 12'h000);
 
     sink_ready_percent = 20;
-    tags[2] = source.new_tag(stimulus.below(3));
-    tags[3] = source.new_tag(stimulus.below(3));
+    tags[2] = source.new_tag();
+    tags[3] = source.new_tag();
     source.pair(tags[2], payloads[1], tags[3], payloads[0], 100);
     wait_idle("eight rules, slow sink");
     sink_ready_percent = 100;
@@ -1361,15 +1402,15 @@ module yadkin_nfa_tb;
       graph.start.push_back(node);
     end
     load_graph();
-    tags[0] = source.new_tag(stimulus.below(3));
-    tags[1] = source.new_tag(stimulus.below(3));
+    tags[0] = source.new_tag();
+    tags[1] = source.new_tag();
     source.pair(tags[0], stimulus.text(64, MATCH_LETTERS), tags[1], stimulus.text(64, MATCH_LETTERS), 32);
     wait_idle("sixteen matches per step");
     expect_matches(tags[0], 16 * 64);
     sink_ready_percent = 35;
     source_gap_percent = 20;
-    tags[2] = source.new_tag(stimulus.below(3));
-    tags[3] = source.new_tag(stimulus.below(3));
+    tags[2] = source.new_tag();
+    tags[3] = source.new_tag();
     source.pair(tags[2], stimulus.text(40, MATCH_LETTERS), tags[3], stimulus.text(56, MATCH_LETTERS), 24);
     wait_idle("sixteen matches per step, slow sink");
     sink_ready_percent = 100;
@@ -1381,7 +1422,7 @@ module yadkin_nfa_tb;
     int post_rule;
     int host_rule;
     bit [15:0] tags[8];
-    foreach (tags[i]) tags[i] = source.new_tag(stimulus.below(3));
+    foreach (tags[i]) tags[i] = source.new_tag();
     graph.clear();
     foreach (anchored_texts[i]) graph.use_letters(anchored_texts[i]);
     get_rule = graph.literal("GET /", 12'h021);
@@ -1427,7 +1468,7 @@ module yadkin_nfa_tb;
       graph.start.push_back(512 + i);
     end
     foreach (start_count_pick[k]) begin
-      bit [15:0] tag = source.new_tag(stimulus.below(3));
+      bit [15:0] tag = source.new_tag();
       graph.start_count = start_count_pick[k];
       load_graph();
       source.segment(k % 2, tag, 1, 1, 0, stimulus.text_of("ab a"));
@@ -1458,8 +1499,8 @@ module yadkin_nfa_tb;
     load_graph();
     bus_mode = BUS_RANDOM;
 
-    tag0 = source.new_tag(stimulus.below(3));
-    tag1 = source.new_tag(stimulus.below(3));
+    tag0 = source.new_tag();
+    tag1 = source.new_tag();
     source.pair(tag0, stimulus.text(400, SHORT_LETTERS), tag1, stimulus.text(333, SHORT_LETTERS), 100, 37);
     wait_idle("two contexts on one graph");
     expect_match(tag0, 5, 12'h040);
@@ -1467,8 +1508,8 @@ module yadkin_nfa_tb;
 
     sink_ready_percent = 60;
     source_gap_percent = 25;
-    tag0 = source.new_tag(stimulus.below(3));
-    tag1 = source.new_tag(stimulus.below(3));
+    tag0 = source.new_tag();
+    tag1 = source.new_tag();
     source.pair(tag0, stimulus.text(150, SHORT_LETTERS), tag1, stimulus.text(290, SHORT_LETTERS), 29, 64);
     wait_idle("two contexts with back-pressure");
     sink_ready_percent = 100;
@@ -1480,7 +1521,7 @@ module yadkin_nfa_tb;
     bit ring_done = 1'b0;
     realtime response_time = 0;
     logic [63:0] data;
-    foreach (tags[i]) tags[i] = source.new_tag(stimulus.below(3));
+    foreach (tags[i]) tags[i] = source.new_tag();
     graph.workload(8, WORKLOAD_LETTERS);
     load_graph();
 
@@ -1559,12 +1600,12 @@ module yadkin_nfa_tb;
     // reset while the result stream is stalled
     source_flush_on_reset = 1'b1;
     sink_ready_percent = 0;
-    source.pair(tags[5], stimulus.text(400, WORKLOAD_LETTERS), source.new_tag(stimulus.below(3)),
+    source.pair(tags[5], stimulus.text(400, WORKLOAD_LETTERS), source.new_tag(),
                 stimulus.text(400, WORKLOAD_LETTERS), 200);
     wait_cycles(2500);
     core_reset_pulse(2, 1'b0, 0, '0, no_payload);
     sink_ready_percent = 100;
-    tags[5] = source.new_tag(stimulus.below(3));
+    tags[5] = source.new_tag();
     source.job(0, tags[5], stimulus.text(300, WORKLOAD_LETTERS), 128);
     wait_idle("job after a reset with a stalled sink");
     check_engine_status();
@@ -1574,7 +1615,7 @@ module yadkin_nfa_tb;
 
   task automatic test_ring();
     int_queue successors;
-    bit [15:0] tag = source.new_tag(stimulus.below(3));
+    bit [15:0] tag = source.new_tag();
     logic [63:0] data;
     logic [63:0] value;
     logic [15:0] words[$];
@@ -1630,7 +1671,7 @@ module yadkin_nfa_tb;
     // the new graph works
     graph.start.push_back(literal_start);
     load_graph();
-    tag = source.new_tag(stimulus.below(3));
+    tag = source.new_tag();
     source.job(1, tag, stimulus.text_of("abxyzzy xyzzyxyzzy e"), 8);
     wait_idle("job on the second graph");
     expect_match(tag, 6, 12'h058);
@@ -1726,7 +1767,7 @@ module yadkin_nfa_tb;
 
     // ring reset alone during an access, and an access in its first cycle after
     ring_back_to_back();
-    tag = source.new_tag(stimulus.below(3));
+    tag = source.new_tag();
     source.job(1, tag, stimulus.text(600, SHORT_LETTERS), 200);
     wait_payload(100);
     @(negedge ring_clk);
@@ -1772,6 +1813,7 @@ module yadkin_nfa_tb;
     ring_frames.delete();
 
     wait_idle("job across a ring reset");
+    start_entries_apart();
     check_engine_status();
   endtask
 
@@ -1779,7 +1821,7 @@ module yadkin_nfa_tb;
     int_queue successors;
     bit [15:0] tags[8];
     byte_queue text;
-    foreach (tags[i]) tags[i] = source.new_tag(stimulus.below(3));
+    foreach (tags[i]) tags[i] = source.new_tag();
 
     // full load with both streams pushing back
     graph.workload(16, WORKLOAD_LETTERS);
@@ -1838,11 +1880,11 @@ module yadkin_nfa_tb;
 
   task automatic test_segments();
     int_queue successors;
-    bit [15:0] tags[16];
+    bit [15:0] tags[18];
     int sizes[8] = '{1, 7, 8, 9, 512, 0, 63, 100};
     byte_queue text;
     int start;
-    foreach (tags[i]) tags[i] = source.new_tag(stimulus.below(3));
+    foreach (tags[i]) tags[i] = source.new_tag();
     graph.clear();
     graph.use_letters(SHORT_LETTERS);
     graph.start.push_back(graph.literal("abc", 12'h081));
@@ -1914,6 +1956,23 @@ module yadkin_nfa_tb;
     expect_status(tags[14], STATUS_PAYLOAD_ERROR);
     expect_matches(tags[15], 2);
     check_engine_status();
+
+    // a full buffer half behind a stalled result stream, and beats past a short length field
+    sink_ready_percent = 0;
+    text = stimulus.text(1600, SHORT_LETTERS);
+    source.segment(0, tags[16], 1, 0, 0, stimulus.slice(text, 0, 256));
+    source.segment(0, tags[16], 0, 0, 0, stimulus.slice(text, 256, 300), 16);
+    source.segment(1, tags[17], 1, 0, 0, stimulus.slice(text, 556, 512));
+    source.segment(0, tags[16], 0, 0, 0, stimulus.slice(text, 1068, 512));
+    source.segment(1, tags[17], 0, 0, 0, stimulus.slice(text, 100, 64), 0);
+    source.segment(0, tags[16], 0, 1, 0, stimulus.slice(text, 700, 200), 100);
+    source.segment(1, tags[17], 0, 1, 0, stimulus.slice(text, 300, 400), 8);
+    wait_cycles(3000);
+    sink_ready_percent = 100;
+    wait_idle("full buffer half");
+    expect_status(tags[16], STATUS_PAYLOAD_ERROR);
+    expect_status(tags[17], STATUS_PAYLOAD_ERROR);
+    check_engine_status();
   endtask
 
   task automatic test_random();
@@ -1973,7 +2032,7 @@ module yadkin_nfa_tb;
         int length = (stimulus.below(5) == 0) ? stimulus.below(8) : stimulus.below(900);
         byte_queue text = stimulus.bytes(length, letters);
         bit anchored = (stimulus.below(4) == 0);
-        bit [15:0] tag = source.new_tag(stimulus.below(3));
+        bit [15:0] tag = source.new_tag();
         int start = 0;
         do begin
           int size = (stimulus.below(6) == 0) ? stimulus.below(513) : 1 + stimulus.below(300);
@@ -2033,6 +2092,7 @@ module yadkin_nfa_tb;
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     stimulus = new(seed);
+    source.stimulus = stimulus;
     startup();
     case (test_name)
       "workload": test_workload();
