@@ -35,6 +35,18 @@ module nfa_crossbar
   assign ring_bank = ring_valid ? (BANKS'(1) << ring_node[2:0]) : '0;
 
   // round-robin arbiter per bank, the ring takes its bank outright
+  // The flop starts clear in simulation and feeds the assertions alone, so
+  // synthesis removes it. Assertions are checked once a reset has acted.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_arbiter
     logic [NUM_WORKERS-1:0] want;
     logic [NUM_WORKERS-1:0] after_last;
@@ -78,7 +90,7 @@ module nfa_crossbar
     assign bank_wd[bank] = ring_wdata;
 
     always_comb begin
-      if (rst_n) begin
+      if (rst_n & reset_seen) begin
         one_grant: assert ((bank_grant[bank] & (bank_grant[bank] - 1'b1)) == '0);
         ce_with_access: assert (~bank_ce[bank] | (|bank_grant[bank]) | ring_bank[bank]);
       end
@@ -124,7 +136,7 @@ module nfa_crossbar
   assign grant_all = ~(ring_valid & ring_conflict);
 
   always_comb begin
-    if (rst_n) begin
+    if (rst_n & reset_seen) begin
       group_banks_distinct: assert (grant_all == (&(worker_grant | ~request_valid)));
     end
   end

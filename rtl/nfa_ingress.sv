@@ -46,16 +46,34 @@ module nfa_ingress (
   assign drop_taken = beat_taken & ~in_payload & ~s_axis_tuser;
   assign payload_taken = beat_taken & in_payload;
 
-  // descriptor fields on the port
-  logic [15:0] port_length;
-  logic        port_context;
-  logic        port_over;
-  logic [6:0]  port_reserve;
+  // A waiting descriptor is copied here first and checked for space in the next
+  // cycle, because the port leaves too little of the cycle for the arithmetic.
+  // The beat stays on the port meanwhile, as ready is low.
+  logic        peek_valid;
+  logic [15:0] peek_length;
+  logic        peek_context;
+  logic        peek_user;
+  logic        peek_last;
+  logic        peek_over;
+  logic [6:0]  peek_reserve;
+  logic        peek_clock;
 
-  assign port_length = s_axis_tdata[31:16];
-  assign port_context = s_axis_tdata[32];
-  assign port_over = (|port_length[15:10]) | (port_length[9] & (|port_length[8:0]));
-  assign port_reserve = port_over ? HALF_WORDS : port_length[9:3] + {6'd0, |port_length[2:0]};
+  nfa_clock_gate u_peek_gate (
+    .clk       (clk),
+    .enable    (s_axis_tvalid & ~ready & ~in_payload),
+    .scan_en   (scan_en),
+    .gated_clk (peek_clock)
+  );
+
+  always_ff @(posedge peek_clock) begin
+    peek_length <= s_axis_tdata[31:16];
+    peek_context <= s_axis_tdata[32];
+    peek_user <= s_axis_tuser;
+    peek_last <= s_axis_tlast;
+  end
+
+  assign peek_over = (|peek_length[15:10]) | (peek_length[9] & (|peek_length[8:0]));
+  assign peek_reserve = peek_over ? HALF_WORDS : peek_length[9:3] + {6'd0, |peek_length[2:0]};
 
   // held descriptor and segment progress
   logic [15:0] descriptor_tag;
@@ -83,33 +101,46 @@ module nfa_ingress (
   logic [1:0]                         fits;
   logic [1:0]                         queue_room;
 
+  logic grant;
+  logic grant_pending;
+  logic last_taken;
   logic push;
   logic pending_dropped;
 
-  // payload beat
+  // payload beat, with the port only selecting between precomputed terms
   logic       word_in_range;
   logic       word_taken;
+  logic       beyond_reserve;
   logic       free_taken;
-  logic [6:0] next_index;
+  logic       free_taken_late;
+  logic [6:0] following_words;
+  logic       needs_free_now;
+  logic       needs_free_next;
   logic       needs_free;
+  logic [6:0] free_current;
+  logic       free_one;
+  logic       free_two;
+  logic       free_three;
   logic       spare_free;
-  logic [3:0] keep_count;
 
   assign word_in_range = ~segment_words[6];
   assign word_taken = payload_taken & word_in_range;
-  assign free_taken = word_taken & (segment_words >= descriptor_reserve);
-  assign next_index = word_taken ? segment_words + 7'd1 : segment_words;
-  assign needs_free = (next_index >= descriptor_reserve) & ~next_index[6];
-  assign spare_free = free_taken ? (free_words[descriptor_context] >= 7'd2) : (free_words[descriptor_context] != 7'd0);
+  assign beyond_reserve = segment_words >= descriptor_reserve;
+  assign free_taken = word_taken & beyond_reserve;
+  assign following_words = segment_words + 7'd1;
+  assign needs_free_now = beyond_reserve & ~segment_words[6];
+  assign needs_free_next = (following_words >= descriptor_reserve) & ~following_words[6];
+  assign needs_free = word_taken ? needs_free_next : needs_free_now;
 
-  always_comb begin
-    keep_count = 4'd0;
-    for (int lane = 0; lane < 8; lane++) begin
-      keep_count = keep_count + {3'd0, s_axis_tkeep[lane]};
-    end
-  end
+  // a word taken beyond the reservation leaves free_words one cycle late
+  assign free_current = free_words[descriptor_context];
+  assign free_one = free_current != 7'd0;
+  assign free_two = free_current >= 7'd2;
+  assign free_three = free_current >= 7'd3;
+  assign spare_free = free_taken ? (free_taken_late ? free_three : free_two)
+                                 : (free_taken_late ? free_two : free_one);
 
-  // segment end, one cycle after the last beat with its buffer write
+  // segment end, two cycles after the last beat once its byte count is in
   logic [6:0] final_words;
   logic [6:0] consumed_words;
   logic [6:0] returned_words;
@@ -120,7 +151,16 @@ module nfa_ingress (
   assign returned_words = consumed_words - final_words;
   assign segment_error = (descriptor_length != {6'd0, segment_bytes}) | segment_overrun;
 
-  // space check, with releases and returned words counted from the next cycle
+  // Released words come from the segment queue head through step control, so
+  // they are counted one cycle late to keep that path off the space adder.
+  logic [1:0]      released_valid;
+  logic [1:0][6:0] released_words;
+
+  always_ff @(posedge clk) begin
+    released_words <= release_words;
+  end
+
+  // space check on the copied descriptor, with releases and returned words counted from the next cycle
   for (genvar context_index = 0; context_index < CONTEXTS; context_index++) begin : gen_space
     logic [7:0] space_added;
     logic [7:0] space_taken;
@@ -128,26 +168,29 @@ module nfa_ingress (
     assign push_to[context_index] = push & (descriptor_context == context_index);
     assign pop_from[context_index] = seg_pop[context_index] & seg_valid[context_index];
     assign fits[context_index] = (free_words[context_index] == HALF_WORDS)
-                               | ((port_length[15:10] == 6'd0) & (port_length[9:0] <= {free_words[context_index], 3'b000}));
+                               | ((peek_length[15:10] == 6'd0) & (peek_length[9:0] <= {free_words[context_index], 3'b000}));
     assign queue_room[context_index] = ({1'b0, queue_count[context_index]} + {3'd0, push_to[context_index]}) < 4'd4;
 
     assign space_added = {1'b0, free_words[context_index]}
-                       + (release_valid[context_index] ? {1'b0, release_words[context_index]} : 8'd0)
+                       + (released_valid[context_index] ? {1'b0, released_words[context_index]} : 8'd0)
                        + (push_to[context_index] ? {1'b0, returned_words} : 8'd0);
-    assign space_taken = (descriptor_taken & ~s_axis_tlast & (port_context == context_index)) ? {1'b0, port_reserve}
-                       : (free_taken & (descriptor_context == context_index)) ? 8'd1
+    assign space_taken = (grant_pending & ~peek_last & (peek_context == context_index)) ? {1'b0, peek_reserve}
+                       : (free_taken_late & (descriptor_context == context_index)) ? 8'd1
                        : 8'd0;
     assign free_next[context_index] = 7'(space_added - space_taken);
   end
 
-  // a descriptor is checked for space while ready is low and taken in the next
-  // cycle, so ready comes from a flop and never waits on the length compare
+  // A descriptor is granted from the copy while ready is low and taken in the
+  // next cycle, where its space is reserved. Beats without tuser are not copied
+  // first, they are only dropped.
+  assign grant = peek_valid & peek_user & fits[peek_context] & queue_room[peek_context];
+
   always_comb begin
     if (!in_payload) begin
       if (descriptor_taken) begin
-        ready_next = ~s_axis_tlast & ((port_length != 16'd0) | (free_words[port_context] != 7'd0));
+        ready_next = ~s_axis_tlast & ((peek_length != 16'd0) | (free_words[peek_context] != 7'd0));
       end else begin
-        ready_next = s_axis_tvalid & ~s_axis_tready & (~s_axis_tuser | (fits[port_context] & queue_room[port_context]));
+        ready_next = ~ready & ((s_axis_tvalid & ~s_axis_tuser) | grant);
       end
     end else begin
       if (payload_taken & s_axis_tlast) begin
@@ -163,9 +206,13 @@ module nfa_ingress (
     if (!rst_n) begin
       ready <= 1'b0;
       in_payload <= 1'b0;
+      peek_valid <= 1'b0;
+      grant_pending <= 1'b0;
+      released_valid <= '0;
+      free_taken_late <= 1'b0;
+      last_taken <= 1'b0;
       push <= 1'b0;
       pending_dropped <= 1'b0;
-      dropped_beats <= 16'd0;
       pb_wr_en <= 1'b0;
       write_pointer <= '0;
       free_words <= {HALF_WORDS, HALF_WORDS};
@@ -174,7 +221,12 @@ module nfa_ingress (
       queue_tail <= '0;
     end else begin
       ready <= ready_next;
-      push <= (descriptor_taken | payload_taken) & s_axis_tlast;
+      peek_valid <= s_axis_tvalid & ~ready & ~in_payload;
+      grant_pending <= ~ready & ~in_payload & grant;
+      released_valid <= release_valid;
+      free_taken_late <= free_taken;
+      last_taken <= (descriptor_taken | payload_taken) & s_axis_tlast;
+      push <= last_taken;
       pb_wr_en <= word_taken;
       free_words <= free_next;
 
@@ -190,10 +242,6 @@ module nfa_ingress (
         pending_dropped <= 1'b0;
       end
 
-      if (drop_taken & ~&dropped_beats) begin
-        dropped_beats <= dropped_beats + 16'd1;
-      end
-
       for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
         if (push_to[context_index]) begin
           write_pointer[context_index] <= write_pointer[context_index] + final_words[5:0];
@@ -204,6 +252,24 @@ module nfa_ingress (
         end
         queue_count[context_index] <= queue_count[context_index] + {2'd0, push_to[context_index]} - {2'd0, pop_from[context_index]};
       end
+    end
+  end
+
+  // dropped beats, counted behind a gate so the port only drives its enable
+  logic dropped_clock;
+
+  nfa_clock_gate u_dropped_gate (
+    .clk       (clk),
+    .enable    (drop_taken | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (dropped_clock)
+  );
+
+  always_ff @(posedge dropped_clock) begin
+    if (!rst_n) begin
+      dropped_beats <= 16'd0;
+    end else if (~&dropped_beats) begin
+      dropped_beats <= dropped_beats + 16'd1;
     end
   end
 
@@ -219,14 +285,14 @@ module nfa_ingress (
 
   always_ff @(posedge descriptor_clock) begin
     descriptor_tag <= s_axis_tdata[15:0];
-    descriptor_length <= port_length;
-    descriptor_context <= port_context;
+    descriptor_length <= s_axis_tdata[31:16];
+    descriptor_context <= s_axis_tdata[32];
     descriptor_first <= s_axis_tdata[33];
     descriptor_last <= s_axis_tdata[34];
     descriptor_anchored <= s_axis_tdata[35];
     descriptor_dropped <= pending_dropped;
-    descriptor_reserve <= s_axis_tlast ? 7'd0 : port_reserve;
-    descriptor_start <= write_pointer[port_context];
+    descriptor_reserve <= peek_last ? 7'd0 : peek_reserve;
+    descriptor_start <= write_pointer[peek_context];
   end
 
   // segment counters
@@ -240,18 +306,37 @@ module nfa_ingress (
   );
 
   always_ff @(posedge segment_clock) begin
-    if (descriptor_taken) begin
+    if (!in_payload) begin
       segment_words <= 7'd0;
-      segment_bytes <= 10'd0;
       segment_overrun <= 1'b0;
+    end else if (word_in_range) begin
+      segment_words <= following_words;
     end else begin
-      segment_words <= next_index;
-      if (word_in_range) begin
-        segment_bytes <= segment_bytes + {6'd0, keep_count};
-      end else begin
-        segment_overrun <= 1'b1;
-      end
+      segment_overrun <= 1'b1;
     end
+  end
+
+  // byte count, one cycle behind the beats
+  logic [7:0] write_keep;
+  logic [3:0] keep_count;
+  logic       bytes_clock;
+
+  always_comb begin
+    keep_count = 4'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      keep_count = keep_count + {3'd0, write_keep[lane]};
+    end
+  end
+
+  nfa_clock_gate u_bytes_gate (
+    .clk       (clk),
+    .enable    (descriptor_taken | pb_wr_en),
+    .scan_en   (scan_en),
+    .gated_clk (bytes_clock)
+  );
+
+  always_ff @(posedge bytes_clock) begin
+    segment_bytes <= pb_wr_en ? segment_bytes + {6'd0, keep_count} : 10'd0;
   end
 
   // payload buffer write
@@ -267,6 +352,7 @@ module nfa_ingress (
   always_ff @(posedge write_clock) begin
     pb_wr_addr <= {descriptor_context, descriptor_start + segment_words[5:0]};
     pb_wr_data <= s_axis_tdata;
+    write_keep <= s_axis_tkeep;
   end
 
   // segment queues
@@ -313,6 +399,25 @@ module nfa_ingress (
     assign seg_anchored[context_index] = head_entry[2];
     assign seg_error[context_index] = head_entry[1];
     assign seg_dropped[context_index] = head_entry[0];
+  end
+
+  // The flop starts clear in simulation and feeds the assertions alone, so
+  // synthesis removes it. Assertions are checked once a reset has acted.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // a granted descriptor is the beat held on the port, so it is taken next
+  always_comb begin
+    if (rst_n & reset_seen) begin
+      grant_taken: assert (grant_pending == descriptor_taken);
+    end
   end
 
 endmodule

@@ -40,24 +40,45 @@ module nfa_result_queue
   logic [COUNT_BITS-1:0] reserved_next;
   logic [COUNT_BITS-1:0] unused;
   logic [COUNT_BITS-1:0] unused_next;
-  logic [COUNT_BITS-1:0] released_count;
   logic                  drain;
   logic                  reserve_clock;
 
+  // Matches decide late, so they only pick one of the finished sums, as the
+  // pop does after them. The picks are written as gates so that synthesis
+  // does not fold the sums back into one adder behind the select.
+  logic [COUNT_BITS-1:0]                  resolved_count;
+  logic [COUNT_BITS-1:0]                  matched_count;
+  logic [COUNT_BITS-1:0]                  reserved_base;
+  logic [NUM_WORKERS:0][COUNT_BITS-1:0]   reserved_held;
+  logic [NUM_WORKERS:0][COUNT_BITS-1:0]   reserved_loaded;
+  logic [COUNT_BITS-1:0]                  held_next;
+  logic [COUNT_BITS-1:0]                  loaded_next;
+
   always_comb begin
     unused_next = COUNT_BITS'(NUM_WORKERS);
-    released_count = '0;
+    resolved_count = '0;
+    matched_count = '0;
     for (int worker = 0; worker < NUM_WORKERS; worker++) begin
       unused_next = unused_next - COUNT_BITS'(token_valid[worker]);
-      released_count = released_count + COUNT_BITS'(resolve_valid[worker] & !match_valid[worker]);
+      resolved_count = resolved_count + COUNT_BITS'(resolve_valid[worker]);
+      matched_count = matched_count + COUNT_BITS'(resolve_valid[worker] & match_valid[worker]);
     end
   end
 
-  // the pop decides late, so it only selects between two finished sums
-  logic [COUNT_BITS-1:0] reserved_base;
+  assign reserved_base = reserved + COUNT_BITS'(close_valid) - resolved_count - COUNT_BITS'(drain) - unused;
 
-  assign reserved_base = reserved + COUNT_BITS'(close_valid) - released_count - COUNT_BITS'(drain) - unused;
-  assign reserved_next = issue_load ? reserved_base + COUNT_BITS'(NUM_WORKERS) : reserved_base;
+  always_comb begin
+    held_next = '0;
+    loaded_next = '0;
+    for (int matched = 0; matched <= NUM_WORKERS; matched++) begin
+      reserved_held[matched] = reserved_base + COUNT_BITS'(matched);
+      reserved_loaded[matched] = reserved_base + COUNT_BITS'(matched + NUM_WORKERS);
+      held_next = held_next | ({COUNT_BITS{matched_count == COUNT_BITS'(matched)}} & reserved_held[matched]);
+      loaded_next = loaded_next | ({COUNT_BITS{matched_count == COUNT_BITS'(matched)}} & reserved_loaded[matched]);
+    end
+  end
+
+  assign reserved_next = ({COUNT_BITS{issue_load}} & loaded_next) | ({COUNT_BITS{~issue_load}} & held_next);
   assign reserve_ok = 32'(reserved) + NUM_WORKERS <= DEPTH;
   assign close_ok = 32'(reserved) < DEPTH;
 
@@ -81,7 +102,6 @@ module nfa_result_queue
   // staging fifo, up to one match per worker and one close record per cycle
   logic [SOURCES-1:0]                  source_valid;
   logic [SOURCES-1:0][ENTRY_WIDTH-1:0] source_entry;
-  logic [SOURCES-1:0][INDEX_BITS-1:0]  source_slot;
   logic [COUNT_BITS-1:0]               written;
   logic [INDEX_BITS-1:0]               stage_head;
   logic [INDEX_BITS-1:0]               stage_tail;
@@ -101,14 +121,40 @@ module nfa_result_queue
     wrap = (32'(index) >= DEPTH) ? INDEX_BITS'(32'(index) - DEPTH) : index[INDEX_BITS-1:0];
   endfunction
 
+  // The k-th record of a cycle goes to the k-th entry after the tail. The late
+  // match valids only select among slots and sums built from flops.
+  logic [SOURCES-1:0]                  slot_valid;
+  logic [SOURCES-1:0][ENTRY_WIDTH-1:0] slot_entry;
+  logic [INDEX_BITS-1:0]               tail_next;
+  logic [COUNT_BITS-1:0]               count_next;
+
   always_comb begin
     logic [COUNT_BITS-1:0] running;
     running = '0;
+    slot_entry = '0;
     for (int source = 0; source < SOURCES; source++) begin
-      source_slot[source] = wrap({1'b0, stage_tail} + (INDEX_BITS+1)'(running));
+      for (int slot = 0; slot < SOURCES; slot++) begin
+        if (source_valid[source] & (running == COUNT_BITS'(slot))) begin
+          slot_entry[slot] = slot_entry[slot] | source_entry[source];
+        end
+      end
       running = running + COUNT_BITS'(source_valid[source]);
     end
     written = running;
+    for (int slot = 0; slot < SOURCES; slot++) begin
+      slot_valid[slot] = written > COUNT_BITS'(slot);
+    end
+  end
+
+  always_comb begin
+    tail_next = '0;
+    count_next = '0;
+    for (int added = 0; added <= SOURCES; added++) begin
+      tail_next = tail_next | ({INDEX_BITS{written == COUNT_BITS'(added)}}
+                               & wrap({1'b0, stage_tail} + (INDEX_BITS+1)'(added)));
+      count_next = count_next | ({COUNT_BITS{written == COUNT_BITS'(added)}}
+                                 & (stage_count - COUNT_BITS'(drain) + COUNT_BITS'(added)));
+    end
   end
 
   nfa_clock_gate u_stage_gate (
@@ -125,24 +171,27 @@ module nfa_result_queue
       stage_count <= '0;
     end else begin
       stage_head <= drain ? wrap({1'b0, stage_head} + 1'b1) : stage_head;
-      stage_tail <= wrap({1'b0, stage_tail} + (INDEX_BITS+1)'(written));
-      stage_count <= stage_count + written - COUNT_BITS'(drain);
+      stage_tail <= tail_next;
+      stage_count <= count_next;
     end
   end
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
+    logic [INDEX_BITS-1:0]  distance;
     logic                   take;
     logic [ENTRY_WIDTH-1:0] data;
     logic                   entry_clock;
     logic [ENTRY_WIDTH-1:0] entry_value;
 
+    assign distance = wrap((INDEX_BITS+1)'(entry + DEPTH) - {1'b0, stage_tail});
+
     always_comb begin
       take = 1'b0;
       data = '0;
-      for (int source = 0; source < SOURCES; source++) begin
-        if (source_valid[source] & (source_slot[source] == entry)) begin
-          take = 1'b1;
-          data = data | source_entry[source];
+      for (int slot = 0; slot < SOURCES; slot++) begin
+        if (distance == INDEX_BITS'(slot)) begin
+          take = slot_valid[slot];
+          data = slot_entry[slot];
         end
       end
     end
@@ -272,8 +321,20 @@ module nfa_result_queue
     out_data <= read_data;
   end
 
+  // The flop starts clear in simulation and feeds the assertions alone, so
+  // synthesis removes it. Assertions are checked once a reset has acted.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_comb begin
-    if (rst_n) begin
+    if (rst_n & reset_seen) begin
       staging_room: assert (32'(stage_count) + 32'(written) <= DEPTH);
       reservation_bound: assert (32'(reserved) <= DEPTH);
       record_reserved: assert (32'(stage_count) <= 32'(reserved));

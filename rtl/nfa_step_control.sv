@@ -364,6 +364,18 @@ module nfa_step_control
     end
   end
 
+  // The flop starts clear in simulation and feeds the assertions alone, so
+  // synthesis removes it. Assertions are checked once a reset has acted.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar context_index = 0; context_index < 2; context_index++) begin : gen_context
     logic        open;
     logic        discard;
@@ -498,7 +510,14 @@ module nfa_step_control
       end
     end
 
-    // job registers
+    // job registers, with both sums ready before the late step select, which
+    // is written as gates so that synthesis keeps two adders
+    logic [15:0] offset_stepped;
+    logic [15:0] offset_forwarded;
+
+    assign offset_stepped = offset[context_index] + 16'd1;
+    assign offset_forwarded = offset[context_index] + {6'd0, remaining};
+
     assign job_update = open | discard_close | step_done | fast_forward | resume | reopen | overflow[context_index];
 
     nfa_clock_gate u_job_gate (
@@ -519,10 +538,8 @@ module nfa_step_control
         job_status <= 3'b010;
         job_offset_count <= '0;
       end else begin
-        if (step_done) begin
-          job_offset_count <= offset[context_index] + 16'd1;
-        end else if (fast_forward) begin
-          job_offset_count <= offset[context_index] + {6'd0, remaining};
+        if (step_done | fast_forward) begin
+          job_offset_count <= ({16{step_done}} & offset_stepped) | ({16{~step_done}} & offset_forwarded);
         end
         job_status <= status[context_index]
                                | {1'b0, reopen | (resume & seg_error[context_index]), overflow[context_index]};
@@ -636,7 +653,7 @@ module nfa_step_control
     assign busy[context_index] = (state[context_index] != IDLE) | seg_valid[context_index];
 
     always_comb begin
-      if (rst_n) begin
+      if (rst_n & reset_seen) begin
         step_barrier_clean: assert (~swap[context_index] | ~issue_request[context_index]);
         single_byte: assert (~(fetch_return[context_index] & byte_valid[context_index]));
       end

@@ -141,6 +141,18 @@ module nfa_visited_filter
   logic [1:0][BANKS-1:0] check;
   logic [1:0][BANKS-1:0] fresh;
 
+  // The flop starts clear in simulation and feeds the assertions alone, so
+  // synthesis removes it. Assertions are checked once a reset has acted.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar context_index = 0; context_index < 2; context_index++) begin : gen_context
     for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
       logic                 push_first;
@@ -223,7 +235,7 @@ module nfa_visited_filter
       assign fresh[context_index][bank] = check[context_index][bank] & ~slice[head_row];
 
       always_comb begin
-        if (rst_n) begin
+        if (rst_n & reset_seen) begin
           no_clear_in_check: assert (~(clear[context_index] & check[context_index][bank]));
         end
       end

@@ -114,7 +114,10 @@ module nfa_worker
   // e3 node word
   logic        node_valid;
   logic        node_context;
-  logic [61:0] node_word;
+  logic [42:0] node_links;
+  logic [12:0] node_rule;
+  logic [7:0]  class_high;
+  logic [7:0]  class_low;
   logic        node_state_clock;
   logic        node_data_clock;
 
@@ -141,37 +144,50 @@ module nfa_worker
   );
 
   always_ff @(posedge node_data_clock) begin
-    node_word <= return_word;
+    node_links <= return_word[42:0];
+    node_rule <= return_word[61:49];
     node_context <= read_context;
+    class_high <= 8'b1 << return_word[48:46];
+    class_low <= 8'b1 << return_word[45:43];
   end
 
-  // class test and successor unpack
-  logic [5:0]            class_index;
+  // class test and successor unpack, from a class index decoded as it is
+  // loaded and with the context selected last, because fire is the late signal
+  logic [1:0]            class_hit;
   logic [2:0]            count;
   logic [SUCCESSORS-1:0] count_mask;
   logic                  fire;
   logic                  move;
   logic [SUCCESSORS-1:0] fresh_valid;
 
-  assign class_index = node_word[48:43];
-  assign count = node_word[42:40];
+  always_comb begin
+    for (int context_index = 0; context_index < 2; context_index++) begin
+      class_hit[context_index] = 1'b0;
+      for (int high = 0; high < 8; high++) begin
+        class_hit[context_index] = class_hit[context_index]
+                                 | (class_high[high] & (|(class_low & class_vector[context_index][8*high +: 8])));
+      end
+    end
+  end
+
+  assign count = node_links[42:40];
   assign count_mask[0] = |count;
   assign count_mask[1] = count[2] | count[1];
   assign count_mask[2] = count[2] | (count[1] & count[0]);
   assign count_mask[3] = count[2];
-  assign fire = node_valid & class_vector[node_context][class_index];
+  assign fire = node_valid & (node_context ? class_hit[1] : class_hit[0]);
   assign move = ~hold & node_valid;
 
   for (genvar index = 0; index < SUCCESSORS; index++) begin : gen_unpack
-    assign fired_node[index] = node_word[NODE_WIDTH*index +: NODE_WIDTH];
+    assign fired_node[index] = node_links[NODE_WIDTH*index +: NODE_WIDTH];
   end
 
   assign fired_valid = fire ? count_mask : '0;
   assign fresh_valid = fired_valid & ~fired_duplicate;
 
   assign resolve_valid = move;
-  assign match_valid = move & fire & node_word[49];
-  assign match_rule = node_word[61:50];
+  assign match_valid = move & fire & node_rule[0];
+  assign match_rule = node_rule[12:1];
   assign match_context = node_context;
 
   // e4 successor offer and its spare
@@ -297,8 +313,20 @@ module nfa_worker
     end
   end
 
+  // The flop starts clear in simulation and feeds the assertions alone, so
+  // synthesis removes it. Assertions are checked once a reset has acted.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_comb begin
-    if (rst_n & move) begin
+    if (rst_n & reset_seen & move) begin
       latency_check: assert (node_delayed | (node_age == 4'd3));
     end
   end

@@ -222,6 +222,18 @@ module nfa_worklist
   end
 
   // per-context list state and e6 append
+  // The flop starts clear in simulation and feeds the assertions alone, so
+  // synthesis removes it. Assertions are checked once a reset has acted.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar context_index = 0; context_index < 2; context_index++) begin : gen_context
     logic [3:0]                             added;
     logic [BANKS-1:0][5:0]                  position;
@@ -325,7 +337,7 @@ module nfa_worklist
     end
 
     always_comb begin
-      if (rst_n) begin
+      if (rst_n & reset_seen) begin
         no_append_at_open: assert (~(job_clear[context_index] & (|new_valid[context_index])));
         no_pop_at_swap: assert (~(swap[context_index] & pop_here));
       end
