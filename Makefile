@@ -1,0 +1,82 @@
+FLOW_HOME ?= /opt/orfs/flow
+
+BUILD = $(CURDIR)/build/flow
+RESULTS = $(BUILD)/results/asap7/yadkin_nfa/base
+REPORTS = $(BUILD)/reports/asap7/yadkin_nfa/base
+VIEWS = $(BUILD)/views
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD)
+OPENROAD = openroad -no_init -no_splash -threads 8 -exit
+
+.PHONY: synth floorplan place cts route final views ci-flow check-flow check-floorplan \
+  check-floorplan-bad layout-image clean-flow
+
+# flow stages, each saved under build/flow so that a stage restarts from the one before
+synth:
+	$(ORFS) synth
+	$(OPENROAD) scripts/report_synth.tcl | tee $(REPORTS)/synth_summary.txt
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# Hand-off views. Each timing view is written in a session of its own, since
+# with both corners loaded the fast view would take the slow clock-to-output.
+views: final
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
+	cp constraints/yadkin_nfa_func.sdc constraints/yadkin_nfa_shift.sdc $(VIEWS)/
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(RESULTS)/yadkin_nfa.lef $(RESULTS)/yadkin_nfa_slow.lib $(RESULTS)/yadkin_nfa_fast.lib $(VIEWS)/
+
+# continuous integration: synthesis through global placement, then its checks
+ci-flow:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-flow CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+	FLOORPLAN_ODB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check-flow:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_func \
+	  CHECK_SDC=$(CURDIR)/constraints/yadkin_nfa_func.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_shift \
+	  CHECK_SDC=$(CURDIR)/constraints/yadkin_nfa_shift.sdc
+
+check-floorplan:
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# the check must fail on a settings copy whose east bank column faces the die edge
+check-floorplan-bad:
+	FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_orientation.mk $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD)/check_floorplan_bad.log; test $$? -ne 0
+	grep -q "FAIL: settings: east bank column MY" $(BUILD)/check_floorplan_bad.log
+	grep -q "FAIL: gen_bank.*u_sram R0, pins face west" $(BUILD)/check_floorplan_bad.log
+
+layout-image:
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# the README's test command: function checks, then the flow through global placement and its checks
+SIGNOFF = signoff run signoff/yadkin_nfa.toml
+
+.PHONY: ci
+ci:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
+	$(MAKE) --no-print-directory ci-flow
+	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb -j 8 --out build/ci/early
+	$(MAKE) --no-print-directory check-floorplan-bad

@@ -1,0 +1,84 @@
+export DESIGN_NAME = yadkin_nfa
+export DESIGN_NICKNAME = yadkin_nfa
+export PLATFORM = asap7
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))")
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+export SDC_FILE = $(PROJECT_DIR)/constraints/yadkin_nfa_func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# the flow times scan_en as a free input, so that scan paths get hold repair
+export TEST_PORTS_FREE = 1
+
+export NUM_CORES = 8
+
+# libraries
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+MACROS = fakeram7_128x64 fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The boundary's driving cell is an RVT buffer, so its library is read but
+# its cells are never used.
+DRIVER_LIB_SLOW = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+DRIVER_LIB_FAST = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(DRIVER_LIB_SLOW)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(DRIVER_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(DRIVER_LIB_FAST)
+
+# The platform bars scan flops and clock gates, which the design needs, and
+# overwrites this list unless it is an override.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R
+export DONT_USE_CELLS
+
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE :=
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export TARGET_UTILIZATION = 0.52
+export CORE_ASPECT_RATIO = 1.3
+export CORE_MARGIN = 2.16
+export SCAN_FLOP_AREA = 0.36
+export PLACEMENT_GROWTH = 0.05
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export BANK_CHANNEL_WIDTH = 70
+export WEST_BANK_ORIENTATION = MY
+export EAST_BANK_ORIENTATION = R0
+export WEST_ZONE_ORIENTATION = R0
+export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export SCAN_CHAINS = 16
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# final
+export SKIP_REPORT_METRICS = 1

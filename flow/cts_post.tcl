@@ -1,0 +1,133 @@
+set block [ord::get_db_block]
+
+# Each SRAM clock pin gets a buffer beside it, driven from the input of the
+# nearest leaf buffer of the register tree, so it sits as deep in the tree as
+# the registers around it.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match "clkbuf*" [$inst getName]] || [$inst findITerm Y] eq "NULL"} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match "SDF*" [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+set hung 0
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm old_net
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set best 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  set name "sram_clock_buffer_$hung"
+  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  incr hung
+}
+puts "clock tree: $hung SRAM clock pins hung on the register tree"
+global_connect
+
+# Port budgets follow the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+estimate_parasitics -placement
+
+# A clock gate enabled from a port clocks ahead of its registers, while the
+# port budget counts from the mean arrival. Buffers ahead of the gate move the
+# gate and its registers together until they straddle the mean.
+proc slow_arrival {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals clk slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $arrivals clk slow]]
+}
+
+proc registers_behind {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match "SDF*" [[$load getMaster] getName]]} {
+        lappend found [get_pins -of_objects [get_cells [$load getName]] -filter "name == CLK"]
+      } elseif {[string match "BUF*" [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set mean [mean_clock_arrival clk slow]
+set delay_buffer BUFx4_ASAP7_75t_L
+set buffer_delay 12.0
+set inserted 0
+set gates [get_cells -filter "ref_name =~ ICG*" *]
+set enables [get_pins -of_objects $gates -filter "name == ENA"]
+set port_paths [find_timing_paths -from [get_ports {s_axis_* m_axis_tready credit_in_*}] -to $enables \
+  -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+foreach path $port_paths {
+  set enable [get_property $path endpoint]
+  set gate [sta::sta_to_db_inst [get_cells -of_objects $enable]]
+  set gate_clock [get_pins -of_objects [get_cells -of_objects $enable] -filter "name == CLK"]
+  set arrivals [lsearch -all -inline -not [lmap pin [registers_behind $gate] {slow_arrival $pin}] ""]
+  set gate_arrival [slow_arrival $gate_clock]
+  if {[llength $arrivals] == 0 || $gate_arrival eq ""} continue
+  set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set shift [expr {$mean - ($gate_arrival + $register_arrival) / 2}]
+  set count [expr {int(round($shift / $buffer_delay))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set clock_pin [$gate findITerm CLK]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] "gate_delay_${inserted}"]
+    set net [odb::dbNet_create $block "gate_delay_${inserted}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm Y] connect $net
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr inserted
+  }
+  puts [format "port gate %s: gate %.1f, registers %.1f, mean %.1f ps, %d delay buffers" \
+    [$gate getName] $gate_arrival $register_arrival $mean $count]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+
+# setup and hold at both corners
+repair_timing_helper
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

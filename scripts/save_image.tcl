@@ -1,0 +1,16 @@
+# layout picture of a stage's database, for the run record; the supply straps
+# are dropped from this session's copy so that the cells show
+set results build/flow/results/asap7/yadkin_nfa/base
+set stage 3_place
+if {[info exists ::env(IMAGE_STAGE)]} {
+  set stage $::env(IMAGE_STAGE)
+}
+read_db $results/$stage.odb
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
+save_image -resolution 0.15 build/flow/$stage.png
