@@ -80,3 +80,8 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb -j 8 --out build/ci/early
 	$(MAKE) --no-print-directory check-floorplan-bad
+
+# the README's picture, scaled down from the placed database's
+.PHONY: readme-image
+readme-image: layout-image
+	convert $(BUILD)/3_place.png -resize 480x -colors 32 doc/layout.png

@@ -1008,6 +1008,15 @@ module yadkin_nfa_tb;
     end
   endtask
 
+  task automatic wait_idle_stream(int timeout = 20000);
+    int waited = 0;
+    while ((source.queue.size() > 0 || source_presenting) && waited < timeout) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= timeout) fail($sformatf("payload stream stalled with %0d beats unsent", source.queue.size()));
+  endtask
+
   task automatic wait_payload(int bytes, int timeout = 100000);
     int waited = 0;
     int target = ingress_payload_bytes + bytes;
@@ -1460,6 +1469,30 @@ module yadkin_nfa_tb;
     expect_match(tags[6], 4, 12'h023);
     expect_match(tags[7], 3, 12'h022);
 
+    // discarded segments, with and without the anchored flag, ahead of new jobs
+    foreach (tags[i]) tags[i] = source.new_tag();
+    source.segment(0, tags[0], 0, 1, 1, stimulus.text_of("GET /a"));
+    source.segment(0, tags[1], 1, 1, 0, stimulus.text_of("xx GET /"));
+    source.segment(1, tags[2], 0, 0, 1, stimulus.text_of("POST"));
+    source.segment(1, tags[2], 0, 1, 1, stimulus.text_of("Host: x"));
+    source.segment(1, tags[3], 1, 1, 1, stimulus.text_of("GET / GET /"));
+    source.segment(0, tags[4], 0, 1, 0, no_payload);
+    source.segment(0, tags[5], 1, 1, 1, stimulus.text_of(" POST"));
+    source.segment(1, tags[6], 0, 1, 1, no_payload);
+    source.segment(1, tags[7], 1, 1, 0, stimulus.text_of("a POST"));
+    wait_idle("jobs after discarded segments");
+    expect_status(tags[0], STATUS_PAYLOAD_ERROR);
+    expect_status(tags[2], STATUS_PAYLOAD_ERROR);
+    expect_status(tags[4], STATUS_PAYLOAD_ERROR);
+    expect_status(tags[6], STATUS_PAYLOAD_ERROR);
+    expect_match(tags[1], 7, 12'h021);
+    expect_matches(tags[1], 1);
+    expect_match(tags[3], 4, 12'h021);
+    expect_matches(tags[3], 1);
+    expect_matches(tags[5], 0);
+    expect_match(tags[7], 5, 12'h022);
+    expect_matches(tags[7], 1);
+
     // a full start table; a start count over 32 acts as 32, and 0 leaves no active node
     graph.start.delete();
     for (int i = 0; i < 32; i++) begin
@@ -1703,6 +1736,23 @@ module yadkin_nfa_tb;
     clear_ring_status(2'b10);
     read_ring_status(2'b00);
 
+    // a response frame that meets a response is lost too, and the next access works
+    @(negedge ring_clk);
+    ring_stage('{16'h8000, 16'h0042, 16'h1111, 16'h2222, 16'h3333, 16'h4444});
+    ring_send('{request_header(1'b0, 0), 16'h0008});
+    ring_wait_frame(frame, got, 150);
+    if (!got) fail("read before a lost response frame: no response");
+    else check_response(frame, 1'b0, 16'h0008, '0, 0, data);
+    repeat (60) @(negedge ring_clk);
+    if (ring_frames.size() > 0)
+      fail($sformatf("a response frame that met a response came out:%s", frame_text(ring_frames[0])));
+    ring_frames.delete();
+    ring_staged_queue.delete();
+    read_ring_status(2'b10);
+    clear_ring_status(2'b11);
+    config_check(16'h0008);
+    read_ring_status(2'b00);
+
     // forwarding, one ring_clk cycle later with the same gaps
     ring_gap_percent = 40;
     for (int kind = 0; kind < 4; kind++) begin
@@ -1756,6 +1806,20 @@ module yadkin_nfa_tb;
     if (data != 64'h155) fail($sformatf("START[31] reads 0x%016h, expected 0x155", data));
     config_write(ADDRESS_START_COUNT, 64'hFFFF_FFFF_FFFF_FFC0 | 64'(model.start_count));
     config_check(ADDRESS_START_COUNT);
+
+    // every write response echoes all 64 bits written, whatever the address keeps
+    for (int i = 0; i < 4; i++) begin
+      logic [15:0] entry = ADDRESS_START + 16'(stimulus.below(32));
+      config_write(16'd992 + 16'(i), {$urandom(), $urandom()});
+      config_write(ADDRESS_CLASS + 16'hF8 + 16'(i), {$urandom(), $urandom()});
+      config_write(entry, {$urandom(), $urandom()});
+      config_write(ADDRESS_START_COUNT, {$urandom(), $urandom()});
+      config_check(16'd992 + 16'(i));
+      config_check(ADDRESS_CLASS + 16'hF8 + 16'(i));
+      config_check(entry);
+      config_check(ADDRESS_START_COUNT);
+    end
+    load_graph();
     for (int i = 0; i < 4; i++) begin
       config_write(16'd1020 + 16'(i), {$urandom(), $urandom()} & 64'h3FFF_FFFF_FFFF_FFFF);
       config_write(ADDRESS_CLASS + 16'hF0 + 16'(i), {$urandom(), $urandom()});
@@ -1973,6 +2037,46 @@ module yadkin_nfa_tb;
     expect_status(tags[16], STATUS_PAYLOAD_ERROR);
     expect_status(tags[17], STATUS_PAYLOAD_ERROR);
     check_engine_status();
+
+    // a half left with 1 to 3 free words
+    for (int spare = 1; spare <= 3; spare++) begin
+      nearly_full_half(spare % 2, spare, 1'b0);
+      nearly_full_half((spare + 1) % 2, spare, 1'b1);
+    end
+    check_engine_status();
+  endtask
+
+  // The head segment fills the result queue with matches behind a stalled sink,
+  // so its scan stops and no word of the half is released until the sink resumes.
+  task automatic nearly_full_half(int context_index, int spare, bit overrun);
+    bit [15:0] tag = source.new_tag();
+    byte_queue head;
+    int descriptors;
+    int bytes;
+    sink_ready_percent = 0;
+    repeat (200) head.push_back("e");
+    source.segment(context_index, tag, 1, 0, 0, head);
+    source.segment(context_index, tag, 0, 0, 0, stimulus.text(8 * (64 - 25 - spare), SHORT_LETTERS));
+    wait_idle_stream();
+    descriptors = ingress_descriptors;
+    bytes = ingress_payload_bytes;
+    if (!overrun) begin
+      source.segment(context_index, tag, 0, 0, 0, stimulus.text(8 * spare - stimulus.below(8), SHORT_LETTERS));
+      source.segment(context_index, tag, 0, 1, 0, stimulus.text(1 + stimulus.below(8), SHORT_LETTERS));
+      wait_cycles(600);
+      if (ingress_descriptors != descriptors + 1)
+        fail($sformatf("%0d free words: %0d descriptors taken, expected only the one that fits", spare,
+                       ingress_descriptors - descriptors));
+    end else begin
+      source.segment(context_index, tag, 0, 1, 0, stimulus.text(8 * (spare + 1), SHORT_LETTERS), 8);
+      wait_cycles(600);
+      if (ingress_payload_bytes - bytes != 8 * spare)
+        fail($sformatf("%0d free words: %0d payload words taken past a one-word length field", spare,
+                       (ingress_payload_bytes - bytes) / 8));
+    end
+    sink_ready_percent = 100;
+    wait_idle($sformatf("half with %0d free words", spare));
+    expect_status(tag, overrun ? STATUS_PAYLOAD_ERROR : 12'h000);
   endtask
 
   task automatic test_random();

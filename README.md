@@ -1,0 +1,92 @@
+# Yadkin-NFA
+
+Yadkin-NFA is the NFA regex engine of a deep-packet-inspection coprocessor. It
+scans job payloads against a position automaton of up to 1,024 nodes and
+reports every match with its rule ID and byte offset on a 64-bit AXI4-Stream.
+It is one flat block, `yadkin_nfa`, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C),
+with about 55,000 cells, 11 SRAM macros and four worker pipelines. It also
+carries a 576-bit credit bus through two register stages. The specification is
+in `doc/spec.rst`, the ports, records and register map in `doc/interface.rst`
+and the review findings in `doc/design_review.rst`.
+
+![Placed layout](doc/layout.png)
+
+The picture shows the placed block (`make readme-image`, supply straps left
+out): the eight node banks in two facing columns, the class map, payload buffer
+and result queue in the west zone, and the through-bus pins along the north and
+south edges.
+
+**Status.** The block is not signed off. It is placed at the 1.0 GHz clock,
+and the clock tree, routing, GDS and the whole sign-off run are still open.
+
+## Targets and results
+
+Figures come from commit `COMMIT` unless the run says otherwise. Figures that
+rest on the typical-only SRAM views are estimates.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| core clock `clk` at SS | 1.0 ns | worst setup slack -2.7 ps at placement (estimated wires, ideal clocks) | `runs/trial_placement.rst`, run 3 |
+| throughput, 16 active nodes per step | at most 7.0 cycles per byte | 6.04 | bench `+test=workload` (`FIGURE cycles_per_byte`) |
+| throughput, loop-heavy graph | at most 7.0 cycles per byte | 6.42 | bench `+test=loops` |
+| cells | about 48,000 planned, 96,000 at most | 53,158 synthesized, 54,776 placed (without taps) | runs 3 |
+| utilization at placement | 52% starting | 51.6% | run 3 |
+| flops behind clock gates | at least 92% | 98.7% | `scripts/check_gating.tcl` on run 3 |
+| SLVT cells | at most 28% | 0% at placement | `scripts/check_gating.tcl` on run 3 |
+| line and branch coverage | at least 90% | 99.2% and 98.0% | `signoff run --only coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | 21 of 30, 18 of 20 | `signoff run --only mutants` (open, `signoff/pending`) |
+| setup and hold at SS and FF, both modes | met with extracted parasitics | not run | open |
+| idle standard-cell power | at most 15% of full load | not run (about 6% estimated in the specification) | open |
+| partial-load standard-cell power, bus toggling | at most 45% of full load | not run (about 50% estimated in the specification) | open |
+| static IR drop per rail | at most 2.4% at the full-load workload | not run | open |
+| DRC and LVS | no class beyond a stock block's | not run | open |
+
+## Building
+
+Required tools, installed on the machine: `signoff` (the project's sign-off
+command), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` (asap7 platform),
+Yosys, Verilator, Icarus Verilog, KLayout and ImageMagick's `convert` for the
+README picture.
+
+The test command, which continuous integration runs from a clean checkout:
+
+    make ci
+
+It runs `signoff run signoff/yadkin_nfa.toml --only lock,design,bench,coverage,mutants`,
+the flow through global placement with its constraint, macro and supply checks
+(`make ci-flow`), `signoff run --early` on the placed database, and the
+floorplan and scan check on a deliberately wrong settings file, which must
+fail.
+
+The flow stages are `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make final` and `make views`. Each saves its database under
+`build/flow`, so a stage restarts from the one before it. `build/` is a work
+area and holds nothing that the repository needs.
+
+The project's own checks, for what the sign-off command does not measure:
+
+| Script | Checks |
+|---|---|
+| `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
+| `scripts/check_flow.tcl` | unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies |
+| `scripts/check_gating.tcl` | flops behind clock gates, SLVT share |
+| `scripts/check_four_state.sh` | no control output unknown after reset (Icarus) |
+| `scripts/check_scan_shift.sh` | a pattern flushed through every scan chain |
+| `scripts/check_port_skew.tcl` | clock skew at the port registers, utilization |
+
+Each was seen to fail on the bad input kept for it under `tests/cases/`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level testbench and the behavioural SRAM models |
+| `model/` | functional reference model (SystemVerilog) and cycle model (Python) |
+| `constraints/` | one SDC per mode, `func` and `shift` |
+| `flow/` | flow settings and stage scripts |
+| `scripts/` | the project's own checks and reports |
+| `signoff/` | sign-off configuration, the locked limits and the list of open items |
+| `doc/` | specification, interface, design review |
+| `runs/` | run table and run records |
+| `tests/cases/` | test inputs that the project writes |
