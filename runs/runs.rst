@@ -11,7 +11,7 @@ with the 3,974.5 um2 of macros beside it.
    :header-rows: 1
 
    * - Run
-     - Commit
+     - RTL commit
      - Stage reached
      - WNS (ps)
      - TNS (ps)
@@ -44,7 +44,7 @@ with the 3,974.5 um2 of macros beside it.
      - 7,571
      - `Trial placement <trial_placement.rst>`_
    * - 3
-     - 2acdcdb
+     - 2acdcdb in progress
      - placement
      - -2.7
      - -12.0
@@ -55,16 +55,53 @@ with the 3,974.5 um2 of macros beside it.
      - 7,604
      - `Trial placement <trial_placement.rst>`_
    * - 4
-     - 2acdcdb
-     - clock tree, stopped in repair
+     - 2acdcdb in progress
+     - clock tree, stopped in repair (RSZ-0060)
      - -235.6 before repair
      - -28,391.5 before repair
-     - -135.9 during repair
+     - -81.7 when stopped
      -
      -
-     - 57,258
+     - 57,258 before repair
      -
      - `First clock tree <first_clock_tree.rst>`_
+   * - 5
+     - 2acdcdb
+     - placement, from a clean checkout of ad7b854
+     - -22.7
+     - -482.5
+     -
+     -
+     -
+     - 53,430
+     - 7,492
+     - `Trial placement <trial_placement.rst>`_
+
+Run 6 is the second clock-tree attempt on run 3's placement, after the fix
+that its record gives. Its slack is from placement estimates of the wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Cells
+     - Record
+   * - 6
+     - 2acdcdb in progress
+     - clock tree with repair
+     - 0.02
+     - 0
+     - 1.84
+     - 69,898
+     - `First clock tree <first_clock_tree.rst>`_
+
+Runs 3, 4 and 6 synthesized the RTL while the last changes of 2acdcdb were
+being made. Run 5 repeats their placement on the committed RTL.
 
 Overflow and DRC counts belong to global and detailed routing, which no run has
 reached yet.

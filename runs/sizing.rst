@@ -4,8 +4,7 @@ Sizing of the worker count
 ``NUM_WORKERS`` is chosen by sustained cycles per byte first (at most 7) and by
 nearness to the planned 48,000 cells second. A second visited-filter check port
 per slice is added only if the loop-heavy graph misses 7 with one. This record
-holds the cycle model's part of that choice. The cell counts of the trial
-syntheses are not in yet.
+holds the cycle model's figures and the cell counts of the trial syntheses.
 
 Run
 ---
@@ -115,10 +114,48 @@ show otherwise. Each slice keeps one check port, because the loop-heavy figure
 meets 7 with margin (6.35 worst), and a second port would add a second 128-to-1
 read and set decoder to each of the 16 slices for 0.1 cycles per byte.
 
+Trial syntheses
+---------------
+
+The committed RTL (2acdcdb) was synthesized by the flow at each worker count,
+with ``VERILOG_TOP_PARAMS="NUM_WORKERS N"`` for 3, 5 and 6 and from a clean
+checkout for 4. The cell count includes buffers, and the area adds the
+3,974.5 um2 of the macros to the standard cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workers
+     - Cells
+     - Flops
+     - Area with macros (um2)
+   * - 3
+     - 48,581
+     - 7,732
+     - 10,047
+   * - 4
+     - 53,004
+     - 7,982
+     - 10,554
+   * - 5
+     - 57,069
+     - 8,237
+     - 11,059
+   * - 6
+     - 62,807
+     - 8,482
+     - 11,707
+
+Each worker adds about 4,400 to 5,700 cells. Three workers come nearest to the
+planned 48,000, but they miss 7 cycles per byte on the loop-heavy graph in the
+model, and the RTL at three workers measured 7.35 cycles per byte on the
+bench's workload run. Four workers are the fewest that meet 7, so
+``NUM_WORKERS`` is 4, and the RTL at four workers measures 6.04 on the
+workload run and 6.42 on the loops run.
+
 Not checked
 -----------
 
-- The cell count of each worker count, which needs the trial syntheses.
 - Ring accesses (a bank taken by the ring and skipped at E0), the staging-FIFO
   reservation and result back-pressure, none of which the model contains.
 - Payload prefetch is a fixed two cycles after a segment completes, and the

@@ -62,25 +62,32 @@ and the worker decodes the class index when it loads the node word.
    :header-rows: 1
 
    * - Figure
-     - Before
-     - After
+     - Before (run 2)
+     - After (run 3)
+     - Committed RTL (run 5)
    * - worst setup slack (ps)
      - -51.6
      - -2.7
+     - -22.7
    * - total negative slack (ps)
      - -238.1
      - -12.0
+     - -482.5
    * - cells (placed, without taps)
      - 54,434
      - 54,776
+     - 53,430
    * - flops
      - 7,874
      - 7,966
+     - 7,982
    * - utilization
      - 53.2%
      - 51.6%
+     - 51.1%
    * - core (um)
      - 167.62 x 129.06
+     - 170.64 x 131.49
      - 170.64 x 131.49
 
 The core is sized from the synthesized area at every run until RTL freeze,
@@ -92,7 +99,19 @@ Not checked
 -----------
 
 The figures rest on wire estimates and ideal clocks. The SRAM timing views are
-typical only, so every path through a macro is an estimate. The second
-placement's synthesis started while the last of the RTL changes was being
-made, so it is confirmed on the committed RTL by the continuous-integration
-flow through global placement and by a rerun recorded in the table.
+typical only, so every path through a macro is an estimate.
+
+The second placement's synthesis started while the last of the RTL changes was
+being made, so it was repeated from a clean checkout of the committed design
+(run 5, ``make ci`` then ``make place``). That run has 7,982 flops and 53,430
+cells and reads -22.7 ps of worst setup slack with -482.5 ps in total, still
+within the 5% of the period. Its worst paths now end in the workers' spare and
+offer registers, through the filter's acceptance of a group's successors:
+
+.. code-block:: none
+
+   gen_worker[0].u_worker.spare_bits[2]$_SDFF_PN0_/D   941.70  964.39  -22.69 (VIOLATED)
+   gen_worker[1].u_worker.u_spare_state_gate.u_icg/ENA 930.74  950.92  -20.18 (VIOLATED)
+   gen_worker[0].u_worker.offer_valid[0]$_SDFF_PN0_/D  946.62  965.16  -18.54 (VIOLATED)
+
+The README's figures and picture come from run 5.

@@ -16,8 +16,10 @@ out): the eight node banks in two facing columns, the class map, payload buffer
 and result queue in the west zone, and the through-bus pins along the north and
 south edges.
 
-**Status.** The block is not signed off. It is placed at the 1.0 GHz clock,
-and the clock tree, routing, GDS and the whole sign-off run are still open.
+**Status.** The block is not signed off. It is placed at the 1.0 GHz clock
+and has a first clock tree. Routing, GDS, the power runs and the whole
+sign-off run are still open, and so is the mutant bar (`signoff/pending`). RTL
+freeze has not been declared, so the outline still follows each synthesis.
 
 ## Targets and results
 
@@ -26,20 +28,39 @@ rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock `clk` at SS | 1.0 ns | worst setup slack -2.7 ps at placement (estimated wires, ideal clocks) | `runs/trial_placement.rst`, run 3 |
+| core clock `clk` at SS | 1.0 ns | worst setup slack -22.7 ps at placement (estimated wires, ideal clocks); 0.02 ps after the clock tree and repair on an earlier placement | `runs/runs.rst`, runs 5 and 6 |
 | throughput, 16 active nodes per step | at most 7.0 cycles per byte | 6.04 | bench `+test=workload` (`FIGURE cycles_per_byte`) |
 | throughput, loop-heavy graph | at most 7.0 cycles per byte | 6.42 | bench `+test=loops` |
-| cells | about 48,000 planned, 96,000 at most | 53,158 synthesized, 54,776 placed (without taps) | runs 3 |
-| utilization at placement | 52% starting | 51.6% | run 3 |
-| flops behind clock gates | at least 92% | 98.7% | `scripts/check_gating.tcl` on run 3 |
-| SLVT cells | at most 28% | 0% at placement | `scripts/check_gating.tcl` on run 3 |
+| cells | about 48,000 planned, 96,000 at most | 53,004 synthesized, 53,430 placed (without taps), 69,898 after the clock tree's hold repair | runs 5 and 6 |
+| utilization at placement | 52% starting | 51.1% | run 5 |
+| flops behind clock gates | at least 92% | 98.6% (7,873 of 7,982) | `scripts/check_gating.tcl` on run 5 |
+| SLVT cells | at most 28% | 0% at placement | `scripts/check_gating.tcl` on run 5 |
 | line and branch coverage | at least 90% | 99.2% and 98.0% | `signoff run --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | 21 of 30, 18 of 20 | `signoff run --only mutants` (open, `signoff/pending`) |
+| mutants caught | 26 of 30, 14 of 20 in control | 21 of 30, 17 of 20 | `signoff run --only mutants` (open, `signoff/pending`) |
 | setup and hold at SS and FF, both modes | met with extracted parasitics | not run | open |
 | idle standard-cell power | at most 15% of full load | not run (about 6% estimated in the specification) | open |
 | partial-load standard-cell power, bus toggling | at most 45% of full load | not run (about 50% estimated in the specification) | open |
 | static IR drop per rail | at most 2.4% at the full-load workload | not run | open |
 | DRC and LVS | no class beyond a stock block's | not run | open |
+
+## Known weaknesses
+
+These were found by reading the RTL, by the mutant runs or by the testbench,
+and are not fixed yet.
+
+- The crossbar's round-robin pointer never decides a grant, because an issue
+  group holds one node per bank and only a ring access competes with it. The
+  bridge's `core_busy` bit and the merge of equal successors at E3 are
+  redundant in the same way. Each leaves a surviving mutant.
+- The RTL assertion on the expansion bound covers E0 to E3, not the whole
+  10-cycle bound from worklist read to append.
+- A step waits until its match records have moved from the staging FIFO into
+  the result queue, so a long stall on the result stream stalls scanning.
+- The testbench does not reach the byte-offset wrap at 65,536, the saturation
+  of the dropped-beat count or the wrap of the closed-job count, and it runs
+  nothing in test mode.
+- The first power estimate puts the partial-load run with the through bus
+  toggling near 50% of full load, against 45%.
 
 ## Building
 
