@@ -87,6 +87,8 @@ if {$scan_enable_free} {
   set_multicycle_path 10 -setup -from [get_ports scan_en]
   # hold stays at the launching edge
   set_multicycle_path 9 -hold -from [get_ports scan_en]
+  # into the ring domain it is bounded by the shift period as well
+  set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # Resets are asynchronous pins. Each is taken by a two-flop synchronizer, or

@@ -1,8 +1,26 @@
 set block [ord::get_db_block]
 
 # Each SRAM clock pin gets a buffer beside it, driven from the input of the
-# nearest leaf buffer of the register tree, so it sits as deep in the tree as
-# the registers around it.
+# nearest leaf buffer of the register tree that grew from the pin's old net,
+# so it sits as deep in the tree as the registers around it. A leaf behind a
+# clock gate never serves, since it would gate the SRAM too.
+proc tree_source {net} {
+  global tree_sources
+  if {[info exists tree_sources($net)]} {
+    return $tree_sources($net)
+  }
+  set source $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[string match "BUF*" [[$driver getMaster] getName]]} {
+      set source [tree_source [[$driver findITerm A] getNet]]
+    }
+  }
+  set tree_sources($net) $source
+  return $source
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match "clkbuf*" [$inst getName]] || [$inst findITerm Y] eq "NULL"} continue
@@ -10,7 +28,7 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL"} continue
   foreach iterm [$output getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK" && [string match "SDF*" [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves $inst
+      lappend leaves [list $inst [tree_source [[$inst findITerm A] getNet]]]
       break
     }
   }
@@ -21,13 +39,18 @@ foreach entry $::sram_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set nearest ""
   set best 0
-  foreach leaf $leaves {
+  foreach candidate $leaves {
+    lassign $candidate leaf source
+    if {$source ne $old_net} continue
     lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$nearest eq "" || $distance < $best} {
       set nearest $leaf
       set best $distance
     }
+  }
+  if {$nearest eq ""} {
+    error "no register tree grew from the clock net of [[$iterm getInst] getName]"
   }
   set name "sram_clock_buffer_$hung"
   set buffer [odb::dbInst_create $block [$nearest getMaster] $name]

@@ -31,8 +31,8 @@ proc snap_down {value grid} {
 }
 
 # Through-bus stages: stage one in a band along the north edge, stage two
-# along the south edge. Synthesis names the second stage after the output port
-# that it drives.
+# along the south edge, each band filled to about 40% by its stage's flops.
+# Synthesis names the second stage after the output port that it drives.
 set stage_one [get_cells {u_credit_pipe.*stage1*}]
 set stage_two [get_cells {u_credit_pipe.*stage2* u_credit_pipe.credit_out*}]
 set band_rows [expr {int(ceil(2.5 * [llength $stage_one] * $::env(SCAN_FLOP_AREA) / (($core_right - $core_left) * $row_height)))}]
@@ -106,7 +106,7 @@ foreach group $west_groups {
   }
 }
 
-# M4 tracks run at 0.048 um; pins stand six tracks apart around the middle
+# pins six M4 tracks apart, centred on the middle of the edge
 set pin_pitch 0.288
 set pin_span [expr {([llength $west_pins] - 1) * $pin_pitch}]
 set y [expr {0.012 + [snap_down [expr {($die_height + $pin_span) / 2}] 0.048]}]

@@ -1,11 +1,5 @@
-# Scan chains are stitched by location once the cells are placed. The
-# ring_clk flops take the last chain alone. The core flops are cut into
-# horizontal stripes, one a chain, which run east along the lower half of
-# the stripe and back west along the upper half, so both ends sit near the
-# scan ports on the west edge. SDFH has only QN, so every hop inverts.
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
-set ring_chain [expr {$chain_count - 1}]
 
 proc clock_root {net} {
   global clock_roots
@@ -51,7 +45,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core stripes, then each stripe out along its lower half and back
+# The core flops are cut into horizontal stripes, one a chain, which run
+# east along the lower half of the stripe and back west along the upper half,
+# so that both ends sit near the scan ports on the west edge. The ring_clk
+# flops take the last chain alone.
 set core_flops [lsort -integer -index 1 $core_flops]
 set core_chains [expr {$chain_count - 1}]
 set chains {}
@@ -119,6 +116,7 @@ proc drive_scan_output {name net} {
   return $tie_net
 }
 
+# SDFH has only QN, so every hop inverts.
 set ties {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lindex $chains $chain]
