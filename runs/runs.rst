@@ -99,9 +99,22 @@ that its record gives. Its slack is from placement estimates of the wires.
      - 1.84
      - 69,898
      - `First clock tree <first_clock_tree.rst>`_
+   * - 7
+     - 2acdcdb in progress
+     - global route with repair, on run 6
+     - 0.26 (-97.1 before repair)
+     - 0 at endpoints
+     - 5.0 (-28.6 before repair)
+     - 71,277 before repair
+     - `First clock tree <first_clock_tree.rst>`_
+
+Run 7 routed 70,558 nets globally with no overflow on any layer (M2 43.7%, M3
+43.0%, M4 30.2%, M5 24.8%, M6 13.7%, M7 6.6% of the resources) and 638,107 um
+of wire. Its repair resized and buffered 310 setup endpoints and added 1,306
+hold buffers, in 30 minutes on 8 threads. Detailed routing had started when
+these records were written, and its result is not in them.
 
 Runs 3, 4 and 6 synthesized the RTL while the last changes of 2acdcdb were
 being made. Run 5 repeats their placement on the committed RTL.
 
-Overflow and DRC counts belong to global and detailed routing, which no run has
-reached yet.
+DRC counts belong to detailed routing, which no run has finished yet.

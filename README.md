@@ -17,14 +17,18 @@ and result queue in the west zone, and the through-bus pins along the north and
 south edges.
 
 **Status.** The block is not signed off. It is placed at the 1.0 GHz clock
-and has a first clock tree. Routing, GDS, the power runs and the whole
-sign-off run are still open, and so is the mutant bar (`signoff/pending`). RTL
+and has a first clock tree and a global route without overflow. Detailed
+routing, GDS, the power runs and the whole sign-off run are still open, and so is the mutant bar (`signoff/pending`). RTL
 freeze has not been declared, so the outline still follows each synthesis.
 
 ## Targets and results
 
-Figures come from commit `COMMIT` unless the run says otherwise. Figures that
-rest on the typical-only SRAM views are estimates.
+The bench, coverage and mutant figures come from `make ci` on a clean checkout
+of commit `adfab82`. The placement figures come from a clean checkout of
+commit `ad7b854` (run 5, the same RTL), and the clock-tree and global-route
+figures from runs 6 and 7 on an earlier placement of nearly the same RTL
+(`runs/runs.rst`). Every timing figure rests on the typical-only SRAM views
+and on estimated wires, so all of them are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,6 +39,7 @@ rest on the typical-only SRAM views are estimates.
 | utilization at placement | 52% starting | 51.1% | run 5 |
 | flops behind clock gates | at least 92% | 98.6% (7,873 of 7,982) | `scripts/check_gating.tcl` on run 5 |
 | SLVT cells | at most 28% | 0% at placement | `scripts/check_gating.tcl` on run 5 |
+| routing congestion | no overflow, signals on M1 to M7 | global route: no overflow on any layer | run 7 |
 | line and branch coverage | at least 90% | 99.2% and 98.0% | `signoff run --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | 21 of 30, 17 of 20 | `signoff run --only mutants` (open, `signoff/pending`) |
 | setup and hold at SS and FF, both modes | met with extracted parasitics | not run | open |
