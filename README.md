@@ -100,7 +100,10 @@ The project's own checks, for what the sign-off command does not measure:
 | `scripts/check_scan_shift.sh` | a pattern flushed through every scan chain |
 | `scripts/check_port_skew.tcl` | clock skew at the port registers, utilization |
 
-Each was seen to fail on the bad input kept for it under `tests/cases/`.
+Each was seen to fail on a bad input. Those of the floorplan, gating,
+four-state, scan-shift and port-skew checks are kept under `tests/cases/`, and
+`make check-floorplan-bad` runs in CI. The flow check was seen to fail on a
+damaged copy of the functional SDC that was not kept.
 
 ## Layout of the repository
 
