@@ -66,9 +66,21 @@ iterations were scan inputs, between neighbouring flops of a chain.
 Not checked
 -----------
 
+The port registers miss their skew limit on this tree.
+``scripts/check_port_skew.tcl`` on the second attempt's database reads:
+
+.. code-block:: none
+
+   FAIL: port skew 109.4 ps from the mean arrival 402.2 ps (1353 port registers,
+   worst u_credit_pipe.stage1_data[362]$_DFF_P_/CLK), at most 50 ps
+
+The through bus's first stage sits in the north band, far from the clock
+entry. The balancing step put three to six delay buffers ahead of each of its
+gates, which move the registers as well as the gate, and this probably adds to
+the skew. The step should measure the registers again after the buffers. This stands in ``signoff/pending``.
+
 The slacks rest on placement estimates of the wires, with the SDC's 5%
-derates, and the SRAM views are typical only. Port-register skew
-(``scripts/check_port_skew.tcl``) and the shift mode have not been read on this
-tree yet. The 9,499 hold buffers add area and leakage that the power runs will
+derates, and the SRAM views are typical only. The shift mode has not been read
+on this tree yet. The 9,499 hold buffers add area and leakage that the power runs will
 have to carry, and fewer would be needed if the chains were stitched within
 each gated branch.

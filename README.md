@@ -42,6 +42,7 @@ and on estimated wires, so all of them are estimates.
 | routing congestion | no overflow, signals on M1 to M7 | global route: no overflow on any layer | run 7 |
 | line and branch coverage | at least 90% | 99.2% and 98.0% | `signoff run --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | 21 of 30, 17 of 20 | `signoff run --only mutants` (open, `signoff/pending`) |
+| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 109.4 ps on the first clock tree | `scripts/check_port_skew.tcl` on run 6 (open, `signoff/pending`) |
 | setup and hold at SS and FF, both modes | met with extracted parasitics | not run | open |
 | idle standard-cell power | at most 15% of full load | not run (about 6% estimated in the specification) | open |
 | partial-load standard-cell power, bus toggling | at most 45% of full load | not run (about 50% estimated in the specification) | open |
