@@ -78,7 +78,9 @@ estimate_parasitics -placement
 
 # A clock gate enabled from a port clocks ahead of its registers, while the
 # port budget counts from the mean arrival. Buffers ahead of the gate move the
-# gate and its registers together until they straddle the mean.
+# gate and its registers together towards the mean, one round at a time and
+# measured again after each, but never take the registers, which the port
+# window holds, more than a quarter of the window past the mean.
 proc slow_arrival {pin} {
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict exists $arrivals clk slow]} {
@@ -106,27 +108,36 @@ proc registers_behind {gate} {
   return $found
 }
 
-set mean [mean_clock_arrival clk slow]
-set delay_buffer BUFx4_ASAP7_75t_L
-set buffer_delay 12.0
-set inserted 0
+proc gate_arrivals {gate} {
+  set arrivals [lsearch -all -inline -not [lmap pin [registers_behind $gate] {slow_arrival $pin}] ""]
+  set gate_clock [get_pins -of_objects [get_cells [$gate getName]] -filter "name == CLK"]
+  set gate_arrival [slow_arrival $gate_clock]
+  if {[llength $arrivals] == 0 || $gate_arrival eq ""} {
+    return {}
+  }
+  return [list $gate_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
+
 set gates [get_cells -filter "ref_name =~ ICG*" *]
 set enables [get_pins -of_objects $gates -filter "name == ENA"]
-set port_paths [find_timing_paths -from [get_ports {s_axis_* m_axis_tready credit_in_*}] -to $enables \
-  -path_delay max -group_path_count 100000 -endpoint_path_count 1]
-foreach path $port_paths {
-  set enable [get_property $path endpoint]
-  set gate [sta::sta_to_db_inst [get_cells -of_objects $enable]]
-  set gate_clock [get_pins -of_objects [get_cells -of_objects $enable] -filter "name == CLK"]
-  set arrivals [lsearch -all -inline -not [lmap pin [registers_behind $gate] {slow_arrival $pin}] ""]
-  set gate_arrival [slow_arrival $gate_clock]
-  if {[llength $arrivals] == 0 || $gate_arrival eq ""} continue
-  set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set shift [expr {$mean - ($gate_arrival + $register_arrival) / 2}]
-  set count [expr {int(round($shift / $buffer_delay))}]
-  for {set index 0} {$index < $count} {incr index} {
+set port_gates {}
+foreach path [find_timing_paths -from [get_ports {s_axis_* m_axis_tready credit_in_*}] -to $enables \
+  -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_gates [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+}
+
+set window [expr {0.05 * [sta::time_sta_ui [[sta::find_clock clk] period]]}]
+set inserted 0
+for {set round 0} {$round < 8} {incr round} {
+  set mean [mean_clock_arrival clk slow]
+  set moved 0
+  foreach gate $port_gates {
+    set arrivals [gate_arrivals $gate]
+    if {$arrivals eq ""} continue
+    lassign $arrivals gate_arrival register_arrival
+    if {$gate_arrival + $register_arrival >= 2 * $mean || $register_arrival > $mean + $window / 4} continue
     set clock_pin [$gate findITerm CLK]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] "gate_delay_${inserted}"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "gate_delay_${inserted}"]
     set net [odb::dbNet_create $block "gate_delay_${inserted}_net"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$clock_pin getNet]
@@ -137,10 +148,50 @@ foreach path $port_paths {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr inserted
+    incr moved
   }
-  puts [format "port gate %s: gate %.1f, registers %.1f, mean %.1f ps, %d delay buffers" \
-    [$gate getName] $gate_arrival $register_arrival $mean $count]
+  if {$moved == 0} break
+  estimate_parasitics -placement
 }
+set mean [mean_clock_arrival clk slow]
+foreach gate $port_gates {
+  lassign [gate_arrivals $gate] gate_arrival register_arrival
+  puts [format "port gate %s: gate %.1f, registers %.1f, mean %.1f ps" [$gate getName] $gate_arrival $register_arrival $mean]
+}
+puts "clock tree: $inserted delay buffers ahead of port gates"
+
+# A port register still clocked more than 80% of the window after the mean
+# moves one level up its branch, onto the input of the buffer that drove it.
+set port_registers {}
+foreach path [find_timing_paths -from [get_ports {s_axis_* m_axis_tready credit_in_*}] -path_delay max \
+  -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_registers [get_cells -of_objects [get_property $path endpoint]]
+}
+foreach pin [get_fanin -to [get_ports {s_axis_tready m_axis_* credit_out_*}] -flat -startpoints_only] {
+  if {![catch {get_cells -of_objects $pin} cell]} {
+    lappend port_registers $cell
+  }
+}
+set raised 0
+foreach cell [lsort -unique $port_registers] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![string match "SDF*" [[$inst getMaster] getName]]} continue
+  set arrival [slow_arrival [get_pins -of_objects $cell -filter "name == CLK"]]
+  if {$arrival eq "" || $arrival <= $mean + 0.8 * $window} continue
+  set clock_pin [$inst findITerm CLK]
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[string match "BUF*" [[$driver getMaster] getName]]} {
+      set parent [[$driver findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $parent
+      incr raised
+    }
+    break
+  }
+}
+puts "clock tree: $raised late port registers raised one level"
 global_connect
 detailed_placement
 estimate_parasitics -placement
