@@ -85,3 +85,13 @@ ci:
 .PHONY: readme-image
 readme-image: layout-image
 	convert $(BUILD)/3_place.png -resize 480x -colors 32 doc/layout.png
+
+# the whole sign-off from a clean checkout: every stage to GDS, the hand-off
+# views, the sign-off command and the project's own checks on the final
+# database; both parts run, and the target fails if either failed
+.PHONY: signoff
+signoff: views
+	status=0; \
+	$(SIGNOFF) -j 8 || status=1; \
+	sh scripts/own_checks.sh || status=1; \
+	exit $$status

@@ -565,9 +565,10 @@ Power grid
 
 Supply comes from the package bump array above the block, at 50 um pitch with
 VDD and VSS alternating, landing on M9. The grid assumes the first bump column
-and row 25 um inside the core's south-west corner, which puts three columns
+and row 25 um from the block's south-west corner, which puts three columns
 (x = 25, 75, 125 um) and three rows (y = 25, 75, 125 um) over the core. That is
-five VDD and four VSS landings. The landings move with the package's bump map.
+five VDD landings, with the first at (25, 25) um, and four VSS landings. The
+landings move with the package's bump map.
 
 The grid has these layers:
 

@@ -51,6 +51,9 @@ export CORE_ASPECT_RATIO = 1.3
 export CORE_MARGIN = 2.16
 export SCAN_FLOP_AREA = 0.36
 export PLACEMENT_GROWTH = 0.05
+# outline frozen with the RTL: die 174.96 x 135.81 um, core 170.64 x 131.49 um
+export CORE_WIDTH = 170.64
+export CORE_HEIGHT = 131.49
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export BANK_CHANNEL_WIDTH = 70
 export WEST_BANK_ORIENTATION = MY
@@ -79,6 +82,7 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 
 # final
 export SKIP_REPORT_METRICS = 1

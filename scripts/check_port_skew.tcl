@@ -56,7 +56,15 @@ source flow/rc.tcl
 set ::clock_tree_built 1
 source constraints/yadkin_nfa_func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(PORT_SKEW_SPEF)]} {
+  if {![file exists $::env(PORT_SKEW_SPEF)]} {
+    puts "FAIL: port skew: $::env(PORT_SKEW_SPEF) missing"
+    exit 1
+  }
+  read_spef $::env(PORT_SKEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # registers fed by or feeding the stream and through-bus ports
 set inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser s_axis_tlast s_axis_tvalid
