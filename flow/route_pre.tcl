@@ -4,3 +4,13 @@
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.2
+
+# test_mode is held by case analysis, so no repair so far has seen its net:
+# after placement its one port buffer drove 20 loads at 510 ps against the
+# 320 ps limit. Its net is repaired here with the case lifted.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+global_connect

@@ -96,6 +96,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; functional use holds scan_en and test_mode low"
 
+# the result record is 46 bits wide on a 64-bit stream
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[46]", "m_axis_tdata[47]", "m_axis_tdata[48]", "m_axis_tdata[49]", "m_axis_tdata[50]",
+  "m_axis_tdata[51]", "m_axis_tdata[52]", "m_axis_tdata[53]", "m_axis_tdata[54]", "m_axis_tdata[55]",
+  "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]",
+  "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "bits 63:46 of a result beat are zero by the interface definition"
+
 # configuration bridge between ring_clk and clk: a four-phase handshake with
 # two-flop synchronizers each way, and the request and response words held
 # stable while the handshake is up

@@ -467,6 +467,12 @@ module yadkin_nfa_tb;
   int closes_since_reset = 0;
   int discarded_closes_since_reset = 0;
   longint last_close_cycle = 0;
+  bit timing_capture = 1'b0;
+  longint match_cycle [int];
+
+  // payload words that test mode leaves unwritten still hold this byte
+  bit payload_fill_known = 1'b0;
+  byte unsigned payload_fill = 8'h00;
 
   // through bus
 
@@ -539,7 +545,7 @@ module yadkin_nfa_tb;
     end
     if (user) fail("bench: descriptor beat inside a segment");
     for (int lane = 0; lane < 8; lane++) begin
-      if (keep[lane]) ingress_bytes.push_back(data[8*lane +: 8]);
+      if (keep[lane]) ingress_bytes.push_back((test_mode && payload_fill_known) ? payload_fill : data[8*lane +: 8]);
     end
     ingress_payload_bytes += $countones(keep);
     if (last) begin
@@ -571,6 +577,7 @@ module yadkin_nfa_tb;
       last_close_cycle = cycle;
     end else begin
       matches_seen++;
+      if (timing_capture) match_cycle[{data[43:32], data[31:16]}] = cycle;
     end
   endfunction
 
@@ -1046,6 +1053,21 @@ module yadkin_nfa_tb;
     if (waited >= timeout) fail("bench: no segment in progress to interrupt");
   endtask
 
+  // cycles between the records of one rule at offsets 8 and 40 of a lone unanchored job
+  task automatic step_span(string what, int context_index, bit [11:0] rule, output longint span);
+    bit [15:0] tag = source.new_tag();
+    load_graph();
+    match_cycle.delete();
+    timing_capture = 1'b1;
+    source.segment(context_index, tag, 1'b1, 1'b1, 1'b0, stimulus.text(48, SHORT_LETTERS));
+    wait_idle(what);
+    timing_capture = 1'b0;
+    span = -1;
+    if (!match_cycle.exists({rule, 16'd8}) || !match_cycle.exists({rule, 16'd40}))
+      fail($sformatf("bench: %s gave no records of rule 0x%03h to time", what, rule));
+    else span = match_cycle[{rule, 16'd40}] - match_cycle[{rule, 16'd8}];
+  endtask
+
   function automatic nfa_job job(bit [15:0] tag);
     nfa_job found = model.job_of(tag);
     if (found == null) fail($sformatf("bench: no job with tag 0x%04h reached the model", tag));
@@ -1275,6 +1297,7 @@ module yadkin_nfa_tb;
   // loops whose successors share the node's bank
   task automatic test_loops();
     int_queue successors;
+    longint spans[2];
     bit [15:0] tag0 = source.new_tag();
     bit [15:0] tag1 = source.new_tag();
     longint cycles;
@@ -1334,6 +1357,28 @@ module yadkin_nfa_tb;
     expect_status(tag1, 12'h000);
     if (job(tag0).certain_matches() < 50) fail("bench: loop graph gives too few matches to show a lost node");
     $display("note loops: %0d and %0d active nodes at most", job(tag0).max_active, job(tag1).max_active);
+
+    // Two successors for one queue with room are taken in one cycle, whichever word
+    // slots they come from, so reordering a node's successors leaves the step time alone.
+    for (int order = 0; order < 2; order++) begin
+      int_queue none;
+      graph.clear();
+      graph.use_letters(SHORT_LETTERS);
+      successors = (order == 0) ? '{250, 251, 248} : '{248, 250, 251};
+      graph.set_node(248, ANY_BYTE, 1'b0, 0, successors);
+      successors = '{249};
+      graph.set_node(256, ANY_BYTE, 1'b1, 12'h037, successors);
+      successors = '{256};
+      graph.set_node(249, ANY_BYTE, 1'b0, 0, successors);
+      graph.set_node(250, ANY_BYTE, 1'b0, 0, none);
+      graph.set_node(251, ANY_BYTE, 1'b0, 0, none);
+      graph.start = '{248, 256, 249, 250, 251};
+      step_span($sformatf("successor order %0d", order), order, 12'h037, spans[order]);
+    end
+    $display("note successor order: %0d and %0d cycles for 32 steps", spans[0], spans[1]);
+    if (spans[0] != spans[1])
+      fail($sformatf("moving two successors of one bank to other word slots made 32 steps take %0d cycles, not %0d",
+                     spans[0], spans[1]));
   endtask
 
   task automatic test_matches();
@@ -1514,6 +1559,7 @@ module yadkin_nfa_tb;
   // four sinks fed by four sources each, so every step merges duplicates
   task automatic test_contexts();
     int_queue successors;
+    longint spans[2];
     bit [15:0] tag0;
     bit [15:0] tag1;
     graph.clear();
@@ -1547,6 +1593,25 @@ module yadkin_nfa_tb;
     wait_idle("two contexts with back-pressure");
     sink_ready_percent = 100;
     source_gap_percent = 0;
+
+    // A successor that two workers fire in one group is merged and queued once,
+    // so the step takes no longer than when only one worker fires it.
+    for (int named = 1; named <= 2; named++) begin
+      graph.clear();
+      graph.use_letters(SHORT_LETTERS);
+      successors = (named == 2) ? '{240, 243} : '{240};
+      graph.set_node(240, ANY_BYTE, 1'b1, 12'h048, successors);
+      for (int node = 241; node <= 243; node++) begin
+        successors = '{node};
+        graph.set_node(node, ANY_BYTE, 1'b0, 0, successors);
+      end
+      graph.start = '{240, 241, 242, 243};
+      step_span($sformatf("successor named %0d times", named), named % 2, 12'h048, spans[named - 1]);
+    end
+    $display("note merge: %0d and %0d cycles for 32 steps", spans[0], spans[1]);
+    if (spans[1] != spans[0])
+      fail($sformatf("a successor fired by two workers of one group made 32 steps take %0d cycles, not %0d",
+                     spans[1], spans[0]));
   endtask
 
   task automatic test_core_reset();
@@ -2044,6 +2109,44 @@ module yadkin_nfa_tb;
       nearly_full_half((spare + 1) % 2, spare, 1'b1);
     end
     check_engine_status();
+
+    test_mode_writes(stimulus.below(2), graph.start[1]);
+    check_engine_status();
+  endtask
+
+  // Test mode holds every SRAM enable low, so payload beats and ring writes taken
+  // then leave the memories as they were. The half is first filled with spaces.
+  task automatic test_mode_writes(int context_index, int e_node);
+    bit [15:0] tag = source.new_tag();
+    byte_queue text;
+    stream_beat held;
+    logic [63:0] ignored;
+    repeat (512) text.push_back(" ");
+    source.job(context_index, tag, text, 128);
+    wait_idle("half filled with spaces");
+    payload_fill = " ";
+    payload_fill_known = 1'b1;
+
+    // the descriptor and two beats in test mode, the last beat after it
+    text.delete();
+    repeat (24) text.push_back("e");
+    tag = source.new_tag();
+    @(negedge clk);
+    test_mode = 1'b1;
+    source.segment(context_index, tag, 1'b1, 1'b1, 1'b0, text);
+    held = source.queue.pop_back();
+    wait_idle_stream();
+    ring_access(1'b1, 16'(e_node), model.node_word[e_node] ^ 64'h0000_F000_0000_0000, 0, ignored);
+    ring_access(1'b1, ADDRESS_CLASS + "e", 64'd0, 0, ignored);
+    wait_cycles(10);
+    test_mode = 1'b0;
+    source.queue.push_back(held);
+    wait_idle("segment begun in test mode");
+    payload_fill_known = 1'b0;
+    expect_matches(tag, 8);
+    for (int offset = 16; offset < 24; offset++) expect_match(tag, offset, 12'h082);
+    config_check(16'(e_node));
+    config_check(ADDRESS_CLASS + "e");
   endtask
 
   // The head segment fills the result queue with matches behind a stalled sink,
