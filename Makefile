@@ -30,7 +30,17 @@ cts:
 route:
 	$(ORFS) route
 
-final:
+# Timing ECO on the routed database: it starts from the router's own
+# database and replaces 5_route.odb only when its result differs, so that the
+# finish stage builds on it.
+.PHONY: eco
+eco: route $(RESULTS)/5_4_eco.odb
+	cmp -s $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+final: eco
 	$(ORFS) finish
 
 # Hand-off views. Each timing view is written in a session of its own, since

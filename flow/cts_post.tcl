@@ -197,7 +197,53 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 
-# setup and hold at both corners
+# An SRAM clocked after the registers around it needs hold buffers on every
+# input. Its clock buffer moves up the tree one level a round while the pin is
+# clocked more than 10 ps after the mean.
+proc sram_clock_pin {buffer} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+        -filter "name == [[$iterm getMTerm] getName]"]
+    }
+  }
+  return ""
+}
+set lifted 0
+for {set round 0} {$round < 4} {incr round} {
+  set mean [mean_clock_arrival clk slow]
+  set moved 0
+  for {set index 0} {$index < $hung} {incr index} {
+    set buffer [$block findInst "sram_clock_buffer_$index"]
+    set arrival [slow_arrival [sram_clock_pin $buffer]]
+    if {$arrival eq "" || $arrival <= $mean + 10.0} continue
+    set input [[$buffer findITerm A] getNet]
+    foreach iterm [$input getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[string match "BUF*" [[$driver getMaster] getName]]} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        incr moved
+      }
+    }
+  }
+  if {$moved == 0} break
+  incr lifted $moved
+  estimate_parasitics -placement
+}
+set mean [mean_clock_arrival clk slow]
+for {set index 0} {$index < $hung} {incr index} {
+  set buffer [$block findInst "sram_clock_buffer_$index"]
+  puts [format "SRAM clock %s: %.1f ps, mean %.1f ps" [get_full_name [sram_clock_pin $buffer]] \
+    [slow_arrival [sram_clock_pin $buffer]] $mean]
+}
+puts "clock tree: SRAM clock buffers lifted $lifted levels in all"
+
+# setup and hold at both corners; hold repair may use the kit's delay cells,
+# which the list of unused cells bars for synthesis, so that fewer cells crowd
+# the SRAM pin edges
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing_helper
 global_connect
 detailed_placement

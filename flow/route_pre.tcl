@@ -14,3 +14,6 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 global_connect
+
+# hold repair after global route may use the delay cells, as after the tree
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
