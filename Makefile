@@ -1,11 +1,13 @@
 FLOW_HOME ?= /opt/orfs/flow
 
 BUILD = $(CURDIR)/build/flow
-RESULTS = $(BUILD)/results/asap7/yadkin_nfa/base
-REPORTS = $(BUILD)/reports/asap7/yadkin_nfa/base
+VARIANT ?= base
+RESULTS = $(BUILD)/results/asap7/yadkin_nfa/$(VARIANT)
+REPORTS = $(BUILD)/reports/asap7/yadkin_nfa/$(VARIANT)
 VIEWS = $(BUILD)/views
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD)
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
+  FLOW_VARIANT=$(VARIANT)
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
 .PHONY: synth floorplan place cts route final views ci-flow check-flow check-floorplan \
@@ -30,9 +32,9 @@ cts:
 route:
 	$(ORFS) route
 
-# Timing ECO on the routed database: it starts from the router's own
-# database and replaces 5_route.odb only when its result differs, so that the
-# finish stage builds on it.
+# Timing ECO on the routed database, run by hand between route and final: it
+# starts from the router's own database and replaces 5_route.odb only when its
+# result differs, so that the finish stage builds on it.
 .PHONY: eco
 eco: route $(RESULTS)/5_4_eco.odb
 	cmp -s $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
@@ -40,7 +42,7 @@ eco: route $(RESULTS)/5_4_eco.odb
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-final: eco
+final:
 	$(ORFS) finish
 
 # Hand-off views. Each timing view is written in a session of its own, since
@@ -102,6 +104,6 @@ readme-image: layout-image
 .PHONY: signoff
 signoff: views
 	status=0; \
-	$(SIGNOFF) -j 8 || status=1; \
-	sh scripts/own_checks.sh || status=1; \
+	$(SIGNOFF) -D results=build/flow/results/asap7/yadkin_nfa/$(VARIANT) -j 8 || status=1; \
+	RESULTS=$(RESULTS) sh scripts/own_checks.sh || status=1; \
 	exit $$status

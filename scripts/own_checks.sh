@@ -2,7 +2,7 @@
 # usage: scripts/own_checks.sh
 # The project's own checks on the final database, after sign-off. Every check
 # runs even when one before it fails; the summary lists each result.
-results=build/flow/results/asap7/yadkin_nfa/base
+results=${RESULTS:-build/flow/results/asap7/yadkin_nfa/base}
 out=build/checks
 mkdir -p $out
 summary=$out/summary.txt
@@ -27,7 +27,7 @@ run four_state_final sh scripts/check_four_state.sh $results/6_final.v
 run gating env GATING_DB=$results/6_final.odb $openroad_run scripts/check_gating.tcl
 run port_skew env PORT_SKEW_DB=$results/6_final.odb PORT_SKEW_SPEF=$results/6_final.spef \
   $openroad_run scripts/check_port_skew.tcl
-run power sh scripts/power_runs.sh $results/6_final.v $results/6_final.spef $out/power
+run power sh scripts/power_runs.sh $results/6_final.v $results/6_final.spef ${POWER_OUT:-$out/power}
 
 cat $summary
 echo "own checks: $failed failed"
