@@ -500,7 +500,9 @@ The core area is 10,909 / 0.52 = 20,979 um2, which at 1.3 to 1 is 165.1 by
 127.17 um (471 rows of 0.27 um) at 51.9% utilization, and the die adds 2.16 um
 on every side. The macros take 3,974 um2. The mean area of the cells other than
 flops is the least certain figure, so the flow computes the outline in the same
-way from the first synthesis, and that outline is frozen at RTL freeze.
+way from the first synthesis, and that outline is frozen at RTL freeze. The
+frozen outline is a core of 170.64 by 131.49 um (22,437 um2) inside a die of
+174.96 by 135.81 um (23,761 um2).
 
 Macro placement
 ~~~~~~~~~~~~~~~

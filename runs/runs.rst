@@ -108,6 +108,47 @@ that its record gives. Its slack is from placement estimates of the wires.
      - 71,277 before repair
      - `First clock tree <first_clock_tree.rst>`_
 
+Runs 8 and 9 start from a clean build of the frozen RTL (``2acdcdb``) with
+the outline frozen. Slack and hold are the flow's figures at the slow and fast
+corners after its repair, from estimated wires. Cells are without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 8
+     - 0cf2ef7
+     - detailed route, stopped in its second iteration
+     - 0.04 after global route
+     - 0
+     - 5.0
+     - none
+     - 19,866 after the first iteration
+     - 64,591
+     - 8,524
+     - `First routed block <first_route.rst>`_
+   * - 9
+     - d6559af
+     - detailed route, two iterations
+     - 0.11 after global route
+     - 0
+     - 5.0
+     - none
+     - 19,904 after the first iteration
+     - 58,642
+     - 8,166
+     - `First routed block <first_route.rst>`_
+
 Run 7 routed 70,558 nets globally with no overflow on any layer (M2 43.7%, M3
 43.0%, M4 30.2%, M5 24.8%, M6 13.7%, M7 6.6% of the resources) and 638,107 um
 of wire. Its repair resized and buffered 310 setup endpoints and added 1,306
