@@ -62,4 +62,4 @@ Views
 LEF, Liberty for the slow and fast corners (each written in a session with
 that corner alone), the netlist, SPEF and both SDC files. The SRAM macros have
 typical-only timing views, so every timing figure through them is an estimate.
-The block has not been routed yet, so these views have not been built.
+The views have not been built from a signed-off database yet.

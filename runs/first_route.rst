@@ -87,7 +87,18 @@ Detailed routing of run 9 ran on 13 threads with the iterations cut to the
 first two, so that a first GDS and sign-off run could follow. The first
 iteration took 36 minutes and left 19,904 violations, as many as run 8's, with
 7,407 end-of-line keep-out markers on M2. The hold-cell crowding was therefore
-not the cause of the markers or of the router's time.
+not the cause of the markers or of the router's time. The second iteration
+took 57 minutes and left 3,208 violations, 1,509 of them end-of-line
+keep-out on M2, with 469,738 um of wire. The stage took 99 minutes in all.
+
+.. code-block:: none
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4
+   EOL                  0    293      0     32      0     20
+   Metal Spacing       17     67      0    245      0     40
+   Recheck             10    238      0    149      0     17
+   Short                0    146      2     54      1     17
+   eolKeepOut           0   1509      0    114      0    100
 
 .. code-block:: none
 
@@ -141,3 +152,58 @@ buffers, and the 13 ungated SRAM clock buffers toggle in every cycle whether
 or not a job runs. The through bus alone accounts for about 4.9 mW of the
 partial-load figure (toggling against quiet), a third of full load. Both
 budgets are missed and stand in ``signoff/pending``.
+
+Run 9's final database
+----------------------
+
+The finish stage wrote a final database, GDS and SPEF from the routing with
+3,208 violations. Its netlist is byte-identical to the global-route netlist,
+so the power runs' simulations were reused for it. ``scripts/power_runs.sh``
+stops on that SPEF, because 674 of 60,021 drivers (1.1%) have no parasitics,
+over its 1% limit. Its report step, run by hand on the same inputs, gives:
+
+.. code-block:: none
+
+   window                  internal switching  leakage   cells  macros  share
+   full load                 10.598     6.817   0.0876  17.503  36.422      -
+   idle                       1.511     1.098   0.1017   2.711  36.388  15.5%
+   partial, bus toggling      6.630     4.683   0.0962  11.409  36.409  65.2%
+   partial, bus quiet         2.841     1.933   0.0989   4.873  36.409  27.8%
+
+``scripts/check_port_skew.tcl`` with the routed parasitics reads 61.5 ps from
+a mean of 358.4 ps, worst at ``u_credit_pipe.stage1_valid``.
+
+The flow's own drop analysis at the finish stage, which feeds the grid over
+every M9 strap with the flow's default activity at the slow corner, read a
+worst drop of 57.4 mV on VDD and 55.2 mV on VSS. It is not the sign-off's
+analysis, which feeds the bump landings at the full-load workload, and has not
+been run yet, but it shows the grid as a risk against 16.8 mV.
+
+``signoff run --only placement,macros,grid,routing,antenna,parasitics,corners,
+slack,clocks,electrical,structure,crossings,size`` on the final database:
+
+.. code-block:: none
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       19 of 19 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      11 of 11 items passed
+   FAIL  electrical   7 of 13 items passed
+         slew/func/SS: 51 pins over; worst _85050_/B 0.4561 ns (at most 0.32)
+   FAIL  slack        29 of 36 items passed
+         setup/func/SS: -0.025695 ns, u_visited_filter.gen_context[0].gen_bank[3].count_value[1]
+           to ...gen_bank[5].slice[56]; 60 of 17135 endpoints miss, by 0.6839 ns in all
+         hold/func/SS: -0.015062 ns, credit_in_data[551] to u_credit_pipe.stage1_data[551];
+           2 of 17047 endpoints miss
+
+The slew misses are the loads of ``net8157``, a BUFx24 driving 95 visited-filter
+slice gates, whose routed wire is longer than global route estimated. Setup
+misses by 25.7 ps at SS in the visited filter, and hold by 15.1 ps at one
+through-bus input. These are the first figures with extracted parasitics, on a
+routing that still holds violations; the ECO stage (``make eco``) is written
+for them and has not been run.

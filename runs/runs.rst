@@ -144,7 +144,7 @@ corners after its repair, from estimated wires. Cells are without taps.
      - 0
      - 5.0
      - none
-     - 19,904 after the first iteration
+     - 3,208 after the second iteration
      - 58,642
      - 8,166
      - `First routed block <first_route.rst>`_

@@ -9,22 +9,25 @@ carries a 576-bit credit bus through two register stages. The specification is
 in `doc/spec.rst`, the ports, records and register map in `doc/interface.rst`
 and the review findings in `doc/design_review.rst`.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the placed block (`make readme-image`, supply straps left
-out): the eight node banks in two facing columns, the class map, payload buffer
-and result queue in the west zone, and the through-bus pins along the north and
-south edges.
+The picture shows the routed block of run 9 (`scripts/save_image.tcl` on its
+final database, supply straps left out): the eight node banks in two facing
+columns, the class map, payload buffer and result queue in the west zone, and
+the through-bus pins along the north and south edges. Its routing still holds
+3,208 violations.
 
 **Status.** The block is not signed off. The RTL is frozen at commit
 `2acdcdb`, and the outline with it: a die of 174.96 by 135.81 um (23,761 um2)
 around a core of 170.64 by 131.49 um (22,437 um2). Later RTL changes need a
 reason from a report, a review or a failing test. The frozen RTL has been
 built from a clean checkout through placement, clock tree and global route
-without overflow, and its detailed routing has been run for two iterations.
+without overflow, and its detailed routing has been run for two of its
+iterations, which left 3,208 violations. A GDS and final database were
+written from that routing (run 9), and parts of the sign-off were run on it.
 No whole sign-off run has been made yet. The open items, each with its figure,
 are in `signoff/pending`: the mutant bar, the port-register skew, both power
-budgets and the whole sign-off run.
+budgets, the routing violations and the whole sign-off run.
 
 ## Targets and results
 
@@ -37,22 +40,23 @@ estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock `clk` at SS | 1.0 ns | worst setup slack +0.11 ps, hold +5.0 ps after global route and repair (estimated wires); routed timing not yet run | run 9 |
+| core clock `clk` at SS | 1.0 ns | -25.7 ps setup (60 endpoints), -15.1 ps hold (2 endpoints) with extracted parasitics on the routing with 3,208 violations; +0.11 and +5.0 ps after global route | run 9, `signoff run --only slack` (open) |
 | throughput, 16 active nodes per step | at most 7.0 cycles per byte | 6.04 | bench `+test=workload` (`FIGURE cycles_per_byte`) |
 | throughput, loop-heavy graph | at most 7.0 cycles per byte | 6.42 | bench `+test=loops` |
 | cells | about 48,000 planned, 96,000 at most | 52,993 synthesized, 53,432 placed, 58,642 after global route (without taps) | runs 8 and 9 |
 | utilization | 52% starting | 50.8% at the floorplan, 51.1% at placement | run 8, `scripts/check_port_skew.tcl` |
 | flops behind clock gates | at least 92% | 98.6% (7,873 of 7,982) | `scripts/check_gating.tcl` on run 9 |
 | SLVT cells | at most 28% | 0.6% (355 of 58,642) | `scripts/check_gating.tcl` on run 9 |
-| routing | no overflow, no violation, signals on M1 to M7 | global route without overflow; 19,904 router violations after the first detailed-route iteration | run 9 |
+| routing | no overflow, no violation, signals on M1 to M7 | global route without overflow; 3,208 router violations after two detailed-route iterations (19,904 after the first) | run 9 |
 | line and branch coverage | at least 90% | 99.2% and 98.2% | `signoff run --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | `signoff run --only mutants` (open, `signoff/pending`) |
-| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 69.9 ps (33.3 ps on run 8's tree) | `scripts/check_port_skew.tcl` on run 9 (open) |
+| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 61.5 ps with the routed parasitics (33.3 ps on run 8's tree at global route) | `scripts/check_port_skew.tcl` on run 9's final database (open) |
 | scan shift through every chain | every bit intact | 16 chains, 7,982 flops, pass | `scripts/check_scan_shift.sh` on run 9 |
 | no unknown control output after reset | none | pass on the RTL and on run 9's netlist | `scripts/check_four_state.sh` |
-| idle standard-cell power | at most 15% of full load | 16.3% (TT, no parasitics) | `scripts/power_runs.sh` on run 9's netlist (open) |
-| partial-load standard-cell power, bus toggling | at most 45% of full load | 63.7% (29.3% with the bus quiet) | `scripts/power_runs.sh` on run 9's netlist (open) |
-| setup and hold at SS and FF, both modes | met with extracted parasitics | not run | open |
+| idle standard-cell power | at most 15% of full load | 15.5% of 17.50 mW (TT, routed parasitics); the script stops at its 1% limit on drivers without parasitics (1.1%), so these come from its report step run by hand | `scripts/power_runs.sh` on run 9's final netlist (open) |
+| partial-load standard-cell power, bus toggling | at most 45% of full load | 65.2% (27.8% with the bus quiet) | `scripts/power_runs.sh` on run 9's final netlist (open) |
+| setup and hold at SS, TT and FF, both modes | met with extracted parasitics | setup misses at SS in func mode; hold misses by up to 15.1 ps at one through-bus input in both modes | run 9 (open) |
+| slew | 320 ps | 51 pins over, worst 456 ps, on one 95-load net | run 9, `signoff run --only electrical` (open) |
 | static IR drop per rail | at most 2.4% at the full-load workload | not run | open |
 | DRC and LVS | no class beyond a stock block's | not run | open |
 
