@@ -195,6 +195,8 @@ slack,clocks,electrical,structure,crossings,size`` on the final database:
    PASS  corners      11 of 11 items passed
    FAIL  electrical   7 of 13 items passed
          slew/func/SS: 51 pins over; worst _85050_/B 0.4561 ns (at most 0.32)
+   FAIL  routing      4 of 29 items passed
+         rules/Lef58EolKeepOut/M2: 1509, Lef58CutSpacingTable/V3: 78, and smaller counts
    FAIL  slack        29 of 36 items passed
          setup/func/SS: -0.025695 ns, u_visited_filter.gen_context[0].gen_bank[3].count_value[1]
            to ...gen_bank[5].slice[56]; 60 of 17135 endpoints miss, by 0.6839 ns in all
@@ -206,4 +208,5 @@ slice gates, whose routed wire is longer than global route estimated. Setup
 misses by 25.7 ps at SS in the visited filter, and hold by 15.1 ps at one
 through-bus input. These are the first figures with extracted parasitics, on a
 routing that still holds violations; the ECO stage (``make eco``) is written
-for them and has not been run.
+for them and has not been run. The clocks check had not finished when this
+record was written.
