@@ -80,3 +80,9 @@ output_ns = [0.0, 0.5]
 [[goal]]
 figure = "bench_cycles_per_byte"
 max = 7.0
+
+# outline frozen with the RTL: a 1.3 to 1 core at 52% starting utilization,
+# die 174.96 x 135.81 um
+[[goal]]
+figure = "die_area_um2"
+max = 23762
