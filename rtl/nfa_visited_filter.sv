@@ -153,6 +153,20 @@ module nfa_visited_filter
     end
   end
 
+  // A swap or job start clears its context's slices one cycle later, from a
+  // register: the clear is decided at the end of the step barrier, too late
+  // to fan out to 1,024 slice bits in the same cycle. A check in that next
+  // cycle reads its slice as clear.
+  logic [1:0] clear_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_pending <= '0;
+    end else begin
+      clear_pending <= clear;
+    end
+  end
+
   for (genvar context_index = 0; context_index < 2; context_index++) begin : gen_context
     for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
       logic                 push_first;
@@ -219,20 +233,21 @@ module nfa_visited_filter
       // e5 check and set, a swap clears only its own context
       nfa_clock_gate u_slice_gate (
         .clk       (clk),
-        .enable    (check[context_index][bank] | clear[context_index]),
+        .enable    (check[context_index][bank] | clear_pending[context_index]),
         .scan_en   (scan_en),
         .gated_clk (slice_clock)
       );
 
       always_ff @(posedge slice_clock) begin
-        if (clear[context_index]) begin
-          slice <= '0;
+        if (clear_pending[context_index]) begin
+          slice <= {128{check[context_index][bank]}} & (128'd1 << head_row);
         end else begin
           slice <= slice | (128'd1 << head_row);
         end
       end
 
-      assign fresh[context_index][bank] = check[context_index][bank] & ~slice[head_row];
+      assign fresh[context_index][bank] = check[context_index][bank]
+                                        & ~(slice[head_row] & ~clear_pending[context_index]);
 
       always_comb begin
         if (rst_n & reset_seen) begin
