@@ -66,7 +66,15 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 
 # placement
-export PLACE_DENSITY = 0.60
+# Run 9's first detailed-route iteration left about 20,000 markers, most of
+# them M2 end-of-line keep-out at pin access, gathered over the worklist's
+# candidate scan: about 2,900 gates with no register among them, at 27 pins
+# and up to 80% cell area in each 10 um bin, while the block's cells fill 46%
+# of the free core. Each cell keeps one site clear on either side for pin
+# access, and the density target allows for that padding.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export SCAN_CHAINS = 16
 

@@ -76,11 +76,7 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 detailed_placement
 estimate_parasitics -placement
 
-# A clock gate enabled from a port clocks ahead of its registers, while the
-# port budget counts from the mean arrival. Buffers ahead of the gate move the
-# gate and its registers together towards the mean, one round at a time and
-# measured again after each, but never take the registers, which the port
-# window holds, more than a quarter of the window past the mean.
+# clock arrival at a pin at the slow corner, in ps
 proc slow_arrival {pin} {
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict exists $arrivals clk slow]} {
@@ -89,6 +85,54 @@ proc slow_arrival {pin} {
   return [sta::time_sta_ui [dict get $arrivals clk slow]]
 }
 
+# An SRAM clocked after the registers around it needs hold buffers on every
+# input. Its clock buffer moves up the tree one level a round while the pin is
+# clocked more than 10 ps after the mean.
+proc sram_clock_pin {buffer} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+        -filter "name == [[$iterm getMTerm] getName]"]
+    }
+  }
+  return ""
+}
+set lifted 0
+for {set round 0} {$round < 4} {incr round} {
+  set mean [mean_clock_arrival clk slow]
+  set moved 0
+  for {set index 0} {$index < $hung} {incr index} {
+    set buffer [$block findInst "sram_clock_buffer_$index"]
+    set arrival [slow_arrival [sram_clock_pin $buffer]]
+    if {$arrival eq "" || $arrival <= $mean + 10.0} continue
+    set input [[$buffer findITerm A] getNet]
+    foreach iterm [$input getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[string match "BUF*" [[$driver getMaster] getName]]} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        incr moved
+      }
+    }
+  }
+  if {$moved == 0} break
+  incr lifted $moved
+  estimate_parasitics -placement
+}
+set mean [mean_clock_arrival clk slow]
+for {set index 0} {$index < $hung} {incr index} {
+  set buffer [$block findInst "sram_clock_buffer_$index"]
+  puts [format "SRAM clock %s: %.1f ps, mean %.1f ps" [get_full_name [sram_clock_pin $buffer]] \
+    [slow_arrival [sram_clock_pin $buffer]] $mean]
+}
+puts "clock tree: SRAM clock buffers lifted $lifted levels in all"
+
+# A clock gate enabled from a port clocks ahead of its registers, while the
+# port budget counts from the mean arrival. Buffers ahead of the gate move the
+# gate and its registers together towards the mean, one round at a time and
+# measured again after each, but never take the registers, which the port
+# window holds, more than a quarter of the window past the mean.
 proc registers_behind {gate} {
   set found {}
   set nets [list [[$gate findITerm GCLK] getNet]]
@@ -160,78 +204,58 @@ foreach gate $port_gates {
 }
 puts "clock tree: $inserted delay buffers ahead of port gates"
 
-# A port register still clocked more than 30% of the window after the mean
-# moves one level up its branch, onto the input of the buffer that drove it.
-# Routed, the late port registers came 25 ps later against the mean than on
-# these estimates (runs 9 and 11), so the threshold is low.
+# A port register clocked more than 30% of the window after the mean moves
+# one level up its branch, onto the input of the buffer that drove it, and is
+# measured again, up to three levels. This runs after the SRAM clock buffers
+# have moved, since they load the trunk and move the mean (run 11: nine port
+# registers up to 62 ps late when they were balanced first). Routed, the late
+# port registers came 25 ps later against the mean than on these estimates
+# (runs 9 and 11), so the threshold is low.
 source $::env(FLOW_DIR)/port_registers.tcl
 set raised 0
-foreach cell [port_registers] {
-  set inst [sta::sta_to_db_inst $cell]
-  if {![string match "SDF*" [[$inst getMaster] getName]]} continue
-  set arrival [slow_arrival [get_pins -of_objects $cell -filter "name == CLK"]]
-  if {$arrival eq "" || $arrival <= $mean + 0.3 * $window} continue
-  set clock_pin [$inst findITerm CLK]
-  foreach iterm [[$clock_pin getNet] getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {[string match "BUF*" [[$driver getMaster] getName]]} {
-      set parent [[$driver findITerm A] getNet]
-      $clock_pin disconnect
-      $clock_pin connect $parent
-      incr raised
+set port_cells [port_registers]
+for {set round 0} {$round < 3} {incr round} {
+  set mean [mean_clock_arrival clk slow]
+  set moved 0
+  foreach cell $port_cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match "SDF*" [[$inst getMaster] getName]]} continue
+    set arrival [slow_arrival [get_pins -of_objects $cell -filter "name == CLK"]]
+    if {$arrival eq "" || $arrival <= $mean + 0.3 * $window} continue
+    set clock_pin [$inst findITerm CLK]
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[string match "BUF*" [[$driver getMaster] getName]]} {
+        set parent [[$driver findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $parent
+        incr moved
+      }
+      break
     }
-    break
+  }
+  if {$moved == 0} break
+  incr raised $moved
+  estimate_parasitics -placement
+}
+set mean [mean_clock_arrival clk slow]
+set latest 0.0
+foreach cell $port_cells {
+  set arrival [slow_arrival [get_pins -of_objects $cell -filter "name == CLK"]]
+  if {$arrival ne "" && abs($arrival - $mean) > abs($latest)} {
+    set latest [expr {$arrival - $mean}]
+    set latest_cell [get_full_name $cell]
   }
 }
-puts "clock tree: $raised late port registers raised one level"
+puts "clock tree: $raised port register moves up their branches"
+if {[info exists latest_cell]} {
+  puts [format "clock tree: port registers within %.1f ps of the mean %.1f ps (worst %s)" $latest $mean $latest_cell]
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew
-
-# An SRAM clocked after the registers around it needs hold buffers on every
-# input. Its clock buffer moves up the tree one level a round while the pin is
-# clocked more than 10 ps after the mean.
-proc sram_clock_pin {buffer} {
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
-        -filter "name == [[$iterm getMTerm] getName]"]
-    }
-  }
-  return ""
-}
-set lifted 0
-for {set round 0} {$round < 4} {incr round} {
-  set mean [mean_clock_arrival clk slow]
-  set moved 0
-  for {set index 0} {$index < $hung} {incr index} {
-    set buffer [$block findInst "sram_clock_buffer_$index"]
-    set arrival [slow_arrival [sram_clock_pin $buffer]]
-    if {$arrival eq "" || $arrival <= $mean + 10.0} continue
-    set input [[$buffer findITerm A] getNet]
-    foreach iterm [$input getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set driver [$iterm getInst]
-      if {[string match "BUF*" [[$driver getMaster] getName]]} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-        incr moved
-      }
-    }
-  }
-  if {$moved == 0} break
-  incr lifted $moved
-  estimate_parasitics -placement
-}
-set mean [mean_clock_arrival clk slow]
-for {set index 0} {$index < $hung} {incr index} {
-  set buffer [$block findInst "sram_clock_buffer_$index"]
-  puts [format "SRAM clock %s: %.1f ps, mean %.1f ps" [get_full_name [sram_clock_pin $buffer]] \
-    [slow_arrival [sram_clock_pin $buffer]] $mean]
-}
-puts "clock tree: SRAM clock buffers lifted $lifted levels in all"
 
 # setup and hold at both corners; hold repair may use the kit's delay cells,
 # which the list of unused cells bars for synthesis, so that fewer cells crowd

@@ -10,7 +10,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 1.0
+# M7 straps every 10.8 um, not 21.6. Run 11 dropped 16.7 mV of the 16.8
+# allowed on VDD in the north band, which the last M8 VDD strap feeds through
+# M7 and M6. M7 carried 4% of the signal wire.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 
 source $::env(FLOW_DIR)/pdn_upper.tcl
 add_upper_mesh core
