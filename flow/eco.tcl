@@ -80,7 +80,11 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verb
 repair_timing -setup -setup_margin 3 -verbose
 
 # Only new and resized cells may move: the rest are locked while the new
-# cells are legalized.
+# cells are legalized, a site clear of their routed neighbours. Run 10,
+# legalized without padding, left 834 M1 spacing markers that its routing
+# had not had before.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
