@@ -420,4 +420,18 @@ module nfa_ingress (
     end
   end
 
+  // A buffer write serves the payload beat taken in the cycle before. The beat
+  // is recorded here for the assertion alone, so synthesis removes the flop.
+  logic word_waiting;
+
+  always_ff @(posedge clk) begin
+    word_waiting <= rst_n & word_taken;
+  end
+
+  always_comb begin
+    if (rst_n & reset_seen) begin
+      write_with_beat: assert (~pb_wr_en | word_waiting);
+    end
+  end
+
 endmodule

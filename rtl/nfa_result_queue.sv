@@ -339,6 +339,8 @@ module nfa_result_queue
       reservation_bound: assert (32'(reserved) <= DEPTH);
       record_reserved: assert (32'(stage_count) <= 32'(reserved));
       staged_split: assert (32'(staged_count[0]) + 32'(staged_count[1]) == 32'(stage_count));
+      write_with_record: assert (~(drain & ~test_mode) | ((|staged_busy) & (queue_count < 6'd32)));
+      read_with_record: assert (~(read_issue & ~test_mode) | ((queue_count != 6'd0) & (~rec_valid | rec_ready)));
     end
   end
 

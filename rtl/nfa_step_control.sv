@@ -376,6 +376,22 @@ module nfa_step_control
     end
   end
 
+  // A buffer read serves the fetch granted in the cycle before. The grant is
+  // recorded for the assertion alone, so synthesis removes the flop. It shares
+  // the port clock with the enable, so the two never differ for a delta.
+  logic fetch_granted;
+
+  always_ff @(posedge port_clock) begin
+    fetch_granted <= rst_n & (|fetch_grant);
+  end
+
+  always_comb begin
+    if (rst_n & reset_seen) begin
+      read_with_fetch: assert (~pb_rd_en | fetch_granted);
+      class_with_access: assert (~class_ce | ring_class | (|class_request));
+    end
+  end
+
   for (genvar context_index = 0; context_index < 2; context_index++) begin : gen_context
     logic        open;
     logic        discard;
