@@ -224,15 +224,37 @@ Payload byte ``k`` of a segment is in lane ``k mod 8`` (bits ``8*lane+7`` to
 lane 0. ``s_axis_tkeep`` is ignored on a descriptor.
 
 A segment's payload is written to its context's half of the payload buffer (64
-words), starting at a word boundary. The engine accepts a descriptor only when
-the context's half has room for the whole segment, as given by its length, and
-holds ``s_axis_tready`` low until then. A segment is scanned once its last beat
+words), starting at a word boundary. A segment is scanned once its last beat
 has arrived.
 
 Segments of the two contexts may be interleaved in any order. Segments of one
 context are scanned in arrival order. A job is one or more segments of one
 context, from a segment with the first-segment flag to one with the
 last-segment flag. Byte offsets count from the job's first byte.
+
+Buffer space
+~~~~~~~~~~~~
+
+Each half keeps a count of its free words. The engine accepts a descriptor only
+when the context's half has room for the whole segment, as given by its length
+(all 64 words for a length over 512), and fewer than four segments of the
+context are waiting for or in their scan. Until then ``s_axis_tready`` stays
+low. Accepting the descriptor reserves those words, or none when the descriptor
+carries ``s_axis_tlast``.
+
+Within a segment, ``s_axis_tready`` is high in every cycle for a payload beat
+inside the reservation and for every beat after the segment's 64th, which is
+discarded. Any other payload beat takes one free word, which happens only in a
+segment longer than its length field. For such a beat ``s_axis_tready`` is high
+exactly when the half has a free word left after every beat accepted in earlier
+cycles. It therefore falls in the cycle after the beat that takes the last free
+word, and stays low until words are freed.
+
+When a segment ends, the reserved words beyond its byte count return to the
+half in time for the context's next segment. All the words of a segment are
+freed once it has been scanned or discarded. The segments of a context are
+freed in arrival order, and those of a job before its close record leaves.
+Freed words count from the third cycle after the scan ends.
 
 Irregular segments
 ~~~~~~~~~~~~~~~~~~

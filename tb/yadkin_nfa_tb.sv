@@ -455,6 +455,29 @@ module yadkin_nfa_tb;
   longint descriptor_after_reset_cycle = -1;
   bit [255:0] class_loaded = '0;
 
+  // payload buffer space, from the stream and the close records
+
+  localparam int HALF_WORDS = 64;
+
+  typedef struct {
+    bit [15:0] tag;
+    int words;
+    longint freed_cycle;
+  } held_segment;
+
+  held_segment space_held [2][$];
+  bit space_release_blocked [2] = '{1'b0, 1'b0};
+  int space_context = 0;
+  bit [15:0] space_tag = '0;
+  int space_reserve = 0;
+  int space_beats = 0;
+  int space_bytes = 0;
+  int space_ready_expected = -1;
+  int space_free_low = 0;
+  int space_free_high = 0;
+  int space_checks = 0;
+  int space_low_checks = 0;
+
   // result stream sink
 
   int sink_ready_percent = 100;
@@ -508,8 +531,88 @@ module yadkin_nfa_tb;
     bus_samples++;
   endfunction
 
+  function automatic void space_clear();
+    space_held[0].delete();
+    space_held[1].delete();
+    space_reserve = 0;
+    space_beats = 0;
+    space_bytes = 0;
+    space_ready_expected = -1;
+  endfunction
+
+  function automatic void space_segment_end();
+    held_segment entry;
+    entry.tag = space_tag;
+    entry.words = (space_bytes + 7) / 8;
+    entry.freed_cycle = -1;
+    space_held[space_context].push_back(entry);
+    space_reserve = 0;
+    space_beats = 0;
+    space_bytes = 0;
+  endfunction
+
+  function automatic void space_descriptor(logic [63:0] data, logic last);
+    int length = int'(data[31:16]);
+    space_context = int'(data[32]);
+    space_tag = data[15:0];
+    space_reserve = last ? 0 : (length > SEGMENT_LIMIT) ? HALF_WORDS : (length + 7) / 8;
+    space_beats = 0;
+    space_bytes = 0;
+    if (last) space_segment_end();
+  endfunction
+
+  // beats past the first 64 of a segment are discarded and hold no word
+  function automatic void space_payload(logic [7:0] keep, logic last);
+    if (space_beats < HALF_WORDS) begin
+      space_beats++;
+      space_bytes += $countones(keep);
+    end
+    if (last) space_segment_end();
+  endfunction
+
+  // A close record leaves after the scan has freed its job's segments, and the
+  // segments of a context are freed in arrival order.
+  function automatic void space_close(int context_index, bit [15:0] tag);
+    int found = -1;
+    foreach (space_held[context_index][i]) begin
+      if (space_held[context_index][i].tag == tag) found = i;
+      else if (found >= 0) break;
+    end
+    for (int i = 0; i <= found; i++) begin
+      if (space_held[context_index][i].freed_cycle < 0) space_held[context_index][i].freed_cycle = cycle;
+    end
+  endfunction
+
+  // s_axis_tready of the next cycle, where the free words of the half decide it
+  function automatic void space_expect();
+    int held = 0;
+    int used;
+    space_ready_expected = -1;
+    if (core_reset_active || !ingress_in_segment) return;
+    while (space_held[space_context].size() > 0 && space_held[space_context][0].freed_cycle >= 0 &&
+           cycle >= space_held[space_context][0].freed_cycle + 2)
+      void'(space_held[space_context].pop_front());
+    foreach (space_held[space_context][i]) held += space_held[space_context][i].words;
+    used = (space_beats > space_reserve) ? space_beats : space_reserve;
+    space_free_low = HALF_WORDS - used - held;
+    space_free_high = HALF_WORDS - used - (space_release_blocked[space_context] ? held : 0);
+    if (space_beats >= HALF_WORDS || space_beats < space_reserve) space_ready_expected = 1;
+    else if (space_free_low >= 1) space_ready_expected = 1;
+    else if (space_free_high < 1) space_ready_expected = 0;
+  endfunction
+
+  function automatic void space_check();
+    if (core_reset_active || space_ready_expected < 0) return;
+    space_checks++;
+    if (space_ready_expected == 0) space_low_checks++;
+    if (s_axis_tready !== 1'(space_ready_expected))
+      fail($sformatf("s_axis_tready is %b after payload beat %0d of a context %0d segment with %0d words reserved and %0d to %0d words free",
+                     s_axis_tready, space_beats, space_context, space_reserve, space_free_low, space_free_high));
+  endfunction
+
   function automatic void core_reset_acted();
     model.core_reset();
+    space_clear();
     ingress_in_segment = 1'b0;
     ingress_dropped_pending = 1'b0;
     ingress_dropped_count = 0;
@@ -539,6 +642,7 @@ module yadkin_nfa_tb;
                           ingress_dropped_pending);
       ingress_dropped_pending = 1'b0;
       ingress_bytes.delete();
+      space_descriptor(data, last);
       if (last) model.end_segment(ingress_bytes);
       else ingress_in_segment = 1'b1;
       return;
@@ -548,6 +652,7 @@ module yadkin_nfa_tb;
       if (keep[lane]) ingress_bytes.push_back((test_mode && payload_fill_known) ? payload_fill : data[8*lane +: 8]);
     end
     ingress_payload_bytes += $countones(keep);
+    space_payload(keep, last);
     if (last) begin
       foreach (ingress_bytes[i]) begin
         if (i < SEGMENT_LIMIT && !class_loaded[ingress_bytes[i]])
@@ -575,6 +680,7 @@ module yadkin_nfa_tb;
       closes_since_reset++;
       if (model.last_job.discarded) discarded_closes_since_reset++;
       last_close_cycle = cycle;
+      space_close(int'(data[44]), data[15:0]);
     end else begin
       matches_seen++;
       if (timing_capture) match_cycle[{data[43:32], data[31:16]}] = cycle;
@@ -588,6 +694,7 @@ module yadkin_nfa_tb;
 
     // payload stream
     taken = 1'b0;
+    space_check();
     if (!core_reset_active && s_axis_tvalid && s_axis_tready) begin
       taken = 1'b1;
       void'(source.queue.pop_front());
@@ -631,6 +738,8 @@ module yadkin_nfa_tb;
         end
       end
     end
+
+    space_expect();
 
     // drive the payload stream
     if (taken) source_presenting = 1'b0;
@@ -2157,13 +2266,16 @@ module yadkin_nfa_tb;
     byte_queue head;
     int descriptors;
     int bytes;
+    int low_checks;
     sink_ready_percent = 0;
+    space_release_blocked[context_index] = 1'b1;
     repeat (200) head.push_back("e");
     source.segment(context_index, tag, 1, 0, 0, head);
     source.segment(context_index, tag, 0, 0, 0, stimulus.text(8 * (64 - 25 - spare), SHORT_LETTERS));
     wait_idle_stream();
     descriptors = ingress_descriptors;
     bytes = ingress_payload_bytes;
+    low_checks = space_low_checks;
     if (!overrun) begin
       source.segment(context_index, tag, 0, 0, 0, stimulus.text(8 * spare - stimulus.below(8), SHORT_LETTERS));
       source.segment(context_index, tag, 0, 1, 0, stimulus.text(1 + stimulus.below(8), SHORT_LETTERS));
@@ -2177,7 +2289,9 @@ module yadkin_nfa_tb;
       if (ingress_payload_bytes - bytes != 8 * spare)
         fail($sformatf("%0d free words: %0d payload words taken past a one-word length field", spare,
                        (ingress_payload_bytes - bytes) / 8));
+      if (space_low_checks == low_checks) fail("bench: s_axis_tready was never checked against a full half");
     end
+    space_release_blocked[context_index] = 1'b0;
     sink_ready_percent = 100;
     wait_idle($sformatf("half with %0d free words", spare));
     expect_status(tag, overrun ? STATUS_PAYLOAD_ERROR : 12'h000);
@@ -2290,6 +2404,8 @@ module yadkin_nfa_tb;
     if (records_seen == 0) fail("bench: no record was checked");
     $display("note %s: %0d records (%0d matches, %0d closes), %0d credits, %0d ring accesses, %0d core resets",
              test_name, records_seen, matches_seen, closes_seen, credits_checked, ring_accesses, core_resets);
+    $display("note %s: s_axis_tready checked against buffer space in %0d cycles, %0d of them low", test_name,
+             space_checks, space_low_checks);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, error_count);
     $finish;
