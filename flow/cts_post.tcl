@@ -204,41 +204,107 @@ foreach gate $port_gates {
 }
 puts "clock tree: $inserted delay buffers ahead of port gates"
 
-# A port register clocked more than 30% of the window after the mean moves
-# one level up its branch, onto the input of the buffer that drove it, and is
-# measured again, up to three levels. This runs after the SRAM clock buffers
-# have moved, since they load the trunk and move the mean (run 11: nine port
-# registers up to 62 ps late when they were balanced first). Routed, the late
-# port registers came 25 ps later against the mean than on these estimates
-# (runs 9 and 11), so the threshold is low.
-source $::env(FLOW_DIR)/port_registers.tcl
-set raised 0
-set port_cells [port_registers]
-for {set round 0} {$round < 3} {incr round} {
-  set mean [mean_clock_arrival clk slow]
-  set moved 0
-  foreach cell $port_cells {
-    set inst [sta::sta_to_db_inst $cell]
-    if {![string match "SDF*" [[$inst getMaster] getName]]} continue
-    set arrival [slow_arrival [get_pins -of_objects $cell -filter "name == CLK"]]
-    if {$arrival eq "" || $arrival <= $mean + 0.3 * $window} continue
-    set clock_pin [$inst findITerm CLK]
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set driver [$iterm getInst]
-      if {[string match "BUF*" [[$driver getMaster] getName]]} {
-        set parent [[$driver findITerm A] getNet]
-        $clock_pin disconnect
-        $clock_pin connect $parent
-        incr moved
-      }
-      break
+# A port register clocked more than 30% of the window after the mean is
+# clocked earlier, and measured again, up to two rounds. Where the register
+# lies behind a clock gate whose registers are late on average, the gate moves
+# one level up its branch, onto the input of the buffer that drove it, and
+# takes its registers along. Otherwise the register itself moves, and no net
+# takes more than 12 registers a round, so that a branch is not slowed by
+# what it gains. This runs after the SRAM clock buffers have moved, since
+# they load the trunk and move the mean (run 11: nine port registers up to
+# 62 ps late when they were balanced first). Routed, the late port registers
+# came 25 ps later against the mean than on these estimates (runs 9 and 11),
+# so the threshold is low.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
   }
+  return ""
+}
+
+proc gate_above {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match "ICG*" $master]} {
+      return $driver
+    }
+    if {![string match "BUF*" $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# moves a clock pin onto the input net of the buffer that drives it
+proc raise_pin {iterm} {
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+    return ""
+  }
+  set parent [[$driver findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $parent
+  return $parent
+}
+
+source $::env(FLOW_DIR)/port_registers.tcl
+set port_cells {}
+foreach cell [port_registers] {
+  if {[string match "SDF*" [[[sta::sta_to_db_inst $cell] getMaster] getName]]} {
+    lappend port_cells $cell
+  }
+}
+set raised_registers 0
+set raised_gates 0
+for {set round 0} {$round < 2} {incr round} {
+  set mean [mean_clock_arrival clk slow]
+  set late_gates [dict create]
+  set late_registers {}
+  foreach cell $port_cells {
+    set arrival [slow_arrival [get_pins -of_objects $cell -filter "name == CLK"]]
+    if {$arrival eq "" || $arrival <= $mean + 0.3 * $window} continue
+    set inst [sta::sta_to_db_inst $cell]
+    set gate [gate_above $inst]
+    if {$gate ne ""} {
+      lassign [gate_arrivals $gate] gate_arrival register_arrival
+      if {$register_arrival ne "" && $register_arrival > $mean + 0.3 * $window} {
+        dict set late_gates [$gate getName] $gate
+        continue
+      }
+    }
+    lappend late_registers $inst
+  }
+  set moved 0
+  foreach gate [dict values $late_gates] {
+    if {[raise_pin [$gate findITerm CLK]] ne ""} {
+      incr raised_gates
+      incr moved
+    }
+  }
+  set added [dict create]
+  foreach inst $late_registers {
+    if {[gate_above $inst] ne "" && [dict exists $late_gates [[gate_above $inst] getName]]} continue
+    set driver [net_driver [[$inst findITerm CLK] getNet]]
+    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} continue
+    set parent [[$driver findITerm A] getNet]
+    if {[dict exists $added [$parent getName]] && [dict get $added [$parent getName]] >= 12} continue
+    dict incr added [$parent getName]
+    raise_pin [$inst findITerm CLK]
+    incr raised_registers
+    incr moved
+  }
   if {$moved == 0} break
-  incr raised $moved
   estimate_parasitics -placement
 }
+puts "clock tree: $raised_gates port gates and $raised_registers port registers moved up their branches"
 set mean [mean_clock_arrival clk slow]
 set latest 0.0
 foreach cell $port_cells {
@@ -248,7 +314,6 @@ foreach cell $port_cells {
     set latest_cell [get_full_name $cell]
   }
 }
-puts "clock tree: $raised port register moves up their branches"
 if {[info exists latest_cell]} {
   puts [format "clock tree: port registers within %.1f ps of the mean %.1f ps (worst %s)" $latest $mean $latest_cell]
 }
