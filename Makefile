@@ -65,6 +65,16 @@ views: final
 	$(ORFS) do-generate_abstract CORNERS=fast
 	cp $(RESULTS)/yadkin_nfa.lef $(RESULTS)/yadkin_nfa_slow.lib $(RESULTS)/yadkin_nfa_fast.lib $(VIEWS)/
 
+# The views against the floorplan and the constraints' budgets, after a
+# sign-off run of the same GDS, whose report gives the mean clock arrival.
+# The check must fail on each damaged copy of the views.
+.PHONY: check-views check-views-bad
+check-views:
+	python3 scripts/check_views.py --views $(VIEWS)
+
+check-views-bad:
+	sh tests/cases/views_wrong.sh $(VIEWS)
+
 # continuous integration: synthesis through global placement, then its checks
 ci-flow:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb

@@ -1,65 +1,444 @@
 Yadkin-NFA integration notes
 ============================
 
-The coprocessor carries 16 copies of ``yadkin_nfa``. Each is a flat hard block
-with the ports of the Yadkin-NFA interface. This note gives what the
-coprocessor's top level must provide around it.
+The coprocessor carries 16 copies of ``yadkin_nfa``, the NFA regex engine. Each
+is a flat hard block in ASAP7 with a payload stream in, a result stream out, a
+configuration ring, a 576-bit credit bus that it only carries from north to
+south, and scan ports. This note gives what the coprocessor's top level needs
+to place one and connect it.
 
-Clocks and resets
------------------
+The figures below come from run 11, the first whole ``make signoff`` run
+(commit ``eff073d``, ``runs/eco_and_grid.rst``), and from the hand-off views
+that it wrote. The block is not signed off. Run 11 misses setup, hold, port
+skew, slew, routing, DRC and LVS, and each open item stands with its figure in
+``signoff/pending``. The views will change with the next full run.
 
-``clk`` is the coprocessor fabric clock at 1.0 GHz and ``ring_clk`` the
-configuration ring clock at 100 MHz. The two are asynchronous, and the block
-synchronizes every crossing itself. The port budgets count from the mean clock
-arrival at the block's registers, so the top's clock tree must deliver ``clk``
-to the block's clock pin with the latency that the block's timing view states
-and balance it against the neighbours on the streams and the through bus.
+Outline and pins
+----------------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each may be
-asserted alone. A pulse must last at least two cycles of its own clock. Neither
-reset acts on the through bus, so the top may reset an engine while credits
-pass.
+The outline was frozen with the RTL. The LEF abstract gives it as ``SIZE
+174.96 BY 135.81`` with the origin at the south-west corner, around a core of
+170.64 by 131.49 um. Every signal pin lies on the west, north or south edge,
+and the east edge has none.
 
-Ring
-----
+.. list-table::
+   :header-rows: 1
 
-The ring enters and leaves on the west edge. An engine's position on the ring
-is its hop count, so the top wires the 16 engines in a chain in the order that
-software numbers them, with ``ring_out_*`` of one engine driving ``ring_in_*``
-of the next and the last returning to the ring master. The ring master must keep
-at most one access outstanding on the whole ring.
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - west
+     - M4
+     - y = 98.988 to 88.332
+   * - ``s_axis_*``
+     - west
+     - M4
+     - y = 88.044 to 66.444
+   * - ``clk``, ``rst_n``
+     - west
+     - M4
+     - y = 66.156 and 65.868
+   * - ``m_axis_*``
+     - west
+     - M4
+     - y = 65.580 to 46.572
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - west
+     - M4
+     - y = 46.284 to 36.780
+   * - ``credit_in_data``, ``credit_in_valid``
+     - north
+     - M5
+     - x = 4.524 to 170.412
+   * - ``credit_out_data``, ``credit_out_valid``
+     - south
+     - M5
+     - x = 4.524 to 170.412
+   * - ``VDD``, ``VSS``
+     - over the block
+     - M9
+     - 26 straps of each net, 2 um wide at a 6.4 um pitch
+
+The 217 west pins are 0.288 um apart. From north to south they follow the
+names listed in ``flow/floorplan.tcl`` group by group, and a bus runs from
+bit 0 at its north end. The through-bus pins are
+also 0.288 um apart. Bits 0 to 287 lie west of ``credit_in_valid`` at
+x = 87.468 um and bits 288 to 575 east of it. Bit ``i`` of ``credit_out_data``
+is at the same x as bit ``i`` of ``credit_in_data``, so the neighbours' bus
+wires can run straight in and out. The stage-one registers stand in a band
+along the north edge and the stage-two registers in a band along the south
+edge.
+
+``VDD`` runs from y = 6.4 to 130.0 um with its first strap centred at
+x = 7.4 um, and ``VSS`` from y = 9.6 to 133.2 um with its first strap at
+x = 10.6 um. The block routes signals on M1 to M7 and uses M8 and M9 for its
+supply mesh. The abstract obstructs every layer from M1 to M9 between x = 0
+and 173.405 um over the whole height, so the top must not route across the
+block. The strip between x = 173.405 um and the east edge is not obstructed in
+the abstract, and the top should keep out of it as well.
+
+``scripts/check_views.py`` reads the LEF back and holds every pin's edge and
+layer, the order on the west edge, the through-bus pairs and the outline to
+the floorplan script and the frozen outline. On run 11's views it finds every
+pin where the floorplan places it and the outline as frozen.
+
+Interfaces
+----------
+
+Every interface is specified in the Yadkin-NFA interface (``doc/interface.rst``),
+with its fields, the outcome where requests meet, and the resets. The budgets
+below are those of the functional SDC (``constraints/yadkin_nfa_func.sdc``).
+Each external delay counts from the mean clock arrival at the block's
+registers, and the minimum external delay of every port is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - External delay (ps)
+     - Protocol
+   * - payload stream, ``s_axis_*``
+     - clk
+     - 400 in, 400 out
+     - AXI4-Stream. A segment opens with a descriptor beat marked by ``s_axis_tuser`` and ends with ``s_axis_tlast``.
+   * - result stream, ``m_axis_*``
+     - clk
+     - 400 out, 400 in
+     - AXI4-Stream. Each beat carries one 46-bit record in bits 45:0, and ``m_axis_tlast`` marks close records.
+   * - configuration ring, ``ring_in_*``, ``ring_out_*``
+     - ring_clk
+     - 4,000 in, 4,000 out
+     - 16-bit words qualified by valid, ``ring_in_start`` on a frame's first word, engines addressed by hop count.
+   * - through bus in, ``credit_in_*``
+     - clk
+     - 550 in
+     - passed unchanged to ``credit_out_*``
+   * - through bus out, ``credit_out_*``
+     - clk
+     - 500 out
+     -
+   * - test, ``scan_*``, ``test_mode``
+     - clk, ring_clk
+     - 400 on clk and 4,000 on ring_clk in ``func``, 4,000 in ``shift``
+     - scan shift, see below
+
+The engines form one ring. ``ring_out_*`` of one engine drives ``ring_in_*`` of
+the next, and the last one returns to the ring master. The hop count addresses
+an engine, so the wiring order is the order in which software numbers them.
+The ring master must keep at most one access outstanding on the whole ring.
+
+Port timing in the views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty views give setup and hold constraints and clock-to-output delays
+from the block's clock pins, with the clock tree inside them. Run 11's sign-off
+measured the mean clock arrival at the registers as below, and the views'
+clock tree paths on ``clk`` span 303.6 to 467.9 ps in the slow view and 171.7
+to 255.1 ps in the fast view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 357.4
+     - 260.2
+     - 205.4
+   * - ``ring_clk``
+     - 163.4
+     - 117.0
+     - 91.1
+
+``scripts/check_views.py`` refers each view figure to that mean arrival and
+compares it with what the SDC leaves inside the period, which is the period
+less the external delay and the setup uncertainty for setup, and the minimum
+external delay less the hold uncertainty for hold. Every compared port fits its
+budget in both views. The worst port of each interface in run 11's views is
+given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Check
+     - Worst port
+     - From the mean arrival (ps)
+     - Left by the SDC (ps)
+     - Margin (ps)
+   * - payload stream in
+     - setup, slow
+     - ``s_axis_tvalid``
+     - 380.6
+     - 570
+     - 189.4
+   * - payload stream in
+     - hold, fast
+     - ``s_axis_tdata[26]``
+     - -41.7
+     - -8
+     - 33.7
+   * - ``s_axis_tready``
+     - clock to output, slow
+     - ``s_axis_tready``
+     - 360.6
+     - 570
+     - 209.4
+   * - result stream out
+     - clock to output, slow
+     - ``m_axis_tvalid``
+     - 286.4
+     - 570
+     - 283.6
+   * - ``m_axis_tready``
+     - setup, slow
+     - ``m_axis_tready``
+     - 313.6
+     - 570
+     - 256.4
+   * - through bus in
+     - setup, slow
+     - ``credit_in_valid``
+     - 300.5
+     - 420
+     - 119.5
+   * - through bus in
+     - hold, fast
+     - ``credit_in_data[551]``
+     - -28.7
+     - -8
+     - 20.7
+   * - through bus out
+     - clock to output, slow
+     - ``credit_out_data[450]``
+     - 226.2
+     - 470
+     - 243.8
+   * - ring in
+     - hold, fast
+     - ``ring_in_data[11]``
+     - -21.4
+     - -8
+     - 13.4
+
+The views need care in four places:
+
+- They carry no derate. Sign-off applies 5% OCV, and with it run 11 misses hold
+  at ``credit_in_data[551]`` by 12.9 ps at SS and 5.9 ps at FF, where the views
+  show a margin of 34.6 and 20.7 ps. The top must apply its own derates.
+- They carry only the late clock-to-output delay. Hold against the block's
+  outputs is held to the 0 ps minimum output delay by the block's own sign-off,
+  not by the views.
+- ``m_axis_tdata[63:46]`` are tied low in the netlist and have no timing arc.
+  ``VDD`` and ``VSS`` appear in the Liberty views as inputs without timing.
+- The area in the Liberty views (11,963 um2) is not the outline. The LEF
+  ``SIZE`` is.
+
+The port budgets rely on the port registers sitting near the mean arrival. On
+run 11's clock tree nine of the 1,355 port registers of ``clk`` are clocked
+late by more than the 50 ps allowed, worst ``u_credit_pipe.stage1_valid`` at
+61.7 ps at SS, and this is an open item.
 
 Through bus
 -----------
 
-``credit_in_*`` enters on the north edge and ``credit_out_*`` leaves on the
-south edge, each bit's two pins at the same x, so the bus crosses the block on
-a straight track. Its latency is exactly two ``clk`` cycles. The input budget
-is 550 ps from the far neighbour and the output budget 500 ps.
+``credit_out_data`` and ``credit_out_valid`` repeat ``credit_in_data`` and
+``credit_in_valid`` exactly two ``clk`` cycles later. The latency is fixed and
+does not depend on the engine's activity. A data bit changes only in a cycle
+that carries valid, and otherwise holds the last valid data. The data registers
+of each stage sit behind eight clock gates of 72 bits each, enabled by that
+stage's valid bit. The two valid registers are clocked in every cycle.
+
+Neither reset acts on the bus, and its registers have no reset. Credits pass
+unchanged while either reset is asserted and after it ends, so the top may
+reset an engine while credits flow. Because the stages have no reset,
+``credit_out_valid`` is known only once ``credit_in_valid`` has been driven for
+two ``clk`` cycles after power-up.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - ``clk``
+     - ``ring_clk``
+   * - frequency in ``func``
+     - 1.0 GHz at SS
+     - 100 MHz
+   * - frequency in ``shift``
+     - 100 MHz
+     - 100 MHz
+   * - reset pin
+     - ``rst_n``, active low
+     - ``ring_rst_n``, active low
+   * - while reset is asserted
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low. Jobs, lists, queues and ``ENGINE_STATUS`` clear.
+     - ``ring_out_valid`` is low and nothing is forwarded. ``RING_STATUS`` clears and an access in progress is abandoned.
+   * - kept through reset
+     - node words, class map, start table, ``START_COUNT``
+     - the core's state
+   * - after release
+     - The ingress discards beats until a descriptor arrives. Open jobs send no further records.
+     - The hop takes and forwards frames from the next word with ``ring_in_start`` high.
+
+The two clocks are asynchronous. The only crossing is the configuration
+bridge, which synchronizes its handshake both ways, so the top needs no phase
+or frequency relation between them. Both SDCs set 30 ps of setup and 8 ps of
+hold uncertainty on each clock.
+
+Each reset pin is asynchronous. It enters a two-stage synchronizer on its own
+clock, so a reset takes effect on the second rising edge after the pin falls
+and ends on the second rising edge after it rises. A pulse must last at least
+two cycles of its own clock. Either reset may be asserted alone and recovers
+without the other. The reset pins have no port budget, only a bound of one
+core cycle (1 ns) from the pin inside the block, so the top needs
+no timing relation between a reset and either clock. In test mode the
+synchronizers are bypassed and the pins act directly. The full rules,
+including a ring access that meets a core reset, are in the Resets section of
+the Yadkin-NFA interface.
 
 Test
 ----
 
-The block has 16 scan chains. Chains 0 to 14 run on ``clk`` and chain 15 on
-``ring_clk``. The tester holds ``test_mode`` and ``scan_en`` high to shift at
-100 MHz on both clocks. In functional use both are low. Every scan flop is an
-``SDFH`` with an inverting output, so a chain with an odd number of flops
-inverts the pattern.
+The block has full scan with 16 chains, each from ``scan_in[i]`` to
+``scan_out[i]``. No chain mixes clocks. In run 11 the chains hold 7,982 flops.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block takes VDD and VSS from the package bump array above it at a 50 um
-pitch, landing on M9. M8 and M9 carry power only, and the block routes its
-signals on M1 to M7, so the top must not route over the block above M7. The
-static drop inside the block is held to 2.4% of the supply at the full-load
-workload (3% at 1.25 times full load), and the top's own drop adds to it.
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Output inverted
+   * - 0, 5, 10
+     - clk
+     - 523
+     - yes
+   * - 1 to 4, 6 to 9, 11 to 14
+     - clk
+     - 524
+     - no
+   * - 15
+     - ring_clk
+     - 125
+     - yes
+
+Every scan flop is an ``SDFH``, whose scan output is inverting, so a bit
+leaves a chain after as many shift edges as the chain has flops, inverted when
+that count is odd. The inversion column is traced from run 11's final
+netlist. The flow writes each chain's flops in order to ``scan_chains.txt``
+beside the final database, and the shift simulation
+(``scripts/check_scan_shift.sh``) passed 160 bits through every chain of
+run 11.
+
+For shift, the tester holds ``test_mode`` and ``scan_en`` high and runs both
+clocks at 100 MHz. Every clock gate is then enabled through its test input,
+every SRAM enable is held low and the reset synchronizers are bypassed. In
+functional use both pins are held low, and the functional SDC as handed off
+takes them as constant.
+
+Supply and power
+----------------
+
+Supply comes from the package bump array above the block, at a 50 um pitch
+with VDD and VSS alternating. The block's IR analysis assumes the first bump
+at (25, 25) um from the block's south-west corner, which puts five VDD bumps
+and four VSS bumps over it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bumps at (um)
+   * - VDD
+     - (25, 25), (25, 125), (75, 75), (125, 25), (125, 125)
+   * - VSS
+     - (25, 75), (75, 25), (75, 125), (125, 75)
+
+Each bump lands on a pad of at most 16 um on the M9 straps of its own net.
+``scripts/bump_sources.py`` gives the points on those straps that feed the IR
+analysis. A package whose bump map puts the bumps elsewhere needs a new IR
+run.
+
+Power was measured on run 11's final netlist with its extracted parasitics at
+TT (0.7 V, 25 C, 1.0 GHz) over the testbench's power windows
+(``doc/power.rst``). Where the through bus toggles, every data bit changes in
+every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Standard cells (mW)
+     - Share of full load
+     - Budget
+   * - full load, through bus toggling
+     - 21.35
+     - 100%
+     - reference
+   * - partial load, through bus toggling
+     - 15.27
+     - 71.5%
+     - at most 45%, missed
+   * - partial load, through bus quiet
+     - 4.88
+     - 22.8%
+     - reported only
+   * - idle, through bus quiet
+     - 2.71
+     - 12.7%
+     - at most 15%, met
+
+The through bus alone draws 10.39 mW at TT when it toggles in every cycle,
+which is why partial load misses its budget. The eleven SRAMs are estimated at
+5.62 mW at full load, and sign-off's power check gives 27.08 mW for standard
+cells and SRAMs together at full load, also an estimate.
+
+Static IR drop was analyzed at 1.25 times that full-load power, fed at the
+bump landings. It is 2.38% of 0.7 V (16.7 mV) on VDD and 2.00% (14.0 mV) on
+VSS, against the specification's 2.4%, worst at the through bus's first stage
+along the north edge. These figures include the SRAM power and are estimates.
+No IR run was made at idle or partial load. The block takes the whole drop
+limit for itself, with 0.13 mV to spare on VDD, so any drop in the package or
+in a top-level grid comes on top of it.
+
+SRAM views
+----------
+
+The 11 macros (eight ``fakeram7_128x64`` node banks, ``fakeram_256x64``,
+``fakeregfile_128x64`` and ``fakeregfile_32x46``) come with typical timing
+views only. Sign-off derates their cells by 10% in place of 5% at every corner,
+and every timing figure of a path through them is an estimate, the block's
+internal slack included. The kit's power views of these macros charge about
+2.7 pJ on every clock cycle whether or not the macro is accessed. The block's
+figures instead count each SRAM at 1.5 mW when accessed in every cycle, scaled
+by its enable rate, so the kit's memory power views should not be used for
+this block.
 
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/flow/views``: GDS,
-LEF, Liberty for the slow and fast corners (each written in a session with
-that corner alone), the netlist, SPEF and both SDC files. The SRAM macros have
-typical-only timing views, so every timing figure through them is an estimate.
-The views have not been built from a signed-off database yet.
+``make views`` writes the hand-off views to ``build/flow/views``: the GDS, the
+LEF abstract ``yadkin_nfa.lef``, the Liberty views ``yadkin_nfa_slow.lib`` (SS,
+0.63 V, 100 C) and ``yadkin_nfa_fast.lib`` (FF, 0.77 V, 0 C), each written in
+a session with its own corner alone, the final netlist, the SPEF and both SDC
+files. The SDC files take their reference register from ``at_mean_arrival``,
+which the sign-off command's Tcl library provides, so a tool without that
+library needs the reference replaced by the mean arrivals above.
+
+``python3 scripts/check_views.py`` holds the views to the floorplan, the frozen
+outline and the port budgets. It takes the mean clock arrivals from the
+sign-off report of the same database, whose GDS must match the views' GDS.
+On run 11's views it reports 55 matches and no mismatch. It does not compare
+the minimum clock-to-output delay, which the views lack, the 18 tied outputs,
+or ``scan_en`` and ``test_mode``, which the functional SDC holds constant.
+``sh tests/cases/views_wrong.sh`` damages one copy of a view in each of four
+ways (a through-bus pin moved to the south edge, a west pin on M5, a wider
+outline and a late input) and requires the check to fail on each.

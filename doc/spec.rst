@@ -529,8 +529,9 @@ Pins
 ~~~~
 
 The stream, ring, test, clock and reset pins are on the west edge between the
-payload buffer and the result queue. From north to south they are the payload
-stream, the clocks and resets, the ring, the test pins and the result stream.
+payload buffer and the result queue, on M4 at a pitch of 0.288 um. From north
+to south they are the ring (with ``ring_clk`` and ``ring_rst_n``), the payload
+stream, ``clk`` and ``rst_n``, the result stream and the test pins.
 
 The through-bus pins are spread over the whole width, ``credit_in_*`` on the
 north edge and ``credit_out_*`` on the south edge. Each bit's two pins are at the

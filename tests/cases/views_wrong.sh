@@ -1,0 +1,63 @@
+#!/bin/sh
+# usage: sh tests/cases/views_wrong.sh [VIEWS] [OUT]   (from the project root)
+# Each case damages one copy of a hand-off view in one place. The check must
+# stop with a mismatch (exit 1, not 2) and name the damage.
+views=${1:-build/flow/views}
+out=${2:-build/check_views_cases}
+mkdir -p $out
+failed=0
+
+# replace the first occurrence of one text after an anchor
+damage() {
+  python3 - "$@" <<'EOF'
+import sys
+source, target, anchor, original, changed = sys.argv[1:]
+text = open(source).read()
+start = text.find(anchor)
+at = text.find(original, start) if start >= 0 else -1
+if at < 0:
+    sys.exit("%s: %r after %r not found" % (source, original, anchor))
+open(target, "w").write(text[:at] + changed + text[at + len(original):])
+EOF
+}
+
+run_case() {
+  name=$1
+  expected=$2
+  shift 2
+  python3 scripts/check_views.py --views $views "$@" > $out/$name.log 2>&1
+  status=$?
+  if [ $status -ne 1 ]; then
+    echo "FAIL $name: exit $status, 1 expected ($out/$name.log)"
+    failed=$((failed + 1))
+  elif ! grep -qF "$expected" $out/$name.log; then
+    echo "FAIL $name: no line with '$expected' ($out/$name.log)"
+    failed=$((failed + 1))
+  else
+    echo "PASS $name: $(grep -F "$expected" $out/$name.log | head -n 1 | sed 's/^ *//')"
+  fi
+}
+
+# credit_in_data[5] moved from the north edge to the south edge
+damage $views/yadkin_nfa.lef $out/pin_on_south.lef "PIN credit_in_data[5]" "135.57" "0" \
+  && damage $out/pin_on_south.lef $out/pin_on_south.lef "PIN credit_in_data[5]" "135.81 ;" "0.24 ;" \
+  || failed=$((failed + 1))
+run_case pin_on_south "through bus in: 1 pin off the north edge: credit_in_data[5] on south" \
+  --lef $out/pin_on_south.lef
+
+# ring_in_valid on M5 in place of M4
+damage $views/yadkin_nfa.lef $out/pin_on_m5.lef "PIN ring_in_valid" "LAYER M4" "LAYER M5" || failed=$((failed + 1))
+run_case pin_on_m5 "west groups: 1 pin not on M4: ring_in_valid on M5" --lef $out/pin_on_m5.lef
+
+# an outline 0.24 um wider than the frozen one
+damage $views/yadkin_nfa.lef $out/wide.lef "MACRO yadkin_nfa" "SIZE 174.96 BY" "SIZE 175.2 BY" || failed=$((failed + 1))
+run_case wide "MISMATCH: SIZE 175.200 x 135.810 um, frozen outline 174.960 x 135.810 um" --lef $out/wide.lef
+
+# credit_in_valid needing 300 ps more setup than the through bus leaves
+damage $views/yadkin_nfa_slow.lib $out/late_valid.lib 'pin("credit_in_valid")' 'values("-56.90498")' \
+  'values("243.09502")' || failed=$((failed + 1))
+run_case late_valid "slow setup: worst credit_in_valid 243.1 ps + mean arrival 357.4 ps" \
+  --liberty slow=$out/late_valid.lib
+
+echo "views_wrong: $((4 - failed)) passed, $failed failed"
+exit $((failed > 0))
