@@ -1,9 +1,10 @@
-# The first detailed route on the stock 0.25 left most of its markers on M2
-# (end-of-line keep-out and shorts at pin access) and M3. Global route keeps
-# more of those layers free for pin access and moves the rest up.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.2
+# Detailed routing leaves most of its markers as end-of-line keep-out between
+# signal wires on M2, where global route at 0.5 used 52% of the track
+# resource; placement padding did not change them (run 13). Global route
+# keeps more of M2 and M3 free and moves the rest up.
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # test_mode is held by case analysis, so no repair so far has seen its net:
 # after placement its one port buffer drove 20 loads at 510 ps against the

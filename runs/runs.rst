@@ -170,6 +170,39 @@ corners after its repair, from estimated wires. Cells are without taps.
      - 58,642
      - 8,166
      - `ECOs and the whole sign-off <eco_and_grid.rst>`_
+   * - 12
+     - 2acdcdb (frozen RTL)
+     - global route, stopped (variant ``c``, flow of ``356d705``)
+     - 25.1 after global route
+     - 0
+     - 10.0
+     - none
+     -
+     - 63,352 with taps
+     - 8,430 with taps
+     - `Closure runs 12 and 13 <closure.rst>`_
+   * - 13
+     - 9769514
+     - detailed route, stopped after the first iteration (variant ``e``)
+     - -18.2 after global route
+     - -902
+     - 10.0
+     - none
+     - 19,800 after the first iteration
+     - 65,993 with taps
+     - 8,628 with taps
+     - `Closure runs 12 and 13 <closure.rst>`_
+   * - 14
+     - 9769514
+     - run 13's global route again with new layer adjustments, detailed route (variant ``f``)
+     - not timed
+     -
+     -
+     - none
+     - see the record
+     - 65,993 with taps
+     - 8,628 with taps
+     - `Closure runs 12 and 13 <closure.rst>`_
 
 Runs 10 and 11 start from run 9's routed database. Their slack is the
 sign-off command's or the flow's with extracted parasitics, as noted.

@@ -153,11 +153,20 @@ The project's own checks, for what the sign-off command does not measure:
 | `scripts/check_port_skew.tcl` | clock skew at the port registers, utilization |
 | `scripts/power_runs.sh` | idle, partial-load and full-load standard-cell power on the final netlist with its parasitics |
 | `scripts/own_checks.sh` | runs the checks above on the final database and lists each result |
+| `scripts/check_views.py` | the LEF abstract's outline, pin edges and layers against the floorplan, the Liberty views' port timing against the constraints' budgets (`make check-views`, after a sign-off run of the same GDS) |
+| `tests/cases/sram_enable_faults.sh` | the RTL assertions that no SRAM outside the node banks is enabled without an access, clean and with one enable bug at a time |
 
 Each was seen to fail on a bad input. Those of the floorplan, gating,
-four-state, scan-shift, port-skew and power checks are kept under
+four-state, scan-shift, port-skew, power and view checks are kept under
 `tests/cases/`, and `make check-floorplan-bad` runs in CI. The flow check was
 seen to fail on a damaged copy of the functional SDC that was not kept.
+
+Reports for the run records: `scripts/marker_map.py` maps a detailed-route
+report's markers in 10 um bins, `scripts/bin_map.tcl` maps cells, cell area
+and pins in the same bins and names the registers around a bin's gates,
+`scripts/rc_correlation.tcl` compares the flow's wire estimates with an
+extraction, and `scripts/power_instances.tcl` with `scripts/power_branches.py`
+splits a power window by gated branch.
 
 Two generators give figures of the sign-off configuration:
 `scripts/sram_enable_rates.sh` gives each SRAM's power in the full-load window
