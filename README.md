@@ -18,24 +18,33 @@ columns, the class map, payload buffer and result queue in the west zone, and
 the through-bus pins along the north and south edges. Its signal routing is
 run 9's and still holds the router's markers.
 
-**Status.** The block is not signed off. The RTL is frozen at commit
+**Status.** The block is not signed off. The RTL was frozen at commit
 `2acdcdb`, and the outline with it: a die of 174.96 by 135.81 um (23,761 um2)
 around a core of 170.64 by 131.49 um (22,437 um2). Later RTL changes need a
-reason from a report, a review or a failing test. The frozen RTL has been
-built from a clean checkout through placement, clock tree and global route
-without overflow, and detailed routing has been run for two of its iterations
-(run 9). Run 11 rebuilt the supply mesh above M7 on that routing and made the
-first whole `make signoff` run: 21 of the sign-off command's checks pass,
-among them power and IR, and routing, DRC, LVS, slack, slew and port skew fail
-on the unfinished routing. A timing ECO for the slack, slew and skew misses
-was written and run (run 10), but its detailed route did not converge. The
-open items, each with its figure, are in `signoff/pending`.
+reason from a report, a review or a failing test. Since the freeze, the
+visited filter clears its slices from a register (`9769514`, for run 11's
+worst setup path) and assertions were added, which change no logic.
+
+The last whole `make signoff` run is run 11, on run 9's routing, whose
+detailed route was cut to two iterations: 21 of the sign-off command's checks
+pass, among them power and IR, and routing, DRC, LVS, slack, slew and port
+skew fail on the unfinished routing. Runs 12 to 14 rebuilt the block with the
+changes that followed (`runs/closure.rst`). Run 13, from synthesis on
+`9769514` with the flow of `37e42da`, reaches global route without overflow
+at -18.2 ps setup on estimated wires (the worklist's candidate scan) and
+47.2 ps of port-register skew. Its first detailed-route iteration still left
+19,800 markers, and run 14, its database routed globally again with more of
+M2 kept free, 18,073 (run 9: 19,904), each iteration taking about 38 minutes
+on 14 threads. Run 14's detailed route was still running when these records
+were written, so no routed figure of runs 12 to 14 is signed off. The open
+items, each with its figure, are in `signoff/pending`.
 
 ## Targets and results
 
 The physical, timing and power figures come from run 11 (`runs/runs.rst`,
 `runs/eco_and_grid.rst`), the whole `make signoff` run on commit `eff073d`,
-and the bench, coverage and mutant figures from its sign-off command. Power is
+and the bench and coverage figures from its sign-off command. The mutant
+figure comes from `signoff run --only bench,coverage,mutants` on `d791ae3`. Power is
 measured at TT with the routed parasitics (`doc/power.rst`). Every figure that
 includes the SRAMs rests on the typical-only memory views and is an estimate.
 
@@ -49,11 +58,11 @@ includes the SRAMs rests on the typical-only memory views and is an estimate.
 | utilization | 52% starting | 50.8% at the floorplan, 51.1% at placement (run 8); 54.5% at the end, with taps and macros | `scripts/check_port_skew.tcl`, `signoff` placement |
 | flops behind clock gates | at least 92% | 98.6% (7,873 of 7,982) | `scripts/check_gating.tcl` |
 | SLVT cells | at most 28% | 0.6% (355 of 58,642) | `scripts/check_gating.tcl` |
-| routing | no violation, signals on M1 to M7 | 2,699 markers of the router's checker, no opens; signals on M2 to M7 | `signoff` routing (open) |
+| routing | no violation, signals on M1 to M7 | 2,699 markers of the router's checker, no opens; signals on M2 to M7; run 14: 18,073 markers after the first iteration | `signoff` routing (open) |
 | DRC and LVS | no marker beyond the stock blocks' rules, no short | 42 deck markers beyond them, each at a router marker; 149 LVS shorts | `signoff` drc, lvs (open) |
 | line and branch coverage | at least 90% | 99.2% and 98.2% | `signoff` coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | `signoff` mutants (open) |
-| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 61.7 ps, nine late registers | `signoff` clocks, `scripts/check_port_skew.tcl` (open) |
+| mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | `signoff` mutants on `d791ae3` (open) |
+| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 61.7 ps, nine late registers; run 13: 47.2 ps after global route, estimated | `signoff` clocks, `scripts/check_port_skew.tcl` (open) |
 | slew | 320 ps | 51 pins over, worst 456 ps, on one 95-load net | `signoff` electrical (open) |
 | scan shift through every chain | every bit intact | 16 chains, 7,982 flops, pass | `scripts/check_scan_shift.sh` |
 | no unknown control output after reset | none | pass on the RTL and on the final netlist | `scripts/check_four_state.sh` |
@@ -66,10 +75,17 @@ includes the SRAMs rests on the typical-only memory views and is an estimate.
 These were found by reading the RTL, by the mutant runs, by the testbench or
 in the flow and sign-off runs, and are not fixed yet.
 
-- The crossbar's round-robin pointer never decides a grant, because an issue
-  group holds one node per bank and only a ring access competes with it. The
-  bridge's `core_busy` bit is redundant in the same way. Each leaves a
-  surviving mutant.
+- Five surviving mutants show no difference at the ports. The crossbar's
+  round-robin pointer (two mutants) never decides a grant, because every
+  worker requests in the same stage and a pop group holds one node per bank.
+  The bridge's `core_busy` bit is read by the ring half only a whole request
+  frame after the core has acknowledged. The filter queue's tail overwrites
+  only the entry popped in that cycle. A write response's core data is
+  replaced by the ring node's own copy of the write data.
+- Step control fetches the next payload byte as soon as a context holds none,
+  and an anchored job whose list turns out empty drops that byte unread (7 of
+  98 payload-buffer reads in `+test=anchored`). Each such read is a granted
+  access, so the SRAM-enable assertion holds.
 - The RTL assertion on the expansion bound covers E0 to E3, not the whole
   10-cycle bound from worklist read to append.
 - A step waits until its match records have moved from the staging FIFO into
@@ -86,17 +102,29 @@ in the flow and sign-off runs, and are not fixed yet.
   rotating order. E4 takes at most two successors per bank and cycle. The
   workload still runs at 6.04 cycles per byte against the limit of 7.0.
 - Partial load with the through bus toggling cannot meet its budget with this
-  bus: the bus alone draws 48.7% of full load's standard-cell power, so the
-  ratio stays over 45% whatever the engine draws (`doc/power.rst`).
+  bus: the bus and the ungated clock trunk draw 13.1 mW, more than the 45%
+  budget leaves even for an engine that draws nothing at partial load
+  (`runs/power_partial.rst`, `doc/power.rst`).
+- In run 11, 216 of the 576 registers of each through-bus stage lie outside
+  their band. The cause was not traced.
+- Detailed routing leaves 18,000 to 20,000 markers after its first iteration,
+  most of them M2 end-of-line keep-out between signal wires, and each
+  iteration takes about 38 minutes on 14 threads. Placement padding and new
+  global-route layer adjustments reduced them by 9% (`runs/closure.rst`). The
+  cause is not found.
+- Run 13's tree moves whole clock gates to balance the port registers, which
+  took the stage-two registers 34 ps ahead of the mean arrival on estimated
+  wires, so hold repair adds delay on the `credit_out_data` outputs.
 - The timing ECO's incremental detailed route on run 9's routing did not
   converge in two iterations, with 834 M1 spacing markers that run 9's
-  routing did not have (`runs/eco_and_grid.rst`). Its cause is not confirmed.
-- Nine port registers, the stream valids and the through bus's valid stages,
-  are clocked up to 62 ps after the mean arrival on the routed tree. The
-  SRAM clock buffers, lifted to the mean arrival, load the register tree's
-  trunk after the port gates were balanced.
-- The IR margin on VDD is 0.13 mV, at the through bus's first stage along the
-  north edge.
+  routing did not have (`runs/eco_and_grid.rst`). The ECO now legalizes new
+  cells with placement padding, which has not been run yet.
+- The IR margin on VDD was 0.13 mV in run 11, at the through bus's first stage
+  along the north edge. Runs 13 and 14 have M7 straps at half the pitch, not
+  yet measured.
+- The Liberty views carry no OCV derate, and the hand-off SDCs source the
+  sign-off command's Tcl library for the mean clock arrival
+  (`doc/integration.rst`).
 
 ## Building
 
