@@ -256,6 +256,9 @@ Run 14's first detailed-route iteration left 18,073 markers in 38.6 minutes on
      - 38.5 min, 14
      - 38.6 min, 14
 
-Neither change is the step that the first iteration needs. Its time did not
+After the padding, run 13's global-route database holds 2,000 to 2,450 pins in
+nearly every 10 um bin of the logic, against peaks of 2,800 in run 9, yet the
+first iteration's markers did not fall. They do not follow the local peaks of
+pin density, and neither change is the step that the first iteration needs. Its time did not
 move, and each iteration's time follows its markers, which cover the whole
 die. The cause is not found yet.

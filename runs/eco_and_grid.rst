@@ -49,13 +49,12 @@ The incremental detailed route did not converge:
    1          42 min  4,839    834         1,250       1,512
 
 Each iteration visited the whole die, as a full iteration does, and the 834 M1
-spacing markers, absent from run 9's routing (17), did not move. In its
-incremental mode the router leaves nets that are already routed alone for its
-first three iterations (OpenROAD issue 5137), so markers between the new cells
-and the vias of unchanged nets could only be worked from the fourth. The run
-was stopped after the second iteration, because the fourth could not have
-ended in time for a sign-off run in this session, so the markers' cause is
-not confirmed. No database was written. The ECO stage stays in the flow and
+spacing markers, absent from run 9's routing (17), did not move. One reading
+is that the router's incremental mode leaves nets that are already routed
+alone in its first iterations, so markers between the new cells and the vias
+of unchanged nets could only be worked later. This was not confirmed. The run
+was stopped after the second iteration, because further iterations could not
+have ended in time for a sign-off run, so the markers' cause is not known. No database was written. The ECO stage stays in the flow and
 is skipped for run 11 with ``TIMING_ECO=0``.
 
 Supply grid above M7
