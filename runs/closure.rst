@@ -262,3 +262,24 @@ first iteration's markers did not fall. They do not follow the local peaks of
 pin density, and neither change is the step that the first iteration needs. Its time did not
 move, and each iteration's time follows its markers, which cover the whole
 die. The cause is not found yet.
+
+Run 14's detailed route went on with every iteration. Its second iteration
+left 2,285 markers (run 9: 3,208), 1,053 of them M2 end-of-line keep-out, in
+66.5 minutes on 14 threads, while a continuous-integration run shared the
+machine; run 9's took 57 minutes on 13 threads.
+
+.. code-block:: none
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0     68      0     36      0
+   EOL                  0    204      0     13      0     26      0      2
+   Metal Spacing       13     59      0    178      0     41      0     11
+   Recheck              7    156      0     89      0      9      0      0
+   Short                0     68      1     18      0     25      0      1
+   eolKeepOut           0   1053      0     49      0    136      0      9
+
+The route was still running when this record was written, and it ends with
+the session, so no routed database of runs 12 to 14 exists. Detailed routing
+needs about 105 minutes for its first two iterations alone, against the two
+hours allowed for all of it. Setup (-18.2 ps estimated) and the timing ECO on
+a routed database were not reached.

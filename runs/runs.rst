@@ -194,12 +194,12 @@ corners after its repair, from estimated wires. Cells are without taps.
      - `Closure runs 12 and 13 <closure.rst>`_
    * - 14
      - 9769514
-     - run 13's global route again with new layer adjustments, detailed route (variant ``f``)
+     - run 13's global route again with new layer adjustments, detailed route, stopped in its third iteration (variant ``f``)
      - not timed
      -
      -
      - none
-     - see the record
+     - 18,073 after the first iteration, 2,285 after the second
      - 65,993 with taps
      - 8,628 with taps
      - `Closure runs 12 and 13 <closure.rst>`_

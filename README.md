@@ -35,8 +35,9 @@ at -18.2 ps setup on estimated wires (the worklist's candidate scan) and
 47.2 ps of port-register skew. Its first detailed-route iteration still left
 19,800 markers, and run 14, its database routed globally again with more of
 M2 kept free, 18,073 (run 9: 19,904), each iteration taking about 38 minutes
-on 14 threads. Run 14's detailed route was still running when these records
-were written, so no routed figure of runs 12 to 14 is signed off. The open
+on 14 threads. Run 14's second iteration left 2,285 markers (run 9: 3,208)
+after 66.5 minutes, and its route was still running when these records were
+written, so no routed figure of runs 12 to 14 is signed off. The open
 items, each with its figure, are in `signoff/pending`.
 
 ## Targets and results
@@ -58,7 +59,7 @@ includes the SRAMs rests on the typical-only memory views and is an estimate.
 | utilization | 52% starting | 50.8% at the floorplan, 51.1% at placement (run 8); 54.5% at the end, with taps and macros | `scripts/check_port_skew.tcl`, `signoff` placement |
 | flops behind clock gates | at least 92% | 98.6% (7,873 of 7,982) | `scripts/check_gating.tcl` |
 | SLVT cells | at most 28% | 0.6% (355 of 58,642) | `scripts/check_gating.tcl` |
-| routing | no violation, signals on M1 to M7 | 2,699 markers of the router's checker, no opens; signals on M2 to M7; run 14: 18,073 markers after the first iteration | `signoff` routing (open) |
+| routing | no violation, signals on M1 to M7 | 2,699 markers of the router's checker, no opens; signals on M2 to M7; run 14: 18,073 markers after the first iteration, 2,285 after the second | `signoff` routing (open) |
 | DRC and LVS | no marker beyond the stock blocks' rules, no short | 42 deck markers beyond them, each at a router marker; 149 LVS shorts | `signoff` drc, lvs (open) |
 | line and branch coverage | at least 90% | 99.2% and 98.2% | `signoff` coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | `signoff` mutants on `d791ae3` (open) |
