@@ -57,12 +57,22 @@ final: eco
 
 # Hand-off views. Each timing view is written in a session of its own, since
 # with both corners loaded the fast view would take the slow clock-to-output.
+# The constraints drive every input, the clocks too, but write_timing_model
+# counts a clock port's driving cell into every arc (about 25 ps), so the
+# timing views are written from a copy of the final constraints without it.
 views: final
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
 	cp constraints/yadkin_nfa_func.sdc constraints/yadkin_nfa_shift.sdc $(VIEWS)/
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+	ln -sfn 6_final.odb $(RESULTS)/6_views.odb
+	ln -sfn 6_final.spef $(RESULTS)/6_views.spef
+	grep -v '^set_driving_cell .*get_ports {\(clk\|ring_clk\)}' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
+	$(ORFS) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=6_views
+	$(ORFS) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=6_views
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_arrival.tcl RUN_LOG_NAME_STEM=views_arrival_slow \
+	  CORNERS=slow VIEWS_DIR=$(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_arrival.tcl RUN_LOG_NAME_STEM=views_arrival_fast \
+	  CORNERS=fast VIEWS_DIR=$(VIEWS)
 	cp $(RESULTS)/yadkin_nfa.lef $(RESULTS)/yadkin_nfa_slow.lib $(RESULTS)/yadkin_nfa_fast.lib $(VIEWS)/
 
 # The views against the floorplan and the constraints' budgets, after a

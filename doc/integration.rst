@@ -134,10 +134,15 @@ Port timing in the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The Liberty views give setup and hold constraints and clock-to-output delays
-from the block's clock pins, with the clock tree inside them. Run 11's sign-off
-measured the mean clock arrival at the registers as below, and the views'
-clock tree paths on ``clk`` span 303.6 to 467.9 ps in the slow view and 171.7
-to 255.1 ps in the fast view.
+from the block's clock pins, with the clock tree inside them. The sign-off
+constraints drive the clock ports through a BUFx2 like every other input, but
+the views are written without that driver, because the top's own tree drives
+the pins and write_timing_model would count the driver into every arc. On run
+11's database the driver accounts for 61 ps at SS: the views' mean ``clk``
+arrival is 296.5 ps (SS) and 183.1 ps (FF), against the sign-off figures
+below. ``make views`` measures the views' own mean arrival on the same
+database into ``mean_arrival_slow.json`` and ``mean_arrival_fast.json``.
+Run 11's sign-off measured these mean arrivals, driver included:
 
 .. list-table::
    :header-rows: 1
@@ -155,12 +160,13 @@ to 255.1 ps in the fast view.
      - 117.0
      - 91.1
 
-``scripts/check_views.py`` refers each view figure to that mean arrival and
+``scripts/check_views.py`` refers each view figure to the views' own mean arrival and
 compares it with what the SDC leaves inside the period, which is the period
 less the external delay and the setup uncertainty for setup, and the minimum
 external delay less the hold uncertainty for hold. Every compared port fits its
-budget in both views. The worst port of each interface in run 11's views is
-given below.
+budget in both views. The worst port of each interface in run 11's views, then
+written with the clock driver and referred to the sign-off arrival, is given
+below.
 
 .. list-table::
    :header-rows: 1
@@ -434,8 +440,8 @@ which the sign-off command's Tcl library provides, so a tool without that
 library needs the reference replaced by the mean arrivals above.
 
 ``python3 scripts/check_views.py`` holds the views to the floorplan, the frozen
-outline and the port budgets. It takes the mean clock arrivals from the
-sign-off report of the same database, whose GDS must match the views' GDS.
+outline and the port budgets. It takes the mean clock arrivals from the two
+files that ``make views`` writes, each of which names the GDS it was measured on.
 On run 11's views it reports 55 matches and no mismatch. It does not compare
 the minimum clock-to-output delay, which the views lack, the 18 tied outputs,
 or ``scan_en`` and ``test_mode``, which the functional SDC holds constant.

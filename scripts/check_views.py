@@ -617,36 +617,25 @@ def read_tied_outputs(path):
     return tied
 
 
-# mean clock arrival of the sign-off run
+# mean clock arrival of the views
 
-# The views don't carry the mean arrival, so it is taken from the sign-off
-# report, and only from one made on the same GDS.
-def read_arrivals(report_path, gds_path):
-    try:
-        report = json.loads(Path(report_path).read_text())
-    except (OSError, ValueError) as error:
-        raise CannotRun("sign-off report: %s" % error)
-    recorded = [digest for name, digest in report.get("inputs", {}).items() if name.endswith("6_final.gds")]
+# The Liberty views don't carry the mean arrival, so make views measures it on
+# the same database and constraints, one file for each corner, each naming the
+# GDS it was measured on.
+def read_arrivals(paths, gds_path):
     try:
         digest = hashlib.sha256(Path(gds_path).read_bytes()).hexdigest()
     except OSError as error:
         raise CannotRun("GDS view: %s" % error)
-    if digest not in recorded:
-        raise CannotRun("the sign-off report %s was made on another GDS than %s" % (report_path, gds_path))
     figures = {}
-
-    def collect(node):
-        if isinstance(node, dict):
-            for key, value in node.items():
-                if key.startswith("clock_arrival_") and isinstance(value, dict) and "value" in value:
-                    figures[key] = value["value"]
-                else:
-                    collect(value)
-        elif isinstance(node, list):
-            for item in node:
-                collect(item)
-
-    collect(report.get("checks", {}))
+    for path in paths:
+        try:
+            record = json.loads(Path(path).read_text())
+        except (OSError, ValueError) as error:
+            raise CannotRun("mean arrivals: %s" % error)
+        if record.get("gds_sha256") != digest:
+            raise CannotRun("%s was measured on another GDS than %s" % (path, gds_path))
+        figures.update({key: value for key, value in record.items() if key.startswith("clock_arrival_")})
     return figures
 
 
@@ -677,7 +666,7 @@ def check_timing(sdc, views, arrivals, mode, tied):
         for clock, port in clock_port.items():
             key = "clock_arrival_%s_%s_%s_ns" % (clock, mode, CORNERS[corner])
             if key not in arrivals:
-                raise CannotRun("sign-off report has no %s" % key)
+                raise CannotRun("mean arrivals: no %s" % key)
             arrival = arrivals[key] * 1000.0
             reference[corner, clock] = arrival
             bounds = clock_tree(view, port)
@@ -802,10 +791,10 @@ def main():
     parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE",
                         help="slow or fast view; by default both from --views")
     parser.add_argument("--sdc", help="functional SDC; by default the one in --views")
-    parser.add_argument("--gds", help="GDS view whose sign-off report gives the mean clock arrivals")
+    parser.add_argument("--gds", help="GDS view on which the mean clock arrivals were measured")
     parser.add_argument("--netlist", help="final netlist; by default the one in --views")
-    parser.add_argument("--report", default="build/signoff/yadkin_nfa/report.json",
-                        help="sign-off report of the same database")
+    parser.add_argument("--arrivals", action="append", default=[], metavar="FILE",
+                        help="mean clock arrivals of one corner; by default both from --views")
     parser.add_argument("--floorplan", default="flow/floorplan.tcl")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--mode", default="func")
@@ -829,11 +818,12 @@ def main():
         lef = read_lef(lef_path)
         views = {corner: read_liberty(path) for corner, path in liberty_paths.items()}
         sdc = read_sdc(sdc_path)
-        arrivals = read_arrivals(options.report, gds_path)
+        arrival_paths = options.arrivals or [views_dir / ("mean_arrival_%s.json" % corner) for corner in CORNERS]
+        arrivals = read_arrivals(arrival_paths, gds_path)
         tied = read_tied_outputs(netlist_path)
         print("views: %s, %s" % (lef_path, ", ".join("%s (%s, %s V, %s C)" % (view["path"], corner,
               view["voltage"], view["temperature"]) for corner, view in views.items())))
-        print("budgets: %s; mean clock arrivals: %s" % (sdc_path, options.report))
+        print("budgets: %s; mean clock arrivals: %s" % (sdc_path, ", ".join(str(path) for path in arrival_paths)))
         port_sets = [{name for name, pin in view["pins"].items()} for view in views.values()]
         if any(ports != port_sets[0] for ports in port_sets):
             raise CannotRun("the Liberty views list different ports")

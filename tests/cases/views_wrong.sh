@@ -53,11 +53,20 @@ run_case pin_on_m5 "west groups: 1 pin not on M4: ring_in_valid on M5" --lef $ou
 damage $views/yadkin_nfa.lef $out/wide.lef "MACRO yadkin_nfa" "SIZE 174.96 BY" "SIZE 175.2 BY" || failed=$((failed + 1))
 run_case wide "MISMATCH: SIZE 175.200 x 135.810 um, frozen outline 174.960 x 135.810 um" --lef $out/wide.lef
 
-# credit_in_valid needing 300 ps more setup than the through bus leaves
-damage $views/yadkin_nfa_slow.lib $out/late_valid.lib 'pin("credit_in_valid")' 'values("-56.90498")' \
-  'values("243.09502")' || failed=$((failed + 1))
-run_case late_valid "slow setup: worst credit_in_valid 243.1 ps + mean arrival 357.4 ps" \
-  --liberty slow=$out/late_valid.lib
+# credit_in_valid needing 300 ps more setup than its view gives
+python3 - $views/yadkin_nfa_slow.lib $out/late_valid.lib <<'EOF' || failed=$((failed + 1))
+import re, sys
+source, target = sys.argv[1:]
+text = open(source).read()
+pin = text.find('pin("credit_in_valid")')
+arc = text.find("timing_type : setup_rising", pin) if pin >= 0 else -1
+value = re.compile(r'values\("(-?[0-9.]+)').search(text, arc) if arc >= 0 else None
+if value is None:
+    sys.exit("%s: no setup arc on credit_in_valid" % source)
+changed = "%.5f" % (float(value.group(1)) + 300.0)
+open(target, "w").write(text[:value.start(1)] + changed + text[value.end(1):])
+EOF
+run_case late_valid "slow setup: worst credit_in_valid" --liberty slow=$out/late_valid.lib
 
 echo "views_wrong: $((4 - failed)) passed, $failed failed"
 exit $((failed > 0))
