@@ -410,7 +410,14 @@ back. Two outcomes cover a master that does not:
   is discarded, and it sets ``RING_STATUS.lost``.
 
 An access reaches the core through a four-phase handshake and takes about six
-``ring_clk`` cycles from the last request word to the first response word.
+``ring_clk`` cycles from the last request word to the first response word at
+the rated clocks.
+
+The handshake needs no fixed ratio of the two clocks. Every rule of the
+ring, including those of a ring reset, holds with ``clk`` anywhere from 75 MHz
+to 1.0 GHz while ``ring_clk`` runs at 100 MHz or less. A slower core clock
+could take a request abandoned by a ring reset while the ring node writes the
+address of the next one.
 
 Register and memory map
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -2053,7 +2053,54 @@ module yadkin_nfa_tb;
 
     wait_idle("job across a ring reset");
     start_entries_apart();
+    ring_reset_slow_core();
     check_engine_status();
+  endtask
+
+  // The core clock is slowed to 13 ns, near the slowest that the interface allows, so a core access
+  // abandoned by a ring reset is still running when the next read is taken. The delay sweep moves
+  // the reset across that access.
+  task automatic ring_reset_slow_core();
+    real rated_ns = period_ns;
+    logic [63:0] data;
+    ring_frame frame;
+    bit got;
+
+    config_write(16'd1020, 64'h0A5A_5A5A_0F0F_1020);
+    config_write(16'd1021, 64'h1234_5678_9ABC_1021);
+    period_ns = 13.0;
+    for (int delay = 0; delay < 5; delay++) begin
+      @(negedge ring_clk);
+      ring_send('{request_header(1'b0, 0), 16'd1020});
+      while (ring_send_queue.size() > 0) @(negedge ring_clk);
+      repeat (delay) @(negedge ring_clk);
+      #1.3;
+      ring_rst_n = 1'b0;
+      while (!ring_reset_enforced) @(negedge ring_clk);
+      ring_send('{request_header(1'b0, 0), 16'd1021});
+      @(negedge ring_clk);
+      #2.9;
+      ring_rst_n = 1'b1;
+      while (ring_reset_active) @(negedge ring_clk);
+      ring_wait_frame(frame, got, 200);
+      if (!got) begin
+        fail($sformatf("slow core, reset %0d cycles after a read: no response to the next read", delay));
+      end else begin
+        check_response(frame, 1'b0, 16'd1021, '0, 0, data);
+        if (data != model.node_word[1021])
+          fail($sformatf("slow core, reset %0d cycles after a read: the next read returned 0x%016h, NODE[1021] is 0x%016h",
+                         delay, data, model.node_word[1021]));
+      end
+      repeat (40) @(negedge ring_clk);
+      if (ring_frames.size() > 0)
+        fail($sformatf("slow core: a response came out for the read abandoned by the ring reset:%s",
+                       frame_text(ring_frames[0])));
+      ring_frames.delete();
+    end
+    period_ns = rated_ns;
+    read_ring_status(2'b00);
+    config_check(16'd1020);
+    config_check(16'd1021);
   endtask
 
   task automatic test_backpressure();

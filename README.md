@@ -45,7 +45,8 @@ items, each with its figure, are in `signoff/pending`.
 The physical, timing and power figures come from run 11 (`runs/runs.rst`,
 `runs/eco_and_grid.rst`), the whole `make signoff` run on commit `eff073d`,
 and the bench and coverage figures from its sign-off command. The mutant
-figure comes from `signoff run --only bench,coverage,mutants` on `d791ae3`. Power is
+figure comes from `signoff run --only bench,coverage,mutants` on the testbench
+with the slow-core ring-reset check. Power is
 measured at TT with the routed parasitics (`doc/power.rst`). Every figure that
 includes the SRAMs rests on the typical-only memory views and is an estimate.
 
@@ -62,7 +63,7 @@ includes the SRAMs rests on the typical-only memory views and is an estimate.
 | routing | no violation, signals on M1 to M7 | 2,699 markers of the router's checker, no opens; signals on M2 to M7; run 14: 18,073 markers after the first iteration, 2,285 after the second | `signoff` routing (open) |
 | DRC and LVS | no marker beyond the stock blocks' rules, no short | 42 deck markers beyond them, each at a router marker; 149 LVS shorts | `signoff` drc, lvs (open) |
 | line and branch coverage | at least 90% | 99.2% and 98.2% | `signoff` coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 17 of 20 | `signoff` mutants on `d791ae3` (open) |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff` mutants (21 minutes at `-j 2`) |
 | skew at the port registers | 5% of the period (50 ps) from the mean arrival | 61.7 ps, nine late registers; run 13: 47.2 ps after global route, estimated | `signoff` clocks, `scripts/check_port_skew.tcl` (open) |
 | slew | 320 ps | 51 pins over, worst 456 ps, on one 95-load net | `signoff` electrical (open) |
 | scan shift through every chain | every bit intact | 16 chains, 7,982 flops, pass | `scripts/check_scan_shift.sh` |
@@ -76,13 +77,18 @@ includes the SRAMs rests on the typical-only memory views and is an estimate.
 These were found by reading the RTL, by the mutant runs, by the testbench or
 in the flow and sign-off runs, and are not fixed yet.
 
-- Five surviving mutants show no difference at the ports. The crossbar's
-  round-robin pointer (two mutants) never decides a grant, because every
-  worker requests in the same stage and a pop group holds one node per bank.
-  The bridge's `core_busy` bit is read by the ring half only a whole request
-  frame after the core has acknowledged. The filter queue's tail overwrites
-  only the entry popped in that cycle. A write response's core data is
-  replaced by the ring node's own copy of the write data.
+- Four surviving mutants show no difference at the ports. The crossbar's
+  round-robin pointer (two mutants) never decides a grant, because all
+  requests in a cycle come from one pop group and each of its workers holds
+  the candidate of a different bank. The filter queue's tail overwrites only
+  the head entry that is popped and read on the same edge. A write response
+  echoes the ring node's own copy of the write data, never the core's.
+- The bridge's `core_busy` bit matters only with the core clock slower than
+  about 8 ns, so its mutant is caught only by the ring-reset check that slows
+  `clk` to 13 ns. The lower clock limit of 75 MHz in `doc/interface.rst` comes
+  from reading the RTL, not from simulation. Below about 67 MHz the core could
+  take a request abandoned by a ring reset while the ring node writes the next
+  address.
 - Step control fetches the next payload byte as soon as a context holds none,
   and an anchored job whose list turns out empty drops that byte unread (7 of
   98 payload-buffer reads in `+test=anchored`). Each such read is a granted
