@@ -115,10 +115,12 @@ in the flow and sign-off runs, and are not fixed yet.
 - In run 11, 216 of the 576 registers of each through-bus stage lie outside
   their band. The cause was not traced.
 - Detailed routing leaves 18,000 to 20,000 markers after its first iteration,
-  most of them M2 end-of-line keep-out between signal wires, and each
-  iteration takes about 38 minutes on 14 threads. Placement padding and new
-  global-route layer adjustments reduced them by 9% (`runs/closure.rst`). The
-  cause is not found.
+  most of them M2 end-of-line keep-out, and each iteration takes 38 to 80
+  minutes on 12 to 14 threads. Four complex AND-OR masters (AO221x1, AO222x2,
+  OA222x2, AO32x1) lie under 68% of the M2 keep-out markers, inside the cell
+  between their own closely spaced inputs (`runs/routing_cause.rst`). Barring
+  them costs 2.3% of cell area at placement (variant `h`), but that variant
+  has not been routed, so the committed flow still uses them.
 - Run 13's tree moves whole clock gates to balance the port registers, which
   took the stage-two registers 34 ps ahead of the mean arrival on estimated
   wires, so hold repair adds delay on the `credit_out_data` outputs.
