@@ -107,8 +107,9 @@ check-floorplan-bad:
 	grep -q "FAIL: settings: east bank column MY" $(BUILD)/check_floorplan_bad.log
 	grep -q "FAIL: gen_bank.*u_sram R0, pins face west" $(BUILD)/check_floorplan_bad.log
 
+IMAGE_STAGE ?= 6_final
 layout-image:
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl
+	IMAGE_RESULTS=$(RESULTS) IMAGE_STAGE=$(IMAGE_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -128,10 +129,12 @@ ci: sram-views
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb -j 8 --out build/ci/early
 	$(MAKE) --no-print-directory check-floorplan-bad
 
-# the README's picture, scaled down from the placed database's
+# the README's picture and a larger one for the run records, scaled down from
+# the final database's
 .PHONY: readme-image
 readme-image: layout-image
-	convert $(BUILD)/3_place.png -resize 480x -colors 32 doc/layout.png
+	convert $(BUILD)/$(IMAGE_STAGE).png -resize 480x -colors 32 doc/layout.png
+	convert $(BUILD)/$(IMAGE_STAGE).png -resize 900x -colors 64 doc/layout_large.png
 
 # the whole sign-off from a clean checkout: every stage to GDS and the
 # hand-off views, then the sign-off command and the project's own checks side

@@ -100,11 +100,38 @@ foreach inst $locked {
 check_placement -verbose
 
 # The wires of every net on a new, resized, moved or reconnected cell are
-# routed again.
-set touched $reconnected
+# routed again, and so are those of the cells in the same row within two
+# sites of it. A routed pin beside a new cell can lose its access point, and
+# the router then stops (DRT-1231) on a net that the ECO never touched.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
+  lappend changed $inst
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set reroute [dict create]
+foreach inst $changed {
+  dict set reroute [$inst getName] $inst
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - 2 * $site_width}]
+  set right [expr {[$box xMax] + 2 * $site_width}]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach neighbour [dict get $rows [$box yMin]] {
+    set other [$neighbour getBBox]
+    if {[$other xMax] >= $left && [$other xMin] <= $right} {
+      dict set reroute [$neighbour getName] $neighbour
+    }
+  }
+}
+puts "eco: [llength $changed] changed cells, [dict size $reroute] with their row neighbours"
+set touched $reconnected
+foreach inst [dict values $reroute] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {

@@ -66,11 +66,12 @@ if {[info exists ::env(PORT_SKEW_SPEF)]} {
   estimate_parasitics -placement
 }
 
-# registers fed by or feeding the stream and through-bus ports
-set inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tuser s_axis_tlast s_axis_tvalid
-  m_axis_tready credit_in_data[*] credit_in_valid}]
-set outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tlast m_axis_tvalid
-  credit_out_data[*] credit_out_valid}]
+# registers fed by or feeding the stream, through-bus and core scan ports
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set inputs [get_ports [list {s_axis_tdata[*]} {s_axis_tkeep[*]} s_axis_tuser s_axis_tlast s_axis_tvalid \
+  m_axis_tready {credit_in_data[*]} credit_in_valid {*}[lmap chain $core_chains {string cat scan_in\[$chain\]}]]]
+set outputs [get_ports [list s_axis_tready {m_axis_tdata[*]} m_axis_tlast m_axis_tvalid \
+  {credit_out_data[*]} credit_out_valid {*}[lmap chain $core_chains {string cat scan_out\[$chain\]}]]]
 set port_pins [dict create]
 foreach end [sta::find_timing_paths -from $inputs -path_delay max -group_path_count 10000000] {
   if {[$end is_check]} {
