@@ -7,11 +7,12 @@ configuration ring, a 576-bit credit bus that it only carries from north to
 south, and scan ports. This note gives what the coprocessor's top level needs
 to place one and connect it.
 
-The figures below come from run 11, the first whole ``make signoff`` run
-(commit ``eff073d``, ``runs/eco_and_grid.rst``), and from the hand-off views
-that it wrote. The block is not signed off. Run 11 misses setup, hold, port
-skew, slew, routing, DRC and LVS, and each open item stands with its figure in
-``signoff/pending``. The views will change with the next full run.
+The figures below come from run 15, the first clean route and its sign-off
+(``runs/run15.rst``), and from the hand-off views written from it, except
+where a figure names run 11 (``runs/eco_and_grid.rst``). The block is not
+signed off. Run 15 misses setup, hold, port skew and slew, and each open item
+stands with its figure in ``signoff/pending``. The views will change with the
+next full run.
 
 Outline and pins
 ----------------
@@ -81,7 +82,7 @@ the abstract, and the top should keep out of it as well.
 
 ``scripts/check_views.py`` reads the LEF back and holds every pin's edge and
 layer, the order on the west edge, the through-bus pairs and the outline to
-the floorplan script and the frozen outline. On run 11's views it finds every
+the floorplan script and the frozen outline. On run 15's views it finds every
 pin where the floorplan places it and the outline as frozen.
 
 Interfaces
@@ -138,35 +139,39 @@ from the block's clock pins, with the clock tree inside them. The sign-off
 constraints drive the clock ports through a BUFx2 like every other input, but
 the views are written without that driver, because the top's own tree drives
 the pins and write_timing_model would count the driver into every arc. On run
-11's database the driver accounts for 61 ps at SS: the views' mean ``clk``
-arrival is 296.5 ps (SS) and 183.1 ps (FF), against the sign-off figures
-below. ``make views`` measures the views' own mean arrival on the same
-database into ``mean_arrival_slow.json`` and ``mean_arrival_fast.json``.
-Run 11's sign-off measured these mean arrivals, driver included:
+15's database the driver accounts for 55 ps at SS. ``make views`` measures the
+views' own mean arrival on the same database into ``mean_arrival_slow.json``
+and ``mean_arrival_fast.json``. The mean arrivals of run 15 are these (the
+views at SS and FF, sign-off at every corner with the driver):
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
+     - Views SS (ps)
+     - Views FF (ps)
+     - Sign-off SS (ps)
+     - Sign-off TT (ps)
+     - Sign-off FF (ps)
    * - ``clk``
-     - 357.4
-     - 260.2
-     - 205.4
+     - 317.1
+     - 205.5
+     - 371.7
+     - 276.8
+     - 224.9
    * - ``ring_clk``
-     - 163.4
-     - 117.0
-     - 91.1
+     - 126.8
+     - 77.5
+     - 169.4
+     - 120.9
+     - 94.0
 
 ``scripts/check_views.py`` refers each view figure to the views' own mean arrival and
 compares it with what the SDC leaves inside the period, which is the period
 less the external delay and the setup uncertainty for setup, and the minimum
 external delay less the hold uncertainty for hold. Every compared port fits its
-budget in both views. The worst port of each interface in run 11's views, then
-written with the clock driver and referred to the sign-off arrival, is given
-below.
+budget in both views. The worst port of each interface in run 15's views is
+given below.
 
 .. list-table::
    :header-rows: 1
@@ -180,63 +185,63 @@ below.
    * - payload stream in
      - setup, slow
      - ``s_axis_tvalid``
-     - 380.6
+     - 406.1
      - 570
-     - 189.4
+     - 163.9
    * - payload stream in
      - hold, fast
-     - ``s_axis_tdata[26]``
-     - -41.7
+     - ``s_axis_tuser``
+     - -39.6
      - -8
-     - 33.7
+     - 31.6
    * - ``s_axis_tready``
      - clock to output, slow
      - ``s_axis_tready``
-     - 360.6
+     - 232.6
      - 570
-     - 209.4
+     - 337.4
    * - result stream out
      - clock to output, slow
      - ``m_axis_tvalid``
-     - 286.4
+     - 216.5
      - 570
-     - 283.6
+     - 353.5
    * - ``m_axis_tready``
      - setup, slow
      - ``m_axis_tready``
-     - 313.6
+     - 378.0
      - 570
-     - 256.4
+     - 192.0
    * - through bus in
      - setup, slow
      - ``credit_in_valid``
-     - 300.5
+     - 261.5
      - 420
-     - 119.5
+     - 158.5
    * - through bus in
      - hold, fast
-     - ``credit_in_data[551]``
-     - -28.7
+     - ``credit_in_data[39]``
+     - -12.7
      - -8
-     - 20.7
+     - 4.7
    * - through bus out
      - clock to output, slow
-     - ``credit_out_data[450]``
-     - 226.2
+     - ``credit_out_data[27]``
+     - 272.5
      - 470
-     - 243.8
+     - 197.5
    * - ring in
      - hold, fast
-     - ``ring_in_data[11]``
-     - -21.4
+     - ``ring_in_data[4]``
+     - -36.0
      - -8
-     - 13.4
+     - 28.0
 
 The views need care in four places:
 
-- They carry no derate. Sign-off applies 5% OCV, and with it run 11 misses hold
-  at ``credit_in_data[551]`` by 12.9 ps at SS and 5.9 ps at FF, where the views
-  show a margin of 34.6 and 20.7 ps. The top must apply its own derates.
+- They carry no derate. Sign-off applies 5% OCV, and with it run 15 misses hold
+  at the through bus's inputs by 26.5 ps at FF (``credit_in_data[39]``), where
+  the fast view shows a margin of 4.7 ps. The top must apply its own derates.
 - They carry only the late clock-to-output delay. Hold against the block's
   outputs is held to the 0 ps minimum output delay by the block's own sign-off,
   not by the views.
@@ -246,9 +251,9 @@ The views need care in four places:
   ``SIZE`` is.
 
 The port budgets rely on the port registers sitting near the mean arrival. On
-run 11's clock tree nine of the 1,355 port registers of ``clk`` are clocked
-late by more than the 50 ps allowed, worst ``u_credit_pipe.stage1_valid`` at
-61.7 ps at SS, and this is an open item.
+run 15's clock tree seven of the 1,349 port registers of ``clk``, the first and
+last registers of scan chains among them, are clocked late by more than the 50
+ps allowed, worst 66.5 ps at SS, and this is an open item.
 
 Through bus
 -----------
@@ -314,7 +319,7 @@ Test
 ----
 
 The block has full scan with 16 chains, each from ``scan_in[i]`` to
-``scan_out[i]``. No chain mixes clocks. In run 11 the chains hold 7,982 flops.
+``scan_out[i]``. No chain mixes clocks. In run 15 the chains hold 7,984 flops.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +347,7 @@ that count is odd. The inversion column is traced from run 11's final
 netlist. The flow writes each chain's flops in order to ``scan_chains.txt``
 beside the final database, and the shift simulation
 (``scripts/check_scan_shift.sh``) passed 160 bits through every chain of
-run 11.
+run 11 and of run 15.
 
 For shift, the tester holds ``test_mode`` and ``scan_en`` high and runs both
 clocks at 100 MHz. Every clock gate is then enabled through its test input,
@@ -442,7 +447,7 @@ library needs the reference replaced by the mean arrivals above.
 ``python3 scripts/check_views.py`` holds the views to the floorplan, the frozen
 outline and the port budgets. It takes the mean clock arrivals from the two
 files that ``make views`` writes, each of which names the GDS it was measured on.
-On run 11's views it reports 55 matches and no mismatch. It does not compare
+On run 15's views it reports 55 matches and no mismatch. It does not compare
 the minimum clock-to-output delay, which the views lack, the 18 tied outputs,
 or ``scan_en`` and ``test_mode``, which the functional SDC holds constant.
 ``sh tests/cases/views_wrong.sh`` damages one copy of a view in each of four

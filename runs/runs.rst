@@ -203,8 +203,41 @@ corners after its repair, from estimated wires. Cells are without taps.
      - 65,993 with taps
      - 8,628 with taps
      - `Closure runs 12 and 13 <closure.rst>`_
+   * - 15
+     - 9769514
+     - run 14's global route, detailed route to zero markers (12 threads), finish, GDS, views, sign-off without the timing ECO (variant ``f``)
+     - -53.9 signed off
+     - -603.2 signed off
+     - -26.5 signed off (FF)
+     - none
+     - 0 router markers, none beyond the stock rules in the deck
+     - 63,239
+     - 8,547
+     - `Run 15 <run15.rst>`_
+   * - 16
+     - 9769514
+     - placement with AO221, AO222, OA222 and AO32 barred (variant ``h``, ``flow/barred_cells.mk``); its clock tree was started
+     - -9.8
+     - -20.4
+     -
+     -
+     -
+     - 55,877
+     - 7,648
+     - `Detailed-route markers and time <routing_cause.rst>`_
+   * - 17
+     - 9769514
+     - timing ECO on run 15's routing (variant ``g``), stopped by the kernel for lack of memory in its detailed route
+     - 3.3 after repair (-53.9 extracted before)
+     -
+     - 10.0 after repair (-22.8 extracted before)
+     - none
+     - 2,026 at 40% of the first iteration
+     - 63,239 and 147 hold buffers
+     -
+     - `Run 15 <run15.rst>`_
 
-Runs 10 and 11 start from run 9's routed database. Their slack is the
+Runs 10 and 11 start from run 9's routed database, and run 17 from run 15's. Their slack is the
 sign-off command's or the flow's with extracted parasitics, as noted.
 
 Run 7 routed 70,558 nets globally with no overflow on any layer (M2 43.7%, M3

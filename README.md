@@ -12,11 +12,11 @@ their budgets in `doc/power.rst`.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of run 11 (`scripts/save_image.tcl` on its
-final database, supply straps and pins left out): the eight node banks in two facing
-columns, the class map, payload buffer and result queue in the west zone, and
-the through-bus pins along the north and south edges. Its signal routing is
-run 9's and still holds the router's markers.
+The picture shows the routed block of run 15 (`scripts/save_image.tcl` on its
+final database, supply straps and pins left out; `doc/layout_large.png` is a
+larger copy): the eight node banks in two facing columns, the class map,
+payload buffer and result queue in the west zone, and the through-bus pins
+along the north and south edges.
 
 **Status.** The block is not signed off. The RTL was frozen at commit
 `2acdcdb`, and the outline with it: a die of 174.96 by 135.81 um (23,761 um2)
@@ -25,52 +25,49 @@ reason from a report, a review or a failing test. Since the freeze, the
 visited filter clears its slices from a register (`9769514`, for run 11's
 worst setup path) and assertions were added, which change no logic.
 
-The last whole `make signoff` run is run 11, on run 9's routing, whose
-detailed route was cut to two iterations: 21 of the sign-off command's checks
-pass, among them power and IR, and routing, DRC, LVS, slack, slew and port
-skew fail on the unfinished routing. Runs 12 to 14 rebuilt the block with the
-changes that followed (`runs/closure.rst`). Run 13, from synthesis on
-`9769514` with the flow of `37e42da`, reaches global route without overflow
-at -18.2 ps setup on estimated wires (the worklist's candidate scan) and
-47.2 ps of port-register skew. Its first detailed-route iteration still left
-19,800 markers, and run 14, its database routed globally again with more of
-M2 kept free, 18,073 (run 9: 19,904), each iteration taking about 38 minutes
-on 14 threads. Run 14's second iteration left 2,285 markers (run 9: 3,208)
-after 66.5 minutes, and its route was still running when these records were
-written, so no routed figure of runs 12 to 14 is signed off. The open
-items, each with its figure, are in `signoff/pending`.
+Run 15 (`runs/run15.rst`) is the first clean route: RTL `9769514`, the flow
+of `37e42da` with the layer adjustments of `fbd48d1`, detailed routing to zero
+markers in five iterations (3 hours 32 minutes on 12 threads), then the finish
+stage and the sign-off command without the timing ECO. Routing, DRC and LVS
+now pass, as do power, IR, the bench, coverage, mutants, equivalence and gate
+simulation. Slack (setup -53.9 ps at SS, hold to -26.5 ps at FF), clocks (port
+skew 66.5 ps, clock slew) and slew stay open. The timing ECO repaired them on
+extracted wires (+3.3 ps setup, +10.0 ps hold), but its detailed route, which
+costs as much as a full route's first iteration, was stopped for lack of
+memory. The open items, each with its figure, are in `signoff/pending`.
 
 ## Targets and results
 
-The physical, timing and power figures come from run 11 (`runs/runs.rst`,
-`runs/eco_and_grid.rst`), the whole `make signoff` run on commit `eff073d`,
-and the bench and coverage figures from its sign-off command. The mutant
-figure comes from `signoff run --only bench,coverage,mutants` on the testbench
-with the slow-core ring-reset check. Power is
-measured at TT with the routed parasitics (`doc/power.rst`). Every figure that
-includes the SRAMs rests on the typical-only memory views and is an estimate.
+The physical and timing figures come from run 15 (`runs/run15.rst`), the
+sign-off command on variant `f` of commit `9769514`'s RTL without the timing
+ECO, whose figures are also in `runs/signoff.csv`; the project's own checks
+ran on the same database. The mutant figure comes from `signoff run --only
+bench,coverage,mutants` on the testbench with the slow-core ring-reset check.
+Power is measured at TT with the routed parasitics (`doc/power.rst`). Every
+figure that includes the SRAMs rests on the typical-only memory views and is
+an estimate.
 
-| Target | Limit | Measured | Source (run 11 unless named) |
+| Target | Limit | Measured | Source (run 15 unless named) |
 |---|---|---|---|
-| core clock `clk` at SS | 1.0 ns | setup -23.9 ps (58 endpoints, visited filter), hold -12.9 ps (one through-bus input), on run 9's routing with extracted parasitics; the timing ECO reached +3.6 and +5.0 ps, estimated, before its route (run 10) | `signoff` slack (open) |
-| setup and hold at SS, TT and FF, both modes | met with extracted parasitics | setup misses at SS in func mode; hold misses at one through-bus input at every corner, in both modes | `signoff` slack (open) |
+| core clock `clk` at SS | 1.0 ns | setup -53.9 ps (40 endpoints, the configuration bridge's register read); 3.3 ps after the timing ECO's repair on extracted wires, not routed | `signoff` slack (open) |
+| setup and hold at SS, TT and FF, both modes | met with extracted parasitics | setup misses at SS in func mode; hold misses at every corner in both modes, worst -26.5 ps at FF (100 through-bus inputs) | `signoff` slack (open) |
 | throughput, 16 active nodes per step | at most 7.0 cycles per byte | 6.04 | bench `+test=workload` (`FIGURE cycles_per_byte`) |
 | throughput, loop-heavy graph | at most 7.0 cycles per byte | 6.42 | bench `+test=loops` |
-| cells | about 48,000 planned, 96,000 at most | 52,993 synthesized, 58,642 placed at the end (without taps) | `signoff` size, placement |
-| utilization | 52% starting | 50.8% at the floorplan, 51.1% at placement (run 8); 54.5% at the end, with taps and macros | `scripts/check_port_skew.tcl`, `signoff` placement |
-| flops behind clock gates | at least 92% | 98.6% (7,873 of 7,982) | `scripts/check_gating.tcl` |
-| SLVT cells | at most 28% | 0.6% (355 of 58,642) | `scripts/check_gating.tcl` |
-| routing | no violation, signals on M1 to M7 | 2,699 markers of the router's checker, no opens; signals on M2 to M7; run 14: 18,073 markers after the first iteration, 2,285 after the second | `signoff` routing (open) |
-| DRC and LVS | no marker beyond the stock blocks' rules, no short | 42 deck markers beyond them, each at a router marker; 149 LVS shorts | `signoff` drc, lvs (open) |
+| cells | about 48,000 planned, 96,000 at most | 53,104 synthesized, 63,239 at the end (without taps) | `signoff` size, `scripts/check_gating.tcl` |
+| utilization | 52% starting | 50.8% at the floorplan, 51.1% at placement (run 8); 55.8% at the end, with taps and macros (8,547 um2 of cells, 3,975 um2 of macros) | `signoff` placement, `runs/signoff.csv` |
+| flops behind clock gates | at least 92% | 98.6% (7,873 of 7,984) | `scripts/check_gating.tcl` |
+| SLVT cells | at most 28% | 5.7% (3,594 of 63,239) | `scripts/check_gating.tcl` |
+| routing | no violation, signals on M1 to M7 | no marker, signals on M2 to M7; detailed routing took 3 hours 32 minutes on 12 threads against about two hours | `signoff` routing |
+| DRC and LVS | no marker beyond the stock blocks' rules, no short | none beyond them (51 of 252 windows), no short | `signoff` drc, lvs |
 | line and branch coverage | at least 90% | 99.2% and 98.2% | `signoff` coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff` mutants (21 minutes at `-j 2`) |
-| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 61.7 ps, nine late registers; run 13: 47.2 ps after global route, estimated | `signoff` clocks, `scripts/check_port_skew.tcl` (open) |
-| slew | 320 ps | 51 pins over, worst 456 ps, on one 95-load net | `signoff` electrical (open) |
-| scan shift through every chain | every bit intact | 16 chains, 7,982 flops, pass | `scripts/check_scan_shift.sh` |
+| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 66.5 ps, 7 of 1,349 late, worst a scan chain's first register; 44.1 ps without the scan registers | `signoff` clocks, `scripts/check_port_skew.tcl` (open) |
+| slew | 320 ps | 42 pins over at SS, worst 437 ps; clock slew 139.9 ps at TT against 60 ps | `signoff` electrical, clocks (open) |
+| scan shift through every chain | every bit intact | 16 chains, 7,984 flops, pass | `scripts/check_scan_shift.sh` |
 | no unknown control output after reset | none | pass on the RTL and on the final netlist | `scripts/check_four_state.sh` |
-| idle standard-cell power | at most 15% of full load | 12.7% of 21.35 mW | `scripts/power_runs.sh` |
-| partial-load standard-cell power, bus toggling | at most 45% of full load | 71.5% (22.8% with the bus quiet); the bus alone is 48.7% of full load | `scripts/power_runs.sh` (open) |
-| static IR drop per rail | at most 2.4% at 1.25 times full load | 2.38% (16.7 mV) on VDD, 2.00% (14.0 mV) on VSS | `signoff` ir |
+| idle standard-cell power | at most 15% of full load | 12.7% of 21.35 mW (run 11) | `scripts/power_runs.sh` |
+| partial-load standard-cell power, bus toggling | at most 45% of full load | 71.5% (22.8% with the bus quiet); the bus alone is 48.7% of full load (run 11) | `scripts/power_runs.sh` (open) |
+| static IR drop per rail | at most 2.4% at 1.25 times full load | 2.26% (15.8 mV) on VDD, 2.01% (14.1 mV) on VSS | `signoff` ir |
 
 ## Known weaknesses
 
@@ -121,19 +118,25 @@ in the flow and sign-off runs, and are not fixed yet.
   between their own closely spaced inputs (`runs/routing_cause.rst`). Barring
   them costs 2.3% of cell area at placement (variant `h`), but that variant
   has not been routed, so the committed flow still uses them.
-- Run 13's tree moves whole clock gates to balance the port registers, which
-  took the stage-two registers 34 ps ahead of the mean arrival on estimated
-  wires, so hold repair adds delay on the `credit_out_data` outputs.
-- The timing ECO's incremental detailed route on run 9's routing did not
-  converge in two iterations, with 834 M1 spacing markers that run 9's
-  routing did not have (`runs/eco_and_grid.rst`). The ECO now legalizes new
-  cells with placement padding, which has not been run yet.
-- The IR margin on VDD was 0.13 mV in run 11, at the through bus's first stage
-  along the north edge. Runs 13 and 14 have M7 straps at half the pitch, not
-  yet measured.
+- The tree moves whole clock gates to balance the port registers. In run 15
+  the through bus's stage-one gates ended at the far end of a routed clock
+  wire of 65 fF (382 ps of slew at FF), so the stage-one registers are
+  clocked late and 100 through-bus inputs miss hold at FF. Nothing buffers a
+  clock net after routing.
+- The timing ECO's detailed route visits the whole die in its first
+  iteration, like a full route. On run 15 it reached 40% in 34 minutes at
+  23 GB and was stopped by the kernel for lack of memory while sign-off ran
+  beside it (`runs/run15.rst`). Run 10's ECO route left 834 M1 spacing markers
+  (`runs/eco_and_grid.rst`); whether padding and the rerouted row neighbours
+  cure that is not known.
+- The IR margin on VDD is 1.0 mV (0.14 points) in run 15, with M7 straps at
+  half run 11's pitch (run 11: 0.13 mV), short of the 0.2 points sought.
 - The Liberty views carry no OCV derate, and the hand-off SDCs source the
   sign-off command's Tcl library for the mean clock arrival
-  (`doc/integration.rst`).
+  (`doc/integration.rst`). On run 15 the views give the through bus 4.7 ps of
+  hold margin at FF where sign-off, with its 5% derate, reads -26.5 ps.
+- `make signoff` from a clean checkout would take about six and a half hours
+  on this machine, against the five allowed, most of it in detailed routing.
 
 ## Building
 
