@@ -283,3 +283,6 @@ the session, so no routed database of runs 12 to 14 exists. Detailed routing
 needs about 105 minutes for its first two iterations alone, against the two
 hours allowed for all of it. Setup (-18.2 ps estimated) and the timing ECO on
 a routed database were not reached.
+
+Run 15 routed the same global-route database again to its end, with every
+iteration, and is recorded in ``run15.rst``.
