@@ -1,9 +1,10 @@
 Power
 =====
 
-This note gives each power figure of the block against its budget. The figures
-come from run 11, the first whole sign-off run (``runs/eco_and_grid.rst``):
-run 9's routing with the supply mesh rebuilt above M7. Standard-cell power is
+This note gives each power figure of the block against its budget. The budget
+figures come from run 15, the first clean route, and the analysis below them
+from run 11, the first whole sign-off run (``runs/eco_and_grid.rst``): run 9's
+routing with the supply mesh rebuilt above M7. Standard-cell power is
 measured by ``scripts/power_runs.sh``, which simulates the final netlist in
 Verilator over the testbench's power windows and runs OpenSTA at the typical
 corner (TT, 0.7 V, 25 C, 1.0 GHz) with the extracted parasitics of the final
@@ -14,39 +15,51 @@ the typical-only memory views and is an estimate.
 Budgets
 -------
 
+Run 15 (``runs/run15.rst``), the first clean route, gives these figures by the
+same method on its own final netlist and parasitics. The split by cell kind
+further below is still run 11's.
+
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Window (ns)
-     - Standard-cell power (mW)
-     - Share of full load
+     - Standard-cell power, run 15 (mW)
+     - Share of full load, run 15
+     - Share, run 11
      - Budget
      - Result
    * - full load (``+test=workload``)
      - 32,698 to 34,898
-     - 21.35
+     - 22.79
      - 100%
+     - 100% of 21.35 mW
      - reference
      -
    * - idle (``+test=idle``)
      - 5,253 to 7,453
-     - 2.71
+     - 2.89
+     - 12.7%
      - 12.7%
      - at most 15%
      - met
    * - partial load, bus toggling (``+test=partial``)
      - 5,558 to 7,758
-     - 15.27
+     - 16.73
+     - 73.4%
      - 71.5%
      - at most 45%
      - missed
    * - partial load, bus quiet (``+test=partial``)
      - 15,872 to 18,072
-     - 4.88
+     - 5.18
+     - 22.7%
      - 22.8%
      - reported only
      -
+
+The SRAMs add 36.4 mW in every window of run 15, an estimate from the
+typical-only views.
 
 Where the power goes
 --------------------

@@ -193,3 +193,34 @@ compared. The narrowest margin is the through bus's hold at FF (4.7 ps at
 ``credit_in_data[39]``), where sign-off, with its 5% derate, reads -26.5 ps.
 ``tests/cases/views_wrong.sh`` sees the check fail on each of its four damaged
 copies.
+
+Power and the project's own checks
+----------------------------------
+
+``scripts/power_runs.sh`` on run 15's final netlist and SPEF took 72 minutes
+(models 25, simulation 44, power analysis 2) and reads partial load with the
+bus toggling at 73.4% of full load's 22.79 mW of standard-cell power, against
+45%. Idle meets its budget at 12.7%, and partial load with the bus quiet reads
+22.7% (``doc/power.rst``). The project's own checks were run one by one on the
+same database, not through ``scripts/own_checks.sh``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/check_scan_shift.sh``
+     - pass, 16 chains, 7,984 flops, 160 bits each
+   * - ``scripts/check_four_state.sh`` on the final netlist
+     - pass, 0 unknown of 1,200 samples
+   * - ``scripts/check_gating.tcl``
+     - pass, 98.6% of flops gated, 5.7% SLVT cells
+   * - ``scripts/check_port_skew.tcl``
+     - fail, 66.5 ps against 50 ps
+   * - ``scripts/power_runs.sh``
+     - fail, partial load 73.4% against 45%
+   * - ``scripts/check_views.py`` and ``tests/cases/views_wrong.sh``
+     - pass, 55 matches, 4 of 4 damaged copies caught
+
+The four-state check on the RTL was not run again, since the RTL has not
+changed since run 13.

@@ -65,8 +65,8 @@ an estimate.
 | slew | 320 ps | 42 pins over at SS, worst 437 ps; clock slew 139.9 ps at TT against 60 ps | `signoff` electrical, clocks (open) |
 | scan shift through every chain | every bit intact | 16 chains, 7,984 flops, pass | `scripts/check_scan_shift.sh` |
 | no unknown control output after reset | none | pass on the RTL and on the final netlist | `scripts/check_four_state.sh` |
-| idle standard-cell power | at most 15% of full load | 12.7% of 21.35 mW (run 11) | `scripts/power_runs.sh` |
-| partial-load standard-cell power, bus toggling | at most 45% of full load | 71.5% (22.8% with the bus quiet); the bus alone is 48.7% of full load (run 11) | `scripts/power_runs.sh` (open) |
+| idle standard-cell power | at most 15% of full load | 12.7% of 22.79 mW | `scripts/power_runs.sh` |
+| partial-load standard-cell power, bus toggling | at most 45% of full load | 73.4% (22.7% with the bus quiet); in run 11 the bus alone was 48.7% of full load | `scripts/power_runs.sh` (open) |
 | static IR drop per rail | at most 2.4% at 1.25 times full load | 2.26% (15.8 mV) on VDD, 2.01% (14.1 mV) on VSS | `signoff` ir |
 
 ## Known weaknesses
