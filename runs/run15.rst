@@ -13,7 +13,7 @@ Detailed route
 
 The router reached zero markers in its fifth iteration. It repeated run 14's
 first two iterations to the marker, and it took 3 hours 32 minutes and 36 hours
-of processor time, against the two hours allowed. Helpers' runs of 2 threads,
+of processor time, against the two hours allowed. Two runs of 2 threads each,
 a continuous-integration run of 8 and a clock tree of 3 shared the machine
 during the first three iterations, so the times below are longer than the
 router alone would take. The cause of the markers and the time is in
