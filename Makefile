@@ -6,7 +6,10 @@ RESULTS = $(BUILD)/results/asap7/yadkin_nfa/$(VARIANT)
 REPORTS = $(BUILD)/reports/asap7/yadkin_nfa/$(VARIANT)
 VIEWS = $(BUILD)/views
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) \
+# FLOW_CONFIG picks the settings file, flow/config.mk or a variant of it such as
+# flow/barred_cells.mk
+FLOW_CONFIG ?= flow/config.mk
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(BUILD) \
   FLOW_VARIANT=$(VARIANT)
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
@@ -24,7 +27,7 @@ floorplan:
 place:
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl
+	IMAGE_RESULTS=$(RESULTS) IMAGE_STAGE=3_place QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl
 
 cts:
 	$(ORFS) cts
