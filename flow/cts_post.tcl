@@ -71,10 +71,60 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# The tree builder leaves many branch buffers on the die's centre line, up to
+# 100 um from the registers they drive (run 15: 41 such buffers, and 70 clock
+# pins over the slew limit once routed, up to 125 ps at a leaf). Each clock
+# buffer whose loads lie more than 30 um away moves to the centre of its
+# loads, leaves first, so that the long wire is driven from the level above.
+proc clock_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "BUF*" [[$inst getMaster] getName]] || [string match "sram_clock_buffer*" [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    lappend found $inst
+  }
+  return $found
+}
+
+proc relocate_clock_buffers {} {
+  set moved 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach inst [clock_buffers] {
+      lassign [$inst getLocation] buffer_x buffer_y
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      set farthest 0
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+        set farthest [expr {max($farthest, abs($x - $buffer_x) + abs($y - $buffer_y))}]
+      }
+      if {$count == 0} continue
+      set x [expr {int($sum_x / $count)}]
+      set y [expr {int($sum_y / $count)}]
+      if {$farthest > 30000 && abs($x - $buffer_x) + abs($y - $buffer_y) > 10000} {
+        $inst setLocation $x $y
+        incr moved
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  return $moved
+}
+
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
-estimate_parasitics -placement
+puts "clock tree: [relocate_clock_buffers] clock buffer moves towards their loads"
 
 # clock arrival at a pin at the slow corner, in ps
 proc slow_arrival {pin} {
@@ -245,14 +295,58 @@ proc gate_above {inst} {
 
 # moves a clock pin onto the input net of the buffer that drives it
 proc raise_pin {iterm} {
+  global raised_pins
   set driver [net_driver [$iterm getNet]]
   if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
     return ""
   }
+  set old [$iterm getNet]
   set parent [[$driver findITerm A] getNet]
   $iterm disconnect
   $iterm connect $parent
+  lappend raised_pins [list $iterm $old $parent]
   return $parent
+}
+
+# A raised pin can be far from its new driver. Run 15 hung 12 port registers
+# across the die on the register tree's root net and seven clock gates on a
+# third-level net, which left 118 to 140 ps of slew on every branch below
+# them once routed, and made the registers there later, not earlier. Every
+# raised pin on a net whose slowest clock pin passes 45 ps on these estimates
+# goes back to its old net, and is not raised again.
+proc worst_clock_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc undo_slow_raises {} {
+  global raised_pins kept_down
+  set nets [dict create]
+  foreach entry $raised_pins {
+    dict set nets [[lindex $entry 2] getName] [lindex $entry 2]
+  }
+  set undone 0
+  dict for {name net} $nets {
+    if {[worst_clock_slew $net] <= 45.0} continue
+    foreach entry $raised_pins {
+      lassign $entry iterm old parent
+      if {$parent ne $net || [$iterm getNet] ne $net} continue
+      $iterm disconnect
+      $iterm connect $old
+      dict set kept_down [[$iterm getInst] getName] 1
+      incr undone
+    }
+  }
+  set raised_pins {}
+  if {$undone > 0} {
+    estimate_parasitics -placement
+  }
+  return $undone
 }
 
 source $::env(FLOW_DIR)/port_registers.tcl
@@ -262,8 +356,11 @@ foreach cell [port_registers] {
     lappend port_cells $cell
   }
 }
+set raised_pins {}
+set kept_down [dict create]
 set raised_registers 0
 set raised_gates 0
+set undone 0
 for {set round 0} {$round < 2} {incr round} {
   set mean [mean_clock_arrival clk slow]
   set late_gates [dict create]
@@ -284,6 +381,7 @@ for {set round 0} {$round < 2} {incr round} {
   }
   set moved 0
   foreach gate [dict values $late_gates] {
+    if {[dict exists $kept_down [$gate getName]]} continue
     if {[raise_pin [$gate findITerm CLK]] ne ""} {
       incr raised_gates
       incr moved
@@ -292,6 +390,7 @@ for {set round 0} {$round < 2} {incr round} {
   set added [dict create]
   foreach inst $late_registers {
     if {[gate_above $inst] ne "" && [dict exists $late_gates [[gate_above $inst] getName]]} continue
+    if {[dict exists $kept_down [$inst getName]]} continue
     set driver [net_driver [[$inst findITerm CLK] getNet]]
     if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} continue
     set parent [[$driver findITerm A] getNet]
@@ -303,8 +402,82 @@ for {set round 0} {$round < 2} {incr round} {
   }
   if {$moved == 0} break
   estimate_parasitics -placement
+  incr undone [undo_slow_raises]
 }
-puts "clock tree: $raised_gates port gates and $raised_registers port registers moved up their branches"
+puts "clock tree: $raised_gates port gates and $raised_registers port registers moved up their branches, $undone of them put back for slew"
+
+# An ungated port register that is still late gets a branch of its own: a
+# buffer on the ancestor net whose arrival, with the buffer
+# and the wire to the register (about 30 ps and 0.3 ps/um at the slow
+# corner), comes nearest the mean. The long wire then hangs on that buffer
+# alone. Registers within 30 um of each other on one tap share the buffer.
+set mean [mean_clock_arrival clk slow]
+set branches 0
+set branch_sites {}
+foreach cell $port_cells {
+  set arrival [slow_arrival [get_pins -of_objects $cell -filter "name == CLK"]]
+  if {$arrival eq "" || $arrival <= $mean + 0.3 * $window} continue
+  set inst [sta::sta_to_db_inst $cell]
+  if {[gate_above $inst] ne ""} continue
+  lassign [$inst getLocation] x y
+  set net [[$inst findITerm CLK] getNet]
+  set tap ""
+  set best_error [expr {$arrival - $mean}]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} break
+    set input [get_pins -of_objects [get_cells [$driver getName]] -filter "name == A"]
+    set tap_arrival [slow_arrival $input]
+    if {$tap_arrival eq ""} break
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
+    set estimate [expr {$tap_arrival + 30.0 + 0.3 * $distance}]
+    set net [[$driver findITerm A] getNet]
+    if {abs($estimate - $mean) < $best_error} {
+      set best_error [expr {abs($estimate - $mean)}]
+      set tap [list $net $driver_x $driver_y]
+    }
+  }
+  if {$tap eq ""} continue
+  lassign $tap net driver_x driver_y
+  set shared ""
+  foreach site $branch_sites {
+    lassign $site site_net site_x site_y site_output
+    if {$site_net eq $net && abs($site_x - $x) + abs($site_y - $y) <= 30000} {
+      set shared $site_output
+      break
+    }
+  }
+  if {$shared ne ""} {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $shared
+    continue
+  }
+  set name "port_branch_$branches"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $output
+  # beside the tap driver, or halfway to the register when that is more than
+  # 40 um away: a BUFx12 at the driver's end of a 100 um wire left 134 ps of
+  # slew at the register (clock-only trial of the barred-cell placement)
+  if {abs($driver_x - $x) + abs($driver_y - $y) > 40000} {
+    $buffer setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+  } else {
+    $buffer setLocation $driver_x $driver_y
+  }
+  $buffer setPlacementStatus PLACED
+  lappend branch_sites [list $net $x $y $output]
+  incr branches
+}
+if {$branches > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock tree: $branches late port registers given branches of their own"
 set mean [mean_clock_arrival clk slow]
 set latest 0.0
 foreach cell $port_cells {
