@@ -41,7 +41,9 @@ global_route -start_incremental
 # Port registers clocked well after the mean arrival, the stream valids and
 # the through bus's valid stages on the routed tree, move one level up their
 # branch onto the input of the buffer that drove them, which takes out one
-# buffer delay. Only late registers were found on the routed tree.
+# buffer delay. Only late registers were found on the routed tree. A register
+# more than 25 um from the driver of that net stays, since its wire would
+# slow every branch on the net (run 15's ECO raised seven such registers).
 set window [expr {0.05 * [sta::time_sta_ui [[sta::find_clock clk] period]]}]
 set mean [mean_clock_arrival clk slow]
 source $::env(FLOW_DIR)/port_registers.tcl
@@ -61,6 +63,16 @@ foreach cell [port_registers] {
     set driver [$iterm getInst]
     if {[string match "BUF*" [[$driver getMaster] getName]]} {
       set parent [[$driver findITerm A] getNet]
+      set source ""
+      foreach parent_iterm [$parent getITerms] {
+        if {[$parent_iterm isOutputSignal]} {
+          set source [$parent_iterm getInst]
+        }
+      }
+      if {$source eq ""} break
+      lassign [$source getLocation] source_x source_y
+      lassign [$inst getLocation] x y
+      if {abs($source_x - $x) + abs($source_y - $y) > 25000} break
       $clock_iterm disconnect
       $clock_iterm connect $parent
       dict set reconnected [$old_net getName] $old_net
