@@ -6,9 +6,10 @@ RESULTS = $(BUILD)/results/asap7/yadkin_nfa/$(VARIANT)
 REPORTS = $(BUILD)/reports/asap7/yadkin_nfa/$(VARIANT)
 VIEWS = $(BUILD)/views
 
-# FLOW_CONFIG picks the settings file, flow/config.mk or a variant of it such as
-# flow/barred_cells.mk
-FLOW_CONFIG ?= flow/config.mk
+# FLOW_CONFIG picks the settings file: flow/barred_cells.mk, which is
+# flow/config.mk with the complex AND-OR cells that drew most of the router's
+# M2 markers barred (runs/routing_cause.rst), or flow/config.mk itself
+FLOW_CONFIG ?= flow/barred_cells.mk
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(BUILD) \
   FLOW_VARIANT=$(VARIANT)
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
