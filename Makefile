@@ -33,7 +33,14 @@ place:
 cts:
 	$(ORFS) cts
 
+# global route, the delay cells for the hold misses that its repair left
+# (flow/grt_hold.tcl, which rewrites 5_1_grt.odb only when it adds one; the
+# flow's run target returns the log's status, not the script's, so the log
+# must show the script's last line), then detailed route
 route:
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold
+	grep -q '^grt_hold: finished' $(BUILD)/logs/asap7/yadkin_nfa/$(VARIANT)/5_1_grt_hold.log
 	$(ORFS) route
 
 # Timing and grid ECOs on the routed database, between route and final: they

@@ -35,31 +35,7 @@ global_connect
 # hold repair after global route may use the delay cells, as after the tree
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
-# The clock tree's hold repair leaves a few scan-shift endpoints that it
-# cannot mend (RSZ-0064): on the barred-cell placement, one node-data
-# register's SI, -52.8 ps at the slow corner, fed from another worker whose
-# gated branch is clocked 112 ps earlier, with 907 ps of setup slack to
-# spare. A delay cell goes in at each such load pin, up to four, until its
-# hold slack passes the margin at both corners.
-set hold_cells 0
-set hold_pins {}
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-  lappend hold_pins [get_full_name [get_property $path endpoint]]
-}
-foreach name $hold_pins {
-  set pin [get_pins $name]
-  if {[get_property $pin slack_max] < 200.0} continue
-  set cell [get_cells -of_objects $pin]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  for {set step 0} {$step < 4 && [get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {incr step} {
-    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name "hold_leftover_$hold_cells" -net_name "hold_leftover_${hold_cells}_net"
-    incr hold_cells
-    puts "hold: delay cell at $name"
-    estimate_parasitics -placement
-  }
-  puts [format "hold: %s at %.1f ps after its delay cells" [get_full_name $pin] [get_property $pin slack_min]]
-}
-puts "hold: $hold_cells delay cells at load pins that the tree's repair left"
+# the hold misses that the tree's repair left
+source $::env(FLOW_DIR)/hold_leftover.tcl
+repair_leftover_hold hold_leftover
 detailed_placement
