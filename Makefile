@@ -20,7 +20,7 @@ OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 # flow stages, each saved under build/flow so that a stage restarts from the one before
 synth:
 	$(ORFS) synth
-	$(OPENROAD) scripts/report_synth.tcl | tee $(REPORTS)/synth_summary.txt
+	SYNTH_RESULTS=$(RESULTS) $(OPENROAD) scripts/report_synth.tcl | tee $(REPORTS)/synth_summary.txt
 
 floorplan:
 	$(ORFS) floorplan

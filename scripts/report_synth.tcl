@@ -1,5 +1,9 @@
 # cell, flop and area count of the synthesized netlist
-read_db build/flow/results/asap7/yadkin_nfa/base/1_synth.odb
+set results build/flow/results/asap7/yadkin_nfa/base
+if {[info exists ::env(SYNTH_RESULTS)]} {
+  set results $::env(SYNTH_RESULTS)
+}
+read_db $results/1_synth.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set counts [dict create cells 0 flops 0 clock_gates 0 buffers 0 macros 0 slvt 0]
