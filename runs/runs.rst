@@ -236,6 +236,17 @@ corners after its repair, from estimated wires. Cells are without taps.
      - 63,239 and 147 hold buffers
      -
      - `Run 15 <run15.rst>`_
+   * - 18
+     - 9769514
+     - synthesis to detailed route with the complex AND-OR cells barred and the new clock-tree and global-route steps (variant ``h``); the route was stopped in its third iteration
+     - -9.6 after global route
+     - 
+     - 10.0 after global route
+     - none
+     - 15,491 after the first iteration, 1,396 after the second, 698 at 80% of the third
+     - 55,877 after placement
+     - 7,648 after placement
+     - `Run 18 <run18.rst>`_
 
 Runs 10 and 11 start from run 9's routed database, and run 17 from run 15's. Their slack is the
 sign-off command's or the flow's with extracted parasitics, as noted.

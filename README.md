@@ -36,6 +36,17 @@ extracted wires (+3.3 ps setup, +10.0 ps hold), but its detailed route, which
 costs as much as a full route's first iteration, was stopped for lack of
 memory. The open items, each with its figure, are in `signoff/pending`.
 
+Run 18 (`runs/run18.rst`) takes the same RTL from synthesis through the flow
+that is now the default: the complex AND-OR cells barred, clock buffers moved
+to their loads, port-register raises put back where they slowed a net, late
+port registers on branches of their own, and delay cells for the scan hold
+misses that repair leaves. On estimated wires its tree left no register
+clock pin over 60 ps and the port registers within 49.9 ps of the mean, and
+global route ended with setup at -9.6 ps and hold met. Its detailed route's
+first iteration left 15,491 markers in 54.5 minutes on 12 threads (run 15:
+18,073), and the route was stopped in its third iteration (698 markers at
+80%), so run 15 is still the last signed run.
+
 ## Targets and results
 
 The physical and timing figures come from run 15 (`runs/run15.rst`), the
@@ -116,13 +127,25 @@ in the flow and sign-off runs, and are not fixed yet.
   minutes on 12 to 14 threads. Four complex AND-OR masters (AO221x1, AO222x2,
   OA222x2, AO32x1) lie under 68% of the M2 keep-out markers, inside the cell
   between their own closely spaced inputs (`runs/routing_cause.rst`). Barring
-  them costs 2.3% of cell area at placement (variant `h`), but that variant
-  has not been routed, so the committed flow still uses them.
+  them costs 2.3% of cell area at placement, and the flow now bars them
+  (`flow/barred_cells.mk`), but run 18's first iteration still left 15,491
+  markers (3,801 of them M2 end-of-line keep-out) in 54.5 minutes on 12
+  threads: 14% fewer than run 15's, not most of them.
 - The tree moves whole clock gates to balance the port registers. In run 15
   the through bus's stage-one gates ended at the far end of a routed clock
   wire of 65 fF (382 ps of slew at FF), so the stage-one registers are
-  clocked late and 100 through-bus inputs miss hold at FF. Nothing buffers a
-  clock net after routing.
+  clocked late and 100 through-bus inputs miss hold at FF. The tree now puts
+  back every raise on a net whose slowest clock pin passes 45 ps on its
+  estimates (four in run 18), but nothing buffers a clock net after routing,
+  and run 18's routed clock slew is not known.
+- The eight bank SRAMs' clock buffers hang on one delay buffer near the
+  root, which sees 126 to 192 ps of slew at their inputs at SS on run 18's
+  estimates; the SRAM clock pins themselves are driven sharply from the
+  buffers beside them.
+- Hold repair spins on a scan input that it cannot mend: about 3,000
+  iterations in the clock tree and 40 minutes in global route on run 18. The
+  tree's leftover (-52.8 ps) got two delay cells from `flow/hold_leftover.tcl`;
+  global route's repair met hold in the end.
 - The timing ECO's detailed route visits the whole die in its first
   iteration, like a full route. On run 15 it reached 40% in 34 minutes at
   23 GB and was stopped by the kernel for lack of memory while sign-off ran
@@ -137,6 +160,10 @@ in the flow and sign-off runs, and are not fixed yet.
   hold margin at FF where sign-off, with its 5% derate, reads -26.5 ps.
 - `make signoff` from a clean checkout would take about six and a half hours
   on this machine, against the five allowed, most of it in detailed routing.
+  Run 18 took 5 minutes in synthesis, 1.4 in the floorplan, 12 in placement,
+  27 in the clock tree and 52 in global route; its router's first iteration
+  took 54.5 minutes and its second 82.2; the run was stopped at 80% of
+  the third, 32.7 minutes in.
 
 ## Building
 
@@ -158,7 +185,14 @@ fail.
 The flow stages are `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final` and `make views`. Each saves its database under
 `build/flow`, so a stage restarts from the one before it. `VARIANT=NAME` runs
-them in a flow variant of that name. Between `route` and `final`, `make eco`
+them in a flow variant of that name, and `FLOW_CONFIG` names the settings
+file: `flow/barred_cells.mk` (the default, `flow/config.mk` with the complex
+AND-OR cells barred) or `flow/config.mk`. `make route` adds delay cells for
+the hold misses that global route's repair left (`flow/grt_hold.tcl`) before
+detailed routing. `scripts/report_clock_tree.tcl` reports each clock's
+insertion delay and skew, its slowest clock pins and the port registers'
+distance from the mean arrival on any stage, through the flow's `run` target
+with `REPORT_STAGE`. Between `route` and `final`, `make eco`
 runs two ECOs on the routed database: a timing ECO with extracted parasitics
 (`flow/eco.tcl`, slew, hold and setup repair and late port registers, then an
 incremental detailed route), and a grid ECO that rebuilds the M8 and M9 mesh
