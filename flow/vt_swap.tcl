@@ -1,0 +1,173 @@
+# Threshold-voltage swaps on a routed database. The LVT and SLVT twins of a
+# cell share one abstract, pins and obstructions alike, and differ only in
+# their implant layers, so a swap changes no wire and needs no routing.
+# Only combinational cells on data paths are swapped: no register, clock gate
+# or clock-tree cell, so the tree and the registers' own timing stay as built.
+
+proc vt_twin {master_name flavor} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master_name -> base from]} {
+    return ""
+  }
+  if {$from eq $flavor} {
+    return ""
+  }
+  set cells [get_lib_cells -quiet */${base}_ASAP7_75t_$flavor]
+  if {$cells eq ""} {
+    return ""
+  }
+  return [get_name [lindex $cells 0]]
+}
+
+proc vt_swappable {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  if {[string match "ICG*" [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# the swappable cells whose outputs lie on the paths that end below a slack
+proc vt_path_cells {delay slack_max count flavor} {
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max $slack_max \
+    -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      if {$cell eq ""} continue
+      set inst [sta::sta_to_db_inst $cell]
+      if {[dict exists $found [$inst getName]] || ![vt_swappable $inst]} continue
+      set twin [vt_twin [[$inst getMaster] getName] $flavor]
+      if {$twin ne ""} {
+        dict set found [$inst getName] [list $inst $twin $pin]
+      }
+    }
+  }
+  return $found
+}
+
+# After replace_cell this OpenSTA keeps stale delays and worst slacks (a
+# trial on run 18's global route read -1,300 ps of setup where the paths, once
+# the delays were recomputed, met by 8.5 ps), and the nets on a replaced cell
+# may get estimated parasitics in place of the ones loaded. Each round swaps
+# on slacks from a full update, with a guard band, and each update first loads
+# the parasitics again by vt_parasitics, a command that the caller sets: the
+# wires are the same after a swap, so the extraction stays exact.
+proc vt_update {label} {
+  uplevel #0 $::vt_parasitics
+  sta::delays_invalid
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "vt: %s, worst setup %.2f, worst hold %.2f" $label $setup $hold]
+  return [list $setup $hold]
+}
+
+# Swaps made here, with the master each cell had, and the cells that a swap
+# took below a margin, which are never swapped again
+set vt_swapped [dict create]
+set vt_frozen [dict create]
+
+proc vt_swap {name twin} {
+  global vt_swapped
+  set inst [[ord::get_db_block] findInst $name]
+  if {![dict exists $vt_swapped $name]} {
+    dict set vt_swapped $name [[$inst getMaster] getName]
+  }
+  replace_cell $name $twin
+}
+
+# Swapped cells on the paths that a round took below a margin go back to
+# their old masters and are frozen, until no such path holds one.
+proc vt_revert {delay margin label} {
+  global vt_swapped vt_frozen
+  set total 0
+  while 1 {
+    set reverted 0
+    foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin \
+      -group_path_count 2000 -endpoint_path_count 1] {
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        if {$cell eq ""} continue
+        set name [get_full_name $cell]
+        if {![dict exists $vt_swapped $name]} continue
+        # a hold miss takes back only the faster cells, a setup miss the slower
+        set current [[[ord::get_db_block] findInst $name] getMaster]
+        if {[$current getName] eq [dict get $vt_swapped $name]} continue
+        if {![string match [expr {$delay eq "min" ? "*_SL" : "*_L"}] [$current getName]]} continue
+        replace_cell $name [dict get $vt_swapped $name]
+        dict unset vt_swapped $name
+        dict set vt_frozen $name 1
+        incr reverted
+        puts "vt: reverted $name ($label)"
+      }
+    }
+    incr total $reverted
+    if {$reverted == 0} break
+    vt_update "$reverted cells reverted for $label"
+  }
+  return $total
+}
+
+# LVT to SLVT on the failing setup paths, round by round. A cell is swapped
+# only where its own worst hold slack exceeds the hold margin by the guard
+# band; swaps on the hold paths that a round still breaks are reverted.
+proc vt_repair_setup {setup_margin hold_margin guard rounds} {
+  global vt_frozen
+  lassign [vt_update "setup start"] setup hold
+  set hold_floor [expr {min($hold_margin, $hold)}]
+  set swapped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set cells [vt_path_cells max $setup_margin 2000 SL]
+    set done 0
+    dict for {name entry} $cells {
+      lassign $entry inst twin pin
+      if {[dict exists $vt_frozen $name]} continue
+      if {[get_property $pin slack_min] < $hold_margin + $guard} continue
+      puts "vt: setup $name [[$inst getMaster] getName] -> $twin"
+      vt_swap $name $twin
+      incr done
+    }
+    vt_update "setup round $round, $done cells swapped"
+    set done [expr {$done - [vt_revert min $hold_floor hold]}]
+    incr swapped $done
+    if {$done <= 0} break
+  }
+  return $swapped
+}
+
+# SLVT back to LVT on the failing hold paths, where the cell's own worst setup
+# slack exceeds the setup margin by the guard band; swaps on the setup paths
+# that a round breaks are reverted.
+proc vt_repair_hold {setup_margin hold_margin guard rounds} {
+  global vt_frozen
+  lassign [vt_update "hold start"] setup hold
+  set setup_floor [expr {min($setup_margin, $setup)}]
+  set swapped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set cells [vt_path_cells min $hold_margin 2000 L]
+    set done 0
+    dict for {name entry} $cells {
+      lassign $entry inst twin pin
+      if {[dict exists $vt_frozen $name]} continue
+      if {[get_property $pin slack_max] < $setup_margin + $guard} continue
+      puts "vt: hold $name [[$inst getMaster] getName] -> $twin"
+      vt_swap $name $twin
+      incr done
+    }
+    vt_update "hold round $round, $done cells swapped"
+    set done [expr {$done - [vt_revert max $setup_floor setup]}]
+    incr swapped $done
+    if {$done <= 0} break
+  }
+  return $swapped
+}
