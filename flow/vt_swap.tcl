@@ -4,6 +4,15 @@
 # Only combinational cells on data paths are swapped: no register, clock gate
 # or clock-tree cell, so the tree and the registers' own timing stay as built.
 
+proc vt_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
 proc vt_twin {master_name flavor} {
   if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master_name -> base from]} {
     return ""
@@ -72,9 +81,10 @@ proc vt_update {label} {
 }
 
 # Swaps made here, with the master each cell had, and the cells that a swap
-# took below a margin, which are never swapped again
+# took below a margin, which are never swapped again; clock cells apart
 set vt_swapped [dict create]
 set vt_frozen [dict create]
+set vt_clock_swaps [dict create]
 
 proc vt_swap {name twin} {
   global vt_swapped
@@ -168,6 +178,164 @@ proc vt_repair_hold {setup_margin hold_margin guard rounds} {
     set done [expr {$done - [vt_revert max $setup_floor setup]}]
     incr swapped $done
     if {$done <= 0} break
+  }
+  return $swapped
+}
+
+# The pins over their slew limit at either corner, from the timer's own report
+proc vt_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Drivers of the nets over the slew limit go from LVT to SLVT, whose drive is
+# stronger, where the driver's own worst hold slack exceeds the hold margin by
+# the guard band. A register may be swapped here; clock cells stay.
+proc vt_repair_slew {hold_margin guard rounds} {
+  global vt_frozen
+  set swapped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set pins [vt_slew_violators]
+    puts "vt: slew round $round, [llength $pins] pins over the limit"
+    set done 0
+    set seen [dict create]
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        set inst [sta::sta_to_db_inst $cell]
+        set inst_name [$inst getName]
+        if {[dict exists $seen $inst_name] || [dict exists $vt_frozen $inst_name]} continue
+        dict set seen $inst_name 1
+        set master [$inst getMaster]
+        if {![vt_swappable $inst] && !([$master isSequential] && ![string match "ICG*" [$master getName]])} continue
+        set twin [vt_twin [$master getName] SL]
+        if {$twin eq ""} continue
+        if {[get_property $driver slack_min] < $hold_margin + $guard} continue
+        puts "vt: slew $inst_name [[$inst getMaster] getName] -> $twin for $name"
+        vt_swap $inst_name $twin
+        incr done
+      }
+    }
+    incr swapped $done
+    vt_update "slew round $round, $done cells swapped"
+    if {$done == 0} break
+  }
+  puts "vt: [llength [vt_slew_violators]] pins over the slew limit after the slew rounds"
+  return $swapped
+}
+
+# the register clock pins under a clock net, through buffers, inverters and
+# clock gates
+proc vt_clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master isSequential] && ![string match "ICG*" [$master getName]]} {
+      lappend sinks [$inst getName]
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend sinks {*}[vt_clock_sinks [$out getNet]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# the clock cells above a register, nearest first, to the root
+proc vt_clock_path {inst} {
+  set cells {}
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} break
+    lappend cells $driver
+    set iterm "NULL"
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] in {A CLK}} {
+        set iterm $input
+      }
+    }
+  }
+  return $cells
+}
+
+# Registers that miss hold and have no SLVT cell on their data path to give
+# back, such as the through bus's stage-one registers behind their gates'
+# delay buffers, are clocked earlier: each LVT clock cell above them whose
+# registers mostly miss hold goes to SLVT, from the register up to the first
+# cell whose registers mostly meet it. A round whose setup falls below the
+# floor is undone and ends the repair.
+proc vt_repair_hold_clock {setup_margin hold_margin rounds} {
+  global vt_clock_swaps
+  lassign [vt_update "clock hold start"] setup hold
+  set setup_floor [expr {min($setup_margin, $setup)}]
+  set swapped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set failing [dict create]
+    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+      -group_path_count 5000 -endpoint_path_count 1] {
+      if {[catch {get_cells -of_objects [get_property $path_end endpoint]} cell] || $cell eq ""} continue
+      set inst [sta::sta_to_db_inst $cell]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        dict set failing [$inst getName] $inst
+      }
+    }
+    puts "vt: clock hold round $round, [dict size $failing] registers below the hold margin"
+    set round_swaps [dict create]
+    dict for {name inst} $failing {
+      foreach cell [vt_clock_path $inst] {
+        set cell_name [$cell getName]
+        set sinks [vt_clock_sinks [vt_output_net $cell]]
+        set missing 0
+        foreach sink $sinks {
+          if {[dict exists $failing $sink]} {
+            incr missing
+          }
+        }
+        if {2 * $missing < [llength $sinks]} break
+        if {[dict exists $vt_clock_swaps $cell_name] || [dict exists $round_swaps $cell_name]} continue
+        set twin [vt_twin [[$cell getMaster] getName] SL]
+        if {$twin eq ""} continue
+        dict set round_swaps $cell_name [[$cell getMaster] getName]
+        puts "vt: clock $cell_name [[$cell getMaster] getName] -> $twin ($missing of [llength $sinks] registers miss hold)"
+        replace_cell $cell_name $twin
+      }
+    }
+    if {[dict size $round_swaps] == 0} break
+    lassign [vt_update "clock hold round $round, [dict size $round_swaps] cells swapped"] setup hold
+    if {$setup < $setup_floor} {
+      dict for {cell_name old} $round_swaps {
+        replace_cell $cell_name $old
+      }
+      vt_update "clock hold round $round undone for setup"
+      break
+    }
+    set vt_clock_swaps [dict merge $vt_clock_swaps $round_swaps]
+    incr swapped [dict size $round_swaps]
   }
   return $swapped
 }
