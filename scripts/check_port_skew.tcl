@@ -2,6 +2,10 @@ set results build/flow/results/asap7/yadkin_nfa/base
 set cts_file $results/4_cts.odb
 if {[info exists ::env(PORT_SKEW_DB)]} {
   set cts_file $::env(PORT_SKEW_DB)
+  # a database of a flow variant: utilization from the same variant
+  if {[string match "*.odb" $cts_file]} {
+    set results [file dirname $cts_file]
+  }
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
