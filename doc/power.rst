@@ -2,7 +2,7 @@ Power
 =====
 
 This note gives each power figure of the block against its budget. The budget
-figures come from run 15, the first clean route, and the analysis below them
+figures come from run 18, the latest clean route, and the analysis below them
 from run 11, the first whole sign-off run (``runs/eco_and_grid.rst``): run 9's
 routing with the supply mesh rebuilt above M7. Standard-cell power is
 measured by ``scripts/power_runs.sh``, which simulates the final netlist in
@@ -15,44 +15,51 @@ the typical-only memory views and is an estimate.
 Budgets
 -------
 
-Run 15 (``runs/run15.rst``), the first clean route, gives these figures by the
-same method on its own final netlist and parasitics. The split by cell kind
-further below is still run 11's.
+Run 18 (``runs/run18.rst``, variant ``h``: the barred-cell flow with its
+threshold-voltage ECO of ``76d227e``) and run 15, the first clean route, give
+these figures by the same method on their own final netlists and parasitics.
+Run 18's took 56 minutes (models 20, simulation 34, analysis 1.4). The split
+by cell kind further below is still run 11's.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Window (ns)
-     - Standard-cell power, run 15 (mW)
-     - Share of full load, run 15
+     - Standard-cell power, run 18 (mW)
+     - Share of full load, run 18
+     - Share, run 15
      - Share, run 11
      - Budget
      - Result
    * - full load (``+test=workload``)
      - 32,698 to 34,898
-     - 22.79
+     - 22.78
      - 100%
+     - 100% of 22.79 mW
      - 100% of 21.35 mW
      - reference
      -
    * - idle (``+test=idle``)
      - 5,253 to 7,453
-     - 2.89
+     - 2.88
+     - 12.6%
      - 12.7%
      - 12.7%
      - at most 15%
      - met
    * - partial load, bus toggling (``+test=partial``)
      - 5,558 to 7,758
-     - 16.73
+     - 16.80
+     - 73.7%
      - 73.4%
      - 71.5%
      - at most 45%
      - missed
    * - partial load, bus quiet (``+test=partial``)
      - 15,872 to 18,072
-     - 5.18
+     - 5.22
+     - 22.9%
      - 22.7%
      - 22.8%
      - reported only

@@ -1,5 +1,5 @@
-Run 18: the barred-cell flow from synthesis to detailed route
-==============================================================
+Run 18: the barred-cell flow from synthesis to sign-off
+=======================================================
 
 Run 18 (variant ``h``) takes RTL ``9769514`` from synthesis, on an empty build
 folder, through the flow with the complex AND-OR cells barred
@@ -20,7 +20,17 @@ The commands, each stage started when the one before it had ended:
    make cts VARIANT=h NUM_CORES=8
    make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/barred_cells.mk WORK_HOME=$PWD/build/flow \
      FLOW_VARIANT=h NUM_CORES=8 do-5_1_grt
-   make route VARIANT=h NUM_CORES=12
+   make route VARIANT=h NUM_CORES=12     # stopped in the third iteration
+   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/barred_cells.mk WORK_HOME=$PWD/build/flow \
+     FLOW_VARIANT=h NUM_CORES=12 route   # again, to the end
+   make final VARIANT=h TIMING_ECO=0 NUM_CORES=8
+   signoff run signoff/yadkin_nfa.toml -D results=build/flow/results/asap7/yadkin_nfa/h -j 8 \
+     --record --out build/signoff_h
+   scripts/power_runs.sh build/flow/results/asap7/yadkin_nfa/h/6_final.v \
+     build/flow/results/asap7/yadkin_nfa/h/6_final.spef build/checks_h/power
+   make final VARIANT=h2 TIMING_ECO=0 NUM_CORES=6   # on a copy of h's results
+   signoff run signoff/yadkin_nfa.toml -D results=build/flow/results/asap7/yadkin_nfa/h2 -j 8 \
+     --record --out build/signoff_h2
 
 Stages and times
 ----------------
@@ -151,11 +161,51 @@ Detailed route
 --------------
 
 Detailed routing started from global route's database on a pinned 12
-threads, with the router settings of run 15. Its first iteration left 15,491
-markers in 54.5 minutes with the machine to itself, against run 15's 18,073
-in 63.0 minutes with other runs beside it (38.6 minutes on 14 threads alone in
-run 14): barring the complex AND-OR cells took 14% of the markers away, not
-most of them.
+threads, with the router settings of run 15. The first attempt was stopped in
+its third iteration when the session's time ran out; a second attempt, from
+the same database with the same settings and threads, ran to the end. Both
+left the same markers after each of the iterations they shared (15,491 and
+1,396), so the router repeats exactly at a fixed thread count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Markers after it
+     - Elapsed (min), first attempt
+     - Elapsed (min), second attempt
+     - Run 15 (min)
+   * - 0
+     - 15,491 (run 15: 18,073)
+     - 54.5
+     - 46.1
+     - 63.0
+   * - 1
+     - 1,396 (2,285)
+     - 82.2
+     - 79.5
+     - 78.4
+   * - 2
+     - 663 (1,599)
+     - stopped at 80%
+     - 35.5
+     - 47.1
+   * - 3
+     - 10 (18)
+     -
+     - 16.7
+     - 23.1
+   * - 4
+     - 0 (0)
+     -
+     - 2.4
+     - 0.5
+
+The second attempt shared the machine only with trials of 2 threads at the
+lowest priority, and the first attempt's second iteration with a
+continuous-integration run. The whole route took 3 hours 0 minutes (32.3
+hours of processor time, 27.1 GB at its peak) against run 15's 3 hours 32
+minutes, and ended with no marker, 549,422 um of wire and 689,065 vias.
 
 .. code-block:: none
 
@@ -167,41 +217,220 @@ most of them.
    Recheck             15   2753      0   1897      0    861      0    257      0     60      0     18
    Short                0    649     18    135      5    446     35    178      1     21      3      1
    eolKeepOut           0   3801      0    280      0    634      0    102      0     15      0      3
-   [INFO DRT-0267] cpu time = 09:35:39, elapsed time = 00:54:28, memory = 21195.00 (MB), peak = 23597.95 (MB)
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 32:16:15, elapsed time = 03:00:22, memory = 23048.15 (MB), peak = 27144.98 (MB)
 
-M2 end-of-line keep-out is still the largest class (3,801), with 5,861
-markers still to be checked again. Which cells lie under the M2 markers now
-has not been measured: the script that does it reads the router's final
-report, which this route did not write.
+M2 end-of-line keep-out is still the largest class after the first iteration
+(3,801), with 5,861 markers to be checked again. Barring the complex AND-OR
+cells took 14% of the first iteration's markers and 31 minutes of the route
+away, but the second iteration took as long as run 15's, and the first two
+iterations alone took 2 hours 6 minutes. The route misses the two hours allowed for detailed routing; where
+the second iteration's time goes was not measured.
 
-The second iteration took the markers to 1,396 (run 15: 2,285) in 82.2
-minutes, against run 15's 78.4 with other runs beside it:
+Finish and threshold-voltage ECO
+--------------------------------
+
+``make final VARIANT=h TIMING_ECO=0 NUM_CORES=8`` took 17 minutes: the hold
+step after global route again added no cell, then the extraction, the
+threshold-voltage ECO of ``76d227e`` (``flow/vt_eco.tcl``), the grid ECO and
+the finish stage. The timing ECO with its detailed route was not run. On the
+extracted wires, with the flow's copy of the constraints:
 
 .. code-block:: none
 
-   [INFO DRT-0199]   Number of violations = 1396.
-   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6
-   CutSpcTbl            0      0      0     59      0     30      0      6      0
-   EOL                  0     72      7      0     26      0      3      0      0
-   Metal Spacing       14     38    152      0     58      0     14      0      0
-   Recheck              9    172     96      0      7      0      0      0      0
-   Short                0     19     21      0     16      0      0      0      1
-   eolKeepOut           0    402     46      0    116      0     12      0      0
-   [INFO DRT-0267] cpu time = 15:01:10, elapsed time = 01:22:10, memory = 23451.49 (MB), peak = 26870.82 (MB)
+   worst slack max -23.58
+   worst slack min 1.30
+   vt: setup round 1, 44 cells swapped, worst setup 5.53, worst hold 1.30
+   vt: hold round 1, 0 cells swapped, worst setup 5.53, worst hold 1.30
+   vt_eco: finished, 44 setup and 0 hold swaps
 
-The third iteration had reached 80% with 698 markers after 32.7 minutes
-when the run was stopped, so the route did not end and wrote no final
-marker report.
+16 pins stayed over the slew limit at SS (worst 375 ps at ``_85822_/B2``),
+which this version of the stage did not look at.
 
-The first two iterations alone took 2 hours 17 minutes, so this route, like
-run 15's, misses the two hours allowed for detailed routing. Fewer markers
-did not make the iterations shorter; where their time goes was not measured.
+Sign-off of variant ``h``
+-------------------------
+
+``signoff run signoff/yadkin_nfa.toml -D
+results=build/flow/results/asap7/yadkin_nfa/h -j 8 --record --out
+build/signoff_h`` took 31 minutes and ended SIGNOFF OPEN with 25 checks
+passing. Routing, DRC, LVS, power, IR, the bench, coverage, mutants,
+equivalence and gate simulation pass; slack, clocks and electrical stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 15
+     - Run 18, variant ``h``
+   * - setup at SS, func (ps)
+     - -53.9
+     - +5.5 (TT +242.5, FF +280.3)
+   * - hold, worst of both modes (ps)
+     - -1.2 SS, -15.4 TT, -26.5 FF
+     - -17.0 SS (1 endpoint), -11.7 TT (32), -11.6 FF (231)
+   * - pins over the 320 ps slew limit
+     - 42 SS, 10 TT, 9 FF
+     - 16 SS (worst 375 ps), 5 TT, 1 FF
+   * - port-register skew at SS (ps)
+     - 66.5
+     - 56.6 (3 of 1,351 over 50 ps)
+   * - register clock pins over 60 ps at TT
+     - 70 of 7,984 (worst 139.9 ps)
+     - 11 of 7,984 (worst 104.0 ps)
+   * - wire (um)
+     - 527,209
+     - 549,423
+   * - cell area (um2)
+     - 8,547.3
+     - 8,723.0
+
+Of the 231 hold misses at FF, 229 are through-bus inputs to
+``u_credit_pipe.stage1_data`` D pins, behind their hold cells, and two are
+scan inputs. The stage-one registers are clocked about 18 to 26 ps after
+``u_ingress.descriptor_length[4]``, the register nearest the mean arrival
+that sign-off takes as the budgets' reference at FF:
+
+.. code-block:: none
+
+   Startpoint: scan_in[14] (input port clocked by clk)
+   Endpoint: u_credit_pipe.stage1_data[51]$_DFF_P_
+   ...
+      0.1989 ^ u_ingress.descriptor_length[4]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      0.1999 v scan_in[14] (in)
+      0.2176 v scan_in_14_buffer/Y (BUFx2_ASAP7_75t_L)
+      0.2309 v u_credit_pipe.stage1_data[51]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+   ...
+      0.1663 ^ gate_delay_0/Y (BUFx2_ASAP7_75t_L)
+      0.1793 ^ gate_delay_14/Y (BUFx2_ASAP7_75t_L)
+      0.1908 ^ u_credit_pipe.gen_group[0].u_stage1_gate.u_icg/GCLK (ICGx1_ASAP7_75t_L)
+      0.2087 ^ clkbuf_0_u_credit_pipe.gen_group[0].stage1_clock/Y (BUFx12_ASAP7_75t_L)
+      0.2305 ^ clkbuf_3_6__f_u_credit_pipe.gen_group[0].stage1_clock/Y (BUFx12_ASAP7_75t_L)
+      0.2317 ^ u_credit_pipe.stage1_data[51]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     -0.0116   slack (VIOLATED)
+
+The ECO had read hold at +1.3 ps because it loaded the flow's copy of the
+constraints, whose budgets count from the register chosen when the tree was
+built, not from the register nearest this layout's mean arrival. The port
+skew's worst register, ``u_visited_filter.gen_context[1].gen_bank[4].slice[5]``,
+is early (313.7 ps against a mean of 370.3 ps at SS) and has no SLVT cell
+above it to give back, and ``scripts/check_port_skew.tcl`` reads the same
+56.6 ps on the same register.
+
+The project's own checks on the same database: scan shift (16 chains, 7,984
+flops), four-state (0 unknown of 1,200 samples) and gating (98.6% of flops
+gated, SLVT 1.9% of 65,549 cells) pass; port skew fails at 56.6 ps.
+
+Second ECO version (variant ``h2``)
+-----------------------------------
+
+``ca17030`` makes the threshold-voltage ECO read the committed constraints
+after the extracted parasitics, as sign-off does, and adds a slew round and a
+clock-side hold round (``flow/vt_swap.tcl``). Variant ``h2`` is a copy of
+variant ``h``'s results, logs and reports with their dates, so that ``make
+final VARIANT=h2 TIMING_ECO=0 NUM_CORES=6`` started again at the ECO from
+the same routed database and extraction; it took 25 minutes beside
+variant ``h``'s sign-off.
+
+.. code-block:: none
+
+   worst slack max -23.58
+   worst slack min -18.90
+   vt: slew round 1, 5 cells swapped, worst setup -12.50, worst hold -18.90
+   vt: 5 pins over the slew limit after the slew rounds
+   vt: clock hold round 1, 348 registers below the hold margin
+   vt: clock hold round 1, 50 cells swapped, worst setup -12.50, worst hold -13.92
+   vt: clock hold round 2, 271 registers below the hold margin
+   vt: setup round 1, 43 cells swapped, worst setup 6.37, worst hold -13.92
+   vt: hold round 1, 0 cells swapped, worst setup 6.37, worst hold -13.92
+   vt_eco: finished, 5 slew, 50 clock, 43 setup and 0 hold swaps
+
+With the committed constraints the stage reads hold at -18.9 ps where it had
+read +1.3 ps, close to sign-off's -17.0 ps. The clock round took the stage-one
+gates of through-bus groups 1, 2, 3 and 7, their delay buffers and leaf
+buffers, and leaf buffers of groups 0, 4 and 5, to SLVT. It stops at the first
+cell above a register whose registers mostly meet hold, so group 0's gate,
+with 7 of 72 registers missing, kept its LVT cells; the second round found no
+cell to swap.
+
+``signoff run signoff/yadkin_nfa.toml -D
+results=build/flow/results/asap7/yadkin_nfa/h2 -j 8 --record --out
+build/signoff_h2`` took 27 minutes beside a continuous-integration run and the
+power runs, and ended SIGNOFF OPEN with 25 checks passing, the same checks as
+variant ``h``. ``runs/signoff.csv`` holds its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Variant ``h``
+     - Variant ``h2``
+   * - setup at SS, func (ps)
+     - +5.5
+     - +6.1 (TT +242.5, FF +281.0)
+   * - hold at SS (ps, endpoints)
+     - -17.0 (1)
+     - -12.4 (1)
+   * - hold at TT
+     - -11.7 (32)
+     - -8.6 (1)
+   * - hold at FF
+     - -11.6 (231, -981.7 in all)
+     - -9.6 (28, -23.8 in all)
+   * - pins over the 320 ps slew limit
+     - 16 SS, 5 TT, 1 FF
+     - 5 SS, 1 TT, 1 FF (worst 375 ps at ``_85822_/B2``)
+   * - port-register skew at SS (ps)
+     - 56.6
+     - 56.0 (3 of 1,351 over 50 ps)
+   * - register clock pins over 60 ps at TT
+     - 11 (worst 104.0 ps)
+     - 11 (worst 104.0 ps)
+   * - SLVT cells
+     - 1.9% (1,275 of 65,549)
+     - 2.0% (1,329 of 65,549)
+
+The hold misses left are the scan input ``scan_in[14]`` to
+``u_credit_pipe.stage1_data[51]``'s SI pin at every corner (one port buffer
+and no other cell on the path), and at FF 26 through-bus inputs to
+``stage1_data`` of groups 0 and 5 and one scan input to
+``u_worklist.candidate_index[8]``. The worst slew pin, ``_85822_/B2``, kept its
+375 ps to the tenth of a picosecond although its driver ``place8564`` went to
+SLVT; why was not traced. The other four (``place10529/A``, ``_54084_/A1``, ``_53614_/A1``,
+``_60810_/A``) have drivers that the stage may not swap or that are SLVT
+already. The clock slew pins and the early port register have no LVT-to-SLVT
+swap that would help: the early register needs a slower clock path, and only
+SLVT cells could be made slower.
+
+The project's own checks on variant ``h2``: scan shift, four-state and gating
+pass (SLVT 2.0%); port skew fails at 56.0 ps, as sign-off reads it.
+
+Power
+-----
+
+``scripts/power_runs.sh`` on variant ``h``'s final netlist and parasitics
+took 56 minutes beside the sign-off runs (models 20, simulation 34, analysis
+1.4) and failed, as expected, on the partial-load budget:
+
+.. code-block:: none
+
+   window                  test        from ns   to ns  internal switching  leakage   cells  macros   total   pins  share
+   full load               workload      32698   34898    12.926     9.746   0.1074  22.780  36.422  59.202 100.0%      -
+   idle                    idle           5253    7453     1.569     1.181   0.1254   2.876  36.388  39.264 100.0%  12.6%
+   partial, bus toggling   partial        5558    7758     9.118     7.562   0.1176  16.797  36.409  53.206 100.0%  73.7%
+   partial, bus quiet      partial       15872   18072     2.979     2.116   0.1214   5.217  36.409  41.626 100.0%  22.9%
+   POWER FAIL: partial, bus toggling is 73.7% of full load, over 45%
+
+Sign-off's own power check passes on both variants (28.5 and 28.6 mW), and its IR
+check reads 2.20% (15.4 mV) on VDD and 1.99% on VSS at 1.25 times full load
+on variant ``h2``, 0.20 points inside the 2.4% limit, with the grid of run 15.
 
 What was not run
 ----------------
 
-The finish stage, the timing and grid ECOs, the hand-off views, the sign-off
-command, the project's own checks and the power runs were not run on this
-variant, since its detailed route did not end. No figure of this record is a
-signed or extracted one: every slack and slew above rests on the flow's wire
-estimates.
+The timing ECO with its detailed route (``TIMING_ECO=1``) was not run on
+either variant, so no delay cell was added after routing. The hand-off views
+were not written for run 18. The power runs were made on variant ``h`` only.
+Every
+figure that includes the SRAMs rests on their typical-only views and is an
+estimate.

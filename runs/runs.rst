@@ -238,18 +238,18 @@ corners after its repair, from estimated wires. Cells are without taps.
      - `Run 15 <run15.rst>`_
    * - 18
      - 9769514
-     - synthesis to detailed route with the complex AND-OR cells barred and the new clock-tree and global-route steps (variant ``h``); the route was stopped in its third iteration
-     - -9.6 after global route
+     - synthesis to sign-off with the complex AND-OR cells barred, the new clock-tree and global-route steps and the threshold-voltage ECO, no timing ECO (variants ``h`` and ``h2``, the second with the ECO of ``ca17030``); SIGNOFF OPEN, 25 checks passing
+     - -9.6 after global route; +6.1 signed (``h2``)
      - 
-     - 10.0 after global route
+     - 10.0 after global route; -12.4 signed at SS, -9.6 at FF (``h2``)
      - none
-     - 15,491 after the first iteration, 1,396 after the second, 698 at 80% of the third
-     - 55,877 after placement
-     - 7,648 after placement
+     - 0 after five iterations (15,491, 1,396, 663, 10, 0), 3 hours on 12 threads
+     - 55,877 after placement, 65,549 at the end
+     - 7,648 after placement, 8,723 at the end
      - `Run 18 <run18.rst>`_
 
 Runs 10 and 11 start from run 9's routed database, and run 17 from run 15's. Their slack is the
-sign-off command's or the flow's with extracted parasitics, as noted.
+sign-off command's or the flow's with extracted parasitics, as noted, as is run 18's signed figure.
 
 Run 7 routed 70,558 nets globally with no overflow on any layer (M2 43.7%, M3
 43.0%, M4 30.2%, M5 24.8%, M6 13.7%, M7 6.6% of the resources) and 638,107 um

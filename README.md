@@ -12,8 +12,8 @@ their budgets in `doc/power.rst`.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of run 15 (`scripts/save_image.tcl` on its
-final database, supply straps and pins left out; `doc/layout_large.png` is a
+The picture shows the routed block of run 18 (`scripts/save_image.tcl` on its
+final database of variant `h`, supply straps and pins left out; `doc/layout_large.png` is a
 larger copy): the eight node banks in two facing columns, the class map,
 payload buffer and result queue in the west zone, and the through-bus pins
 along the north and south edges.
@@ -25,60 +25,58 @@ reason from a report, a review or a failing test. Since the freeze, the
 visited filter clears its slices from a register (`9769514`, for run 11's
 worst setup path) and assertions were added, which change no logic.
 
-Run 15 (`runs/run15.rst`) is the first clean route: RTL `9769514`, the flow
-of `37e42da` with the layer adjustments of `fbd48d1`, detailed routing to zero
-markers in five iterations (3 hours 32 minutes on 12 threads), then the finish
-stage and the sign-off command without the timing ECO. Routing, DRC and LVS
-now pass, as do power, IR, the bench, coverage, mutants, equivalence and gate
-simulation. Slack (setup -53.9 ps at SS, hold to -26.5 ps at FF), clocks (port
-skew 66.5 ps, clock slew) and slew stay open. The timing ECO repaired them on
-extracted wires (+3.3 ps setup, +10.0 ps hold), but its detailed route, which
-costs as much as a full route's first iteration, was stopped for lack of
-memory. The open items, each with its figure, are in `signoff/pending`.
+Run 18 (`runs/run18.rst`) is the latest: RTL `9769514` from synthesis
+through the flow that is now the default (the complex AND-OR cells barred,
+clock buffers moved to their loads, branches for late port registers),
+detailed routing to zero markers in 3 hours 0 minutes on 12 threads, then the
+threshold-voltage ECO (`flow/vt_eco.tcl`, no wire changed), the grid ECO and
+the finish stage, without the timing ECO. Its sign-off, on variant `h2` with
+the ECO of `ca17030`, ends SIGNOFF OPEN with 25 checks passing: routing, DRC,
+LVS, power, IR, the bench, coverage, mutants, equivalence and gate
+simulation pass, and setup is met at every corner (+6.1 ps at SS). Open are
+hold (-12.4 ps at SS at one scan input, 28 endpoints at FF to -9.6 ps,
+through-bus and scan inputs whose stage-one registers are clocked late),
+clocks (port-register skew 56.0 ps against 50, clock slew 104 ps against 60
+at 11 register clock pins) and slew (5 pins over 320 ps at SS). The open
+items, each with its figure, are in `signoff/pending`.
 
-Run 18 (`runs/run18.rst`) takes the same RTL from synthesis through the flow
-that is now the default: the complex AND-OR cells barred, clock buffers moved
-to their loads, port-register raises put back where they slowed a net, late
-port registers on branches of their own, and delay cells for the scan hold
-misses that repair leaves. On estimated wires its tree left no register
-clock pin over 60 ps and the port registers within 49.9 ps of the mean, and
-global route ended with setup at -9.6 ps and hold met. Its detailed route's
-first iteration left 15,491 markers in 54.5 minutes on 12 threads (run 15:
-18,073), and the route was stopped in its third iteration (698 markers at
-80%), so run 15 is still the last signed run.
+Run 15 (`runs/run15.rst`) was the first clean route, on the flow of `37e42da`:
+setup -53.9 ps at SS, hold to -26.5 ps at FF, port skew 66.5 ps and 42 slew
+pins at SS, signed without an ECO.
 
 ## Targets and results
 
-The physical and timing figures come from run 15 (`runs/run15.rst`), the
-sign-off command on variant `f` of commit `9769514`'s RTL without the timing
-ECO, whose figures are also in `runs/signoff.csv`; the project's own checks
-ran on the same database. The mutant figure comes from `signoff run --only
-bench,coverage,mutants` on the testbench with the slow-core ring-reset check.
-Power is measured at TT with the routed parasitics (`doc/power.rst`). Every
-figure that includes the SRAMs rests on the typical-only memory views and is
-an estimate.
+The physical and timing figures come from run 18 (`runs/run18.rst`), the
+sign-off command on variant `h2` of commit `9769514`'s RTL, routed by the
+flow of `b37320d` and finished with the threshold-voltage ECO of `ca17030`,
+without the timing ECO; its figures are also in `runs/signoff.csv`, and the
+project's own checks ran on the same database. The mutant figure comes from
+the same sign-off run. Power is measured at TT with the routed parasitics of
+run 18's variant `h`, which differs from `h2` only in the ECO's threshold-voltage
+swaps (`doc/power.rst`). Every figure that includes the SRAMs rests on the
+typical-only memory views and is an estimate.
 
-| Target | Limit | Measured | Source (run 15 unless named) |
+| Target | Limit | Measured | Source (run 18 unless named) |
 |---|---|---|---|
-| core clock `clk` at SS | 1.0 ns | setup -53.9 ps (40 endpoints, the configuration bridge's register read); 3.3 ps after the timing ECO's repair on extracted wires, not routed | `signoff` slack (open) |
-| setup and hold at SS, TT and FF, both modes | met with extracted parasitics | setup misses at SS in func mode; hold misses at every corner in both modes, worst -26.5 ps at FF (100 through-bus inputs) | `signoff` slack (open) |
+| core clock `clk` at SS | 1.0 ns | setup +6.1 ps at SS, +242.5 ps at TT, +281.0 ps at FF (run 15: -53.9 ps) | `signoff` slack |
+| setup and hold at SS, TT and FF, both modes | met with extracted parasitics | setup met everywhere; hold -12.4 ps at SS and -8.6 ps at TT (one scan input), -9.6 ps at FF (28 endpoints, 26 of them through-bus inputs), both modes | `signoff` slack (open) |
 | throughput, 16 active nodes per step | at most 7.0 cycles per byte | 6.04 | bench `+test=workload` (`FIGURE cycles_per_byte`) |
 | throughput, loop-heavy graph | at most 7.0 cycles per byte | 6.42 | bench `+test=loops` |
-| cells | about 48,000 planned, 96,000 at most | 53,104 synthesized, 63,239 at the end (without taps) | `signoff` size, `scripts/check_gating.tcl` |
-| utilization | 52% starting | 50.8% at the floorplan, 51.1% at placement (run 8); 55.8% at the end, with taps and macros (8,547 um2 of cells, 3,975 um2 of macros) | `signoff` placement, `runs/signoff.csv` |
+| cells | about 48,000 planned, 96,000 at most | 53,942 synthesized, 65,549 at the end | `signoff` size, `scripts/check_gating.tcl` |
+| utilization | 52% starting | 50.9% at the floorplan, 51.8% at placement; 56.6% at the end, with taps and macros (8,723 um2 of cells, 3,975 um2 of macros) | `scripts/check_port_skew.tcl`, `runs/signoff.csv` |
 | flops behind clock gates | at least 92% | 98.6% (7,873 of 7,984) | `scripts/check_gating.tcl` |
-| SLVT cells | at most 28% | 5.7% (3,594 of 63,239) | `scripts/check_gating.tcl` |
-| routing | no violation, signals on M1 to M7 | no marker, signals on M2 to M7; detailed routing took 3 hours 32 minutes on 12 threads against about two hours | `signoff` routing |
+| SLVT cells | at most 28% | 2.0% (1,329 of 65,549) | `scripts/check_gating.tcl` |
+| routing | no violation, signals on M1 to M7 | no marker, signals on M2 to M7; detailed routing took 3 hours 0 minutes on 12 threads against about two hours (run 15: 3 hours 32 minutes) | `signoff` routing |
 | DRC and LVS | no marker beyond the stock blocks' rules, no short | none beyond them (51 of 252 windows), no short | `signoff` drc, lvs |
-| line and branch coverage | at least 90% | 99.2% and 98.2% | `signoff` coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff` mutants (21 minutes at `-j 2`) |
-| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 66.5 ps, 7 of 1,349 late, worst a scan chain's first register; 44.1 ps without the scan registers | `signoff` clocks, `scripts/check_port_skew.tcl` (open) |
-| slew | 320 ps | 42 pins over at SS, worst 437 ps; clock slew 139.9 ps at TT against 60 ps | `signoff` electrical, clocks (open) |
+| line and branch coverage | at least 90% | 99.2% and 98.3% | `signoff` coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff` mutants |
+| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 56.0 ps at SS, 3 of 1,351 over, worst an early visited-filter slice register (run 15: 66.5 ps) | `signoff` clocks, `scripts/check_port_skew.tcl` (open) |
+| slew | 320 ps | 5 pins over at SS, worst 375 ps (run 15: 42, 437 ps); clock slew 104.0 ps at TT against 60 ps at 11 register clock pins (run 15: 139.9 ps, 70 pins) | `signoff` electrical, clocks (open) |
 | scan shift through every chain | every bit intact | 16 chains, 7,984 flops, pass | `scripts/check_scan_shift.sh` |
 | no unknown control output after reset | none | pass on the RTL and on the final netlist | `scripts/check_four_state.sh` |
-| idle standard-cell power | at most 15% of full load | 12.7% of 22.79 mW | `scripts/power_runs.sh` |
-| partial-load standard-cell power, bus toggling | at most 45% of full load | 73.4% (22.7% with the bus quiet); in run 11 the bus alone was 48.7% of full load | `scripts/power_runs.sh` (open) |
-| static IR drop per rail | at most 2.4% at 1.25 times full load | 2.26% (15.8 mV) on VDD, 2.01% (14.1 mV) on VSS | `signoff` ir |
+| idle standard-cell power | at most 15% of full load | 12.6% of 22.78 mW | `scripts/power_runs.sh` |
+| partial-load standard-cell power, bus toggling | at most 45% of full load | 73.7% (22.9% with the bus quiet); in run 11 the bus alone was 48.7% of full load | `scripts/power_runs.sh` (open) |
+| static IR drop per rail | at most 2.4% at 1.25 times full load | 2.20% (15.4 mV) on VDD, 1.99% (14.0 mV) on VSS | `signoff` ir |
 
 ## Known weaknesses
 
@@ -129,15 +127,26 @@ in the flow and sign-off runs, and are not fixed yet.
   between their own closely spaced inputs (`runs/routing_cause.rst`). Barring
   them costs 2.3% of cell area at placement, and the flow now bars them
   (`flow/barred_cells.mk`), but run 18's first iteration still left 15,491
-  markers (3,801 of them M2 end-of-line keep-out) in 54.5 minutes on 12
-  threads: 14% fewer than run 15's, not most of them.
+  markers (3,801 of them M2 end-of-line keep-out) in 46 to 55 minutes on 12
+  threads: 14% fewer than run 15's, not most of them. Its second iteration
+  took 80 minutes, as long as run 15's, and the whole route 3 hours.
 - The tree moves whole clock gates to balance the port registers. In run 15
   the through bus's stage-one gates ended at the far end of a routed clock
   wire of 65 fF (382 ps of slew at FF), so the stage-one registers are
   clocked late and 100 through-bus inputs miss hold at FF. The tree now puts
   back every raise on a net whose slowest clock pin passes 45 ps on its
-  estimates (four in run 18), but nothing buffers a clock net after routing,
-  and run 18's routed clock slew is not known.
+  estimates (four in run 18), but nothing buffers a clock net after routing:
+  run 18 has 11 register clock pins over 60 ps at TT (worst 104 ps), and its
+  stage-one registers are still clocked after the register nearest the mean,
+  so 26 through-bus inputs and two scan inputs miss hold by up to 12.4 ps.
+- The threshold-voltage ECO can only speed a cell up from LVT or slow it down
+  from SLVT. An early port register under LVT clock cells (run 18's port skew,
+  56.0 ps), a hold path of one LVT port buffer, and a slew pin whose slew did
+  not change with an SLVT driver (`_85822_/B2`, 375 ps) are out of its reach;
+  they need delay cells or buffers, which change wires.
+- In this OpenSTA, `replace_cell` leaves stale delays and worst slacks and
+  re-estimates the parasitics of the replaced cell's nets, so the ECO loads
+  the parasitics again and recomputes every delay after each round.
 - The eight bank SRAMs' clock buffers hang on one delay buffer near the
   root, which sees 126 to 192 ps of slew at their inputs at SS on run 18's
   estimates; the SRAM clock pins themselves are driven sharply from the
@@ -152,18 +161,20 @@ in the flow and sign-off runs, and are not fixed yet.
   beside it (`runs/run15.rst`). Run 10's ECO route left 834 M1 spacing markers
   (`runs/eco_and_grid.rst`); whether padding and the rerouted row neighbours
   cure that is not known.
-- The IR margin on VDD is 1.0 mV (0.14 points) in run 15, with M7 straps at
-  half run 11's pitch (run 11: 0.13 mV), short of the 0.2 points sought.
+- The IR margin on VDD is 1.4 mV (0.20 points) in run 18 and was 1.0 mV
+  (0.14 points) in run 15, with the same grid; the margin moved with the
+  placement, not with a change to the grid.
 - The Liberty views carry no OCV derate, and the hand-off SDCs source the
   sign-off command's Tcl library for the mean clock arrival
   (`doc/integration.rst`). On run 15 the views give the through bus 4.7 ps of
   hold margin at FF where sign-off, with its 5% derate, reads -26.5 ps.
-- `make signoff` from a clean checkout would take about six and a half hours
-  on this machine, against the five allowed, most of it in detailed routing.
-  Run 18 took 5 minutes in synthesis, 1.4 in the floorplan, 12 in placement,
-  27 in the clock tree and 52 in global route; its router's first iteration
-  took 54.5 minutes and its second 82.2; the run was stopped at 80% of
-  the third, 32.7 minutes in.
+- `make signoff` from a clean checkout would take about five and a half hours
+  on this machine without the timing ECO, against the five allowed, most of
+  it in detailed routing. Run 18 took 5 minutes in synthesis, 1.4 in the
+  floorplan, 12 in placement, 27 in the clock tree, 52 in global route, 3
+  hours in detailed routing, 17 in the ECOs and finish and 31 in the sign-off
+  command; the hand-off views were not timed on it. The default
+  `TIMING_ECO=1` adds a second detailed route.
 
 ## Building
 
@@ -193,11 +204,14 @@ detailed routing. `scripts/report_clock_tree.tcl` reports each clock's
 insertion delay and skew, its slowest clock pins and the port registers'
 distance from the mean arrival on any stage, through the flow's `run` target
 with `REPORT_STAGE`. Between `route` and `final`, `make eco`
-runs two ECOs on the routed database: a timing ECO with extracted parasitics
+runs three ECOs on the routed database: a timing ECO with extracted parasitics
 (`flow/eco.tcl`, slew, hold and setup repair and late port registers, then an
-incremental detailed route), and a grid ECO that rebuilds the M8 and M9 mesh
-(`flow/grid_eco.tcl`). `TIMING_ECO=0` hands the router's database to the grid
-ECO as it is. `build/` is a work area and holds nothing that the repository
+incremental detailed route), a threshold-voltage ECO (`flow/vt_eco.tcl`: LVT
+cells on setup misses to SLVT, SLVT cells on hold misses back to LVT, on an
+extraction of the database it starts from; the twins share one abstract, so
+no wire changes), and a grid ECO that rebuilds the M8 and M9 mesh
+(`flow/grid_eco.tcl`). `TIMING_ECO=0` hands the router's database to the
+threshold-voltage ECO as it is. `build/` is a work area and holds nothing that the repository
 needs.
 
 `make signoff` runs every stage from a clean checkout to GDS, writes the
