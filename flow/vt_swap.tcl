@@ -285,10 +285,12 @@ proc vt_clock_path {inst} {
 
 # Registers that miss hold and have no SLVT cell on their data path to give
 # back, such as the through bus's stage-one registers behind their gates'
-# delay buffers, are clocked earlier: each LVT clock cell above them whose
-# registers mostly miss hold goes to SLVT, from the register up to the first
-# cell whose registers mostly meet it. A round whose setup falls below the
-# floor is undone and ends the repair.
+# delay buffers, are clocked earlier: each LVT clock cell above them goes to
+# SLVT, from the register up to the first cell with more than a gated group's
+# registers under it (80). On run 18 a rule that stopped at the first cell
+# whose registers mostly met hold left one group's gate and delay buffers
+# alone, and a scan input into that group missed hold by 12.4 ps at SS. A
+# round whose setup falls below the floor is undone and ends the repair.
 proc vt_repair_hold_clock {setup_margin hold_margin rounds} {
   global vt_clock_swaps
   lassign [vt_update "clock hold start"] setup hold
@@ -310,13 +312,13 @@ proc vt_repair_hold_clock {setup_margin hold_margin rounds} {
       foreach cell [vt_clock_path $inst] {
         set cell_name [$cell getName]
         set sinks [vt_clock_sinks [vt_output_net $cell]]
+        if {[llength $sinks] > 80} break
         set missing 0
         foreach sink $sinks {
           if {[dict exists $failing $sink]} {
             incr missing
           }
         }
-        if {2 * $missing < [llength $sinks]} break
         if {[dict exists $vt_clock_swaps $cell_name] || [dict exists $round_swaps $cell_name]} continue
         set twin [vt_twin [[$cell getMaster] getName] SL]
         if {$twin eq ""} continue
