@@ -405,6 +405,60 @@ SLVT cells could be made slower.
 The project's own checks on variant ``h2``: scan shift, four-state and gating
 pass (SLVT 2.0%); port skew fails at 56.0 ps, as sign-off reads it.
 
+Third ECO version (variant ``h3``)
+----------------------------------
+
+``625c599`` lets the clock-side hold round swap every LVT clock cell from a
+register that misses hold up to the first cell with more than 80 registers
+under it (a gated group has 72), in place of stopping at the first cell whose
+registers mostly meet hold. Variant ``h3`` is another copy of variant ``h``'s
+routed results; ``make final VARIANT=h3 TIMING_ECO=0 NUM_CORES=12`` took 20
+minutes.
+
+.. code-block:: none
+
+   vt: clock hold round 1, 348 registers below the hold margin
+   vt: clock hold round 1, 95 cells swapped, worst setup -12.50, worst hold -8.24
+   vt: clock hold round 2, 10 cells swapped, worst setup -12.50, worst hold -8.24
+   vt: setup round 1, 43 cells swapped, worst setup 6.41, worst hold -8.24
+   vt_eco: finished, 5 slew, 105 clock, 43 setup and 1 hold swaps
+
+Sign-off (``--out build/signoff_h3``, ``--record``) on variant ``h3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Variant ``h2``
+     - Variant ``h3``
+   * - setup, func (ps)
+     - +6.1 SS, +242.5 TT, +281.0 FF
+     - +6.4 SS, +238.6 TT, +281.6 FF
+   * - hold, both modes (ps)
+     - -12.4 SS (1), -8.6 TT (1), -9.6 FF (28)
+     - +2.8 SS, +0.3 TT, -3.5 FF (7 endpoints, -5.0 in all)
+   * - pins over the 320 ps slew limit
+     - 5 SS, 1 TT, 1 FF
+     - 5 SS, 1 TT, 1 FF
+   * - port-register skew at SS (ps)
+     - 56.0
+     - 54.8 (3 of 1,351 over 50 ps, the same early register)
+   * - register clock pins over 60 ps at TT
+     - 11 (worst 104.0 ps)
+     - 11 (worst 104.0 ps)
+   * - SLVT cells
+     - 2.0%
+     - 2.1% (1,383 of 65,549)
+
+At FF the scan input ``scan_in[14]`` to ``u_credit_pipe.stage1_data[51]``
+misses by 3.5 ps; the other six endpoints (five through-bus inputs and the
+scan input to ``u_worklist.candidate_index[8]``) miss by 0.5 ps or less.
+Sign-off ended SIGNOFF OPEN with the same 25 checks passing as on the other
+variants; slack, clocks and electrical stay open, and ``runs/signoff.csv``
+now holds variant ``h3``'s figures. The project's own checks on ``h3``: scan
+shift, four-state and gating (SLVT 2.1%) pass, and port skew fails at
+54.8 ps, as sign-off reads it.
+
 Power
 -----
 
@@ -421,9 +475,9 @@ took 56 minutes beside the sign-off runs (models 20, simulation 34, analysis
    partial, bus quiet      partial       15872   18072     2.979     2.116   0.1214   5.217  36.409  41.626 100.0%  22.9%
    POWER FAIL: partial, bus toggling is 73.7% of full load, over 45%
 
-Sign-off's own power check passes on both variants (28.5 and 28.6 mW), and its IR
+Sign-off's own power check passes on every variant (28.5 to 28.6 mW), and its IR
 check reads 2.20% (15.4 mV) on VDD and 1.99% on VSS at 1.25 times full load
-on variant ``h2``, 0.20 points inside the 2.4% limit, with the grid of run 15.
+on variants ``h2`` and ``h3``, 0.20 points inside the 2.4% limit, with the grid of run 15.
 
 What was not run
 ----------------

@@ -238,10 +238,10 @@ corners after its repair, from estimated wires. Cells are without taps.
      - `Run 15 <run15.rst>`_
    * - 18
      - 9769514
-     - synthesis to sign-off with the complex AND-OR cells barred, the new clock-tree and global-route steps and the threshold-voltage ECO, no timing ECO (variants ``h`` and ``h2``, the second with the ECO of ``ca17030``); SIGNOFF OPEN, 25 checks passing
-     - -9.6 after global route; +6.1 signed (``h2``)
+     - synthesis to sign-off with the complex AND-OR cells barred, the new clock-tree and global-route steps and the threshold-voltage ECO, no timing ECO (variants ``h``, ``h2`` and ``h3``, the last two with the ECO of ``ca17030`` and ``625c599``); SIGNOFF OPEN, 25 checks passing
+     - -9.6 after global route; +6.4 signed (``h3``)
      - 
-     - 10.0 after global route; -12.4 signed at SS, -9.6 at FF (``h2``)
+     - 10.0 after global route; +2.8 signed at SS, -3.5 at FF (``h3``)
      - none
      - 0 after five iterations (15,491, 1,396, 663, 10, 0), 3 hours on 12 threads
      - 55,877 after placement, 65,549 at the end

@@ -14,11 +14,11 @@ yadkin_nfa,core_area_um2,22437.5
 yadkin_nfa,die_area_um2,23761.3
 yadkin_nfa,excepted_endpoints,1758
 yadkin_nfa,exceptions,17
-yadkin_nfa,hold_slack_ns,-0.01235
+yadkin_nfa,hold_slack_ns,-0.003497
 yadkin_nfa,max_delays_ns,6
 yadkin_nfa,period_ns,1
-yadkin_nfa,power_mw,28.5855
-yadkin_nfa,setup_slack_ns,0.006108
+yadkin_nfa,power_mw,28.6493
+yadkin_nfa,setup_slack_ns,0.006405
 yadkin_nfa,synth_cells,53942
 yadkin_nfa,timed_endpoints,35584
 yadkin_nfa,wire_length_um,549423

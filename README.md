@@ -30,15 +30,14 @@ through the flow that is now the default (the complex AND-OR cells barred,
 clock buffers moved to their loads, branches for late port registers),
 detailed routing to zero markers in 3 hours 0 minutes on 12 threads, then the
 threshold-voltage ECO (`flow/vt_eco.tcl`, no wire changed), the grid ECO and
-the finish stage, without the timing ECO. Its sign-off, on variant `h2` with
-the ECO of `ca17030`, ends SIGNOFF OPEN with 25 checks passing: routing, DRC,
+the finish stage, without the timing ECO. Its sign-off, on variant `h3` with
+the ECO of `625c599`, ends SIGNOFF OPEN with 25 checks passing: routing, DRC,
 LVS, power, IR, the bench, coverage, mutants, equivalence and gate
-simulation pass, and setup is met at every corner (+6.1 ps at SS). Open are
-hold (-12.4 ps at SS at one scan input, 28 endpoints at FF to -9.6 ps,
-through-bus and scan inputs whose stage-one registers are clocked late),
-clocks (port-register skew 56.0 ps against 50, clock slew 104 ps against 60
-at 11 register clock pins) and slew (5 pins over 320 ps at SS). The open
-items, each with its figure, are in `signoff/pending`.
+simulation pass, setup is met at every corner (+6.4 ps at SS) and hold at SS
+and TT. Open are hold at FF (-3.5 ps at one scan input, six more endpoints by
+0.5 ps or less), clocks (port-register skew 54.8 ps against 50, clock slew
+104 ps against 60 at 11 register clock pins) and slew (5 pins over 320 ps at
+SS). The open items, each with its figure, are in `signoff/pending`.
 
 Run 15 (`runs/run15.rst`) was the first clean route, on the flow of `37e42da`:
 setup -53.9 ps at SS, hold to -26.5 ps at FF, port skew 66.5 ps and 42 slew
@@ -47,30 +46,30 @@ pins at SS, signed without an ECO.
 ## Targets and results
 
 The physical and timing figures come from run 18 (`runs/run18.rst`), the
-sign-off command on variant `h2` of commit `9769514`'s RTL, routed by the
-flow of `b37320d` and finished with the threshold-voltage ECO of `ca17030`,
+sign-off command on variant `h3` of commit `9769514`'s RTL, routed by the
+flow of `b37320d` and finished with the threshold-voltage ECO of `625c599`,
 without the timing ECO; its figures are also in `runs/signoff.csv`, and the
 project's own checks ran on the same database. The mutant figure comes from
 the same sign-off run. Power is measured at TT with the routed parasitics of
-run 18's variant `h`, which differs from `h2` only in the ECO's threshold-voltage
-swaps (`doc/power.rst`). Every figure that includes the SRAMs rests on the
-typical-only memory views and is an estimate.
+run 18's variant `h`, which differs from `h3` only in the ECO's
+threshold-voltage swaps (`doc/power.rst`). Every figure that includes the
+SRAMs rests on the typical-only memory views and is an estimate.
 
 | Target | Limit | Measured | Source (run 18 unless named) |
 |---|---|---|---|
-| core clock `clk` at SS | 1.0 ns | setup +6.1 ps at SS, +242.5 ps at TT, +281.0 ps at FF (run 15: -53.9 ps) | `signoff` slack |
-| setup and hold at SS, TT and FF, both modes | met with extracted parasitics | setup met everywhere; hold -12.4 ps at SS and -8.6 ps at TT (one scan input), -9.6 ps at FF (28 endpoints, 26 of them through-bus inputs), both modes | `signoff` slack (open) |
+| core clock `clk` at SS | 1.0 ns | setup +6.4 ps at SS, +238.6 ps at TT, +281.6 ps at FF (run 15: -53.9 ps) | `signoff` slack |
+| setup and hold at SS, TT and FF, both modes | met with extracted parasitics | setup met everywhere; hold met at SS (+2.8 ps) and TT (+0.3 ps), -3.5 ps at FF on 7 endpoints (a scan input and, by 0.5 ps or less, five through-bus inputs and one more scan input), both modes | `signoff` slack (open) |
 | throughput, 16 active nodes per step | at most 7.0 cycles per byte | 6.04 | bench `+test=workload` (`FIGURE cycles_per_byte`) |
 | throughput, loop-heavy graph | at most 7.0 cycles per byte | 6.42 | bench `+test=loops` |
 | cells | about 48,000 planned, 96,000 at most | 53,942 synthesized, 65,549 at the end | `signoff` size, `scripts/check_gating.tcl` |
 | utilization | 52% starting | 50.9% at the floorplan, 51.8% at placement; 56.6% at the end, with taps and macros (8,723 um2 of cells, 3,975 um2 of macros) | `scripts/check_port_skew.tcl`, `runs/signoff.csv` |
 | flops behind clock gates | at least 92% | 98.6% (7,873 of 7,984) | `scripts/check_gating.tcl` |
-| SLVT cells | at most 28% | 2.0% (1,329 of 65,549) | `scripts/check_gating.tcl` |
+| SLVT cells | at most 28% | 2.1% (1,383 of 65,549) | `scripts/check_gating.tcl` |
 | routing | no violation, signals on M1 to M7 | no marker, signals on M2 to M7; detailed routing took 3 hours 0 minutes on 12 threads against about two hours (run 15: 3 hours 32 minutes) | `signoff` routing |
 | DRC and LVS | no marker beyond the stock blocks' rules, no short | none beyond them (51 of 252 windows), no short | `signoff` drc, lvs |
 | line and branch coverage | at least 90% | 99.2% and 98.3% | `signoff` coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff` mutants |
-| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 56.0 ps at SS, 3 of 1,351 over, worst an early visited-filter slice register (run 15: 66.5 ps) | `signoff` clocks, `scripts/check_port_skew.tcl` (open) |
+| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 54.8 ps at SS, 3 of 1,351 over, worst an early visited-filter slice register (run 15: 66.5 ps) | `signoff` clocks, `scripts/check_port_skew.tcl` (open) |
 | slew | 320 ps | 5 pins over at SS, worst 375 ps (run 15: 42, 437 ps); clock slew 104.0 ps at TT against 60 ps at 11 register clock pins (run 15: 139.9 ps, 70 pins) | `signoff` electrical, clocks (open) |
 | scan shift through every chain | every bit intact | 16 chains, 7,984 flops, pass | `scripts/check_scan_shift.sh` |
 | no unknown control output after reset | none | pass on the RTL and on the final netlist | `scripts/check_four_state.sh` |
@@ -138,10 +137,11 @@ in the flow and sign-off runs, and are not fixed yet.
   estimates (four in run 18), but nothing buffers a clock net after routing:
   run 18 has 11 register clock pins over 60 ps at TT (worst 104 ps), and its
   stage-one registers are still clocked after the register nearest the mean,
-  so 26 through-bus inputs and two scan inputs miss hold by up to 12.4 ps.
+  so a scan input misses hold at FF by 3.5 ps on run 18, after the ECO
+  clocked the stage-one groups earlier with SLVT clock cells.
 - The threshold-voltage ECO can only speed a cell up from LVT or slow it down
   from SLVT. An early port register under LVT clock cells (run 18's port skew,
-  56.0 ps), a hold path of one LVT port buffer, and a slew pin whose slew did
+  54.8 ps), a hold path of one LVT port buffer, and a slew pin whose slew did
   not change with an SLVT driver (`_85822_/B2`, 375 ps) are out of its reach;
   they need delay cells or buffers, which change wires.
 - In this OpenSTA, `replace_cell` leaves stale delays and worst slacks and
