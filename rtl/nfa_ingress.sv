@@ -48,7 +48,8 @@ module nfa_ingress (
 
   // A waiting descriptor is copied here first and checked for space in the next
   // cycle, because the port leaves too little of the cycle for the arithmetic.
-  // The beat stays on the port meanwhile, as ready is low.
+  // The beat stays on the port meanwhile, as ready is low, so it is copied
+  // once, in the first cycle that it waits.
   logic        peek_valid;
   logic [15:0] peek_length;
   logic        peek_context;
@@ -60,7 +61,7 @@ module nfa_ingress (
 
   nfa_clock_gate u_peek_gate (
     .clk       (clk),
-    .enable    (s_axis_tvalid & ~ready & ~in_payload),
+    .enable    (s_axis_tvalid & ~ready & ~in_payload & ~peek_valid),
     .scan_en   (scan_en),
     .gated_clk (peek_clock)
   );

@@ -176,6 +176,8 @@ module nfa_visited_filter
       logic                 state_clock;
       logic                 slice_clock;
       logic [127:0]         slice;
+      logic                 stale;
+      logic                 cleared;
       logic [2:0]           count_value;
       logic [1:0]           head_value;
       logic [QUEUE_DEPTH-1:0][ROW_WIDTH-1:0] row_value;
@@ -188,7 +190,7 @@ module nfa_visited_filter
 
       nfa_clock_gate u_state_gate (
         .clk       (clk),
-        .enable    (push_first | check[context_index][bank] | ~rst_n),
+        .enable    (push_first | check[context_index][bank] | clear_pending[context_index] | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (state_clock)
       );
@@ -197,9 +199,11 @@ module nfa_visited_filter
         if (!rst_n) begin
           count_value <= '0;
           head_value <= '0;
+          stale <= 1'b1;
         end else begin
           count_value <= count_value + {2'd0, push_first} + {2'd0, push_second} - {2'd0, check[context_index][bank]};
           head_value <= head_value + {1'b0, check[context_index][bank]};
+          stale <= cleared & ~check[context_index][bank];
         end
       end
 
@@ -231,23 +235,23 @@ module nfa_visited_filter
       end
 
       // e5 check and set, a swap clears only its own context
+      // A clear only marks the slice stale, and the next check writes its one
+      // bit over the stale contents, so the 128 flops are clocked on checks
+      // alone and a bank that sees no check in a step stays shut.
+      assign cleared = stale | clear_pending[context_index];
+
       nfa_clock_gate u_slice_gate (
         .clk       (clk),
-        .enable    (check[context_index][bank] | clear_pending[context_index]),
+        .enable    (check[context_index][bank]),
         .scan_en   (scan_en),
         .gated_clk (slice_clock)
       );
 
       always_ff @(posedge slice_clock) begin
-        if (clear_pending[context_index]) begin
-          slice <= {128{check[context_index][bank]}} & (128'd1 << head_row);
-        end else begin
-          slice <= slice | (128'd1 << head_row);
-        end
+        slice <= (cleared ? 128'd0 : slice) | (128'd1 << head_row);
       end
 
-      assign fresh[context_index][bank] = check[context_index][bank]
-                                        & ~(slice[head_row] & ~clear_pending[context_index]);
+      assign fresh[context_index][bank] = check[context_index][bank] & ~(slice[head_row] & ~cleared);
 
       always_comb begin
         if (rst_n & reset_seen) begin
