@@ -43,9 +43,14 @@ route:
 	grep -q '^grt_hold: finished' $(BUILD)/logs/asap7/yadkin_nfa/$(VARIANT)/5_1_grt_hold.log
 	$(ORFS) route
 
-# Timing, threshold-voltage and grid ECOs on the routed database, between route
-# and final: they start from the router's own database, so they can be run
-# again, and replace 5_route.odb only when their result differs.
+# Threshold-voltage, timing and grid ECOs on the routed database, between
+# route and final: they start from the router's own database, so they can be
+# run again, and replace 5_route.odb only when their result differs.
+# 1. the threshold-voltage ECO on the router's database, with its extraction;
+# 2. the timing ECO (flow/eco.tcl) for what a flavour swap cannot mend, which
+#    adds cells and routes their nets again, then a second extraction and a
+#    second threshold-voltage ECO on the result;
+# 3. the grid ECO. TIMING_ECO=0 leaves out step 2.
 .PHONY: eco
 eco: route $(RESULTS)/5_5_grid.odb
 	cmp -s $(RESULTS)/5_5_grid.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_5_grid.odb $(RESULTS)/5_route.odb
@@ -54,27 +59,31 @@ $(RESULTS)/5_4_eco_start.spef: $(RESULTS)/5_3_fillcell.odb flow/eco_extract.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  EXTRACT_INPUT=5_3_fillcell.odb EXTRACT_SPEF=5_4_eco_start.spef
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_4_eco_start.spef flow/eco.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-
-# TIMING_ECO=0 hands the router's database to the threshold-voltage ECO as it
-# is, with the extraction made for the timing ECO
-TIMING_ECO ?= 1
-VT_INPUT = $(if $(filter 1,$(TIMING_ECO)),5_4_eco.odb,5_3_fillcell.odb)
-VT_SPEF = $(if $(filter 1,$(TIMING_ECO)),5_4_vt_start.spef,5_4_eco_start.spef)
-
-$(RESULTS)/5_4_vt_start.spef: $(RESULTS)/5_4_eco.odb flow/eco_extract.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_vt_extract \
-	  EXTRACT_INPUT=5_4_eco.odb EXTRACT_SPEF=5_4_vt_start.spef
-
 # the flow's run target returns the status of its log, so the log's last line is checked
-$(RESULTS)/5_4_vt.odb: $(RESULTS)/$(VT_SPEF) flow/vt_eco.tcl flow/vt_swap.tcl
+$(RESULTS)/5_4_vt.odb: $(RESULTS)/5_4_eco_start.spef flow/vt_eco.tcl flow/vt_swap.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt \
-	  VT_INPUT=$(VT_INPUT) VT_SPEF=$(VT_SPEF)
+	  VT_INPUT=5_3_fillcell.odb VT_SPEF=5_4_eco_start.spef VT_OUTPUT=5_4_vt.odb
 	grep -q '^vt_eco: finished' $(BUILD)/logs/asap7/yadkin_nfa/$(VARIANT)/5_4_vt.log
 
-$(RESULTS)/5_5_grid.odb: $(RESULTS)/5_4_vt.odb flow/grid_eco.tcl flow/pdn_upper.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grid_eco.tcl RUN_LOG_NAME_STEM=5_5_grid GRID_INPUT=5_4_vt.odb
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_4_vt.odb flow/eco.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=5_4_vt.odb ECO_SPEF=5_4_eco_start.spef
+	grep -q '^eco: finished' $(BUILD)/logs/asap7/yadkin_nfa/$(VARIANT)/5_4_eco.log
+
+$(RESULTS)/5_4_eco.spef: $(RESULTS)/5_4_eco.odb flow/eco_extract.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract2 \
+	  EXTRACT_INPUT=5_4_eco.odb EXTRACT_SPEF=5_4_eco.spef
+
+$(RESULTS)/5_4_vt2.odb: $(RESULTS)/5_4_eco.spef flow/vt_eco.tcl flow/vt_swap.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt2 \
+	  VT_INPUT=5_4_eco.odb VT_SPEF=5_4_eco.spef VT_OUTPUT=5_4_vt2.odb
+	grep -q '^vt_eco: finished' $(BUILD)/logs/asap7/yadkin_nfa/$(VARIANT)/5_4_vt2.log
+
+TIMING_ECO ?= 1
+GRID_INPUT = $(if $(filter 1,$(TIMING_ECO)),5_4_vt2.odb,5_4_vt.odb)
+
+$(RESULTS)/5_5_grid.odb: $(RESULTS)/$(GRID_INPUT) flow/grid_eco.tcl flow/pdn_upper.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grid_eco.tcl RUN_LOG_NAME_STEM=5_5_grid GRID_INPUT=$(GRID_INPUT)
 
 final: eco
 	$(ORFS) finish

@@ -1,25 +1,42 @@
-# Timing ECO on the routed database. It starts from the router's database each
-# time, so it can be run again, and writes 5_4_eco.odb for the finish stage.
+# the threshold-voltage ECO changed no wire, so the router's extraction still
+# holds; the committed constraints are read after it, as sign-off reads them
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
-set_propagated_clock [all_clocks]
-
-# 5_route.sdc holds the port budgets that the tree fixed, and reading the
-# constraints again would replace delays that have a reference pin, on which
-# OpenSTA can crash. Only the mean-arrival helpers are loaded.
-set ::clock_tree_built 1
-source /opt/signoff/sdc.tcl
-
-# parasitics from flow/eco_extract.tcl, for every corner
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_start.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 }
-report_worst_slack -max
-report_worst_slack -min
+set ::clock_tree_built 1
+read_sdc [file dirname $::env(FLOW_DIR)]/constraints/yadkin_nfa_func.sdc
+
+# limits, at the slow corner
+# sign-off limits clock-pin slew to 60 ps at TT, where run 18 read 0.86 times
+# the SS slew, so 50 ps at SS leaves about 17 ps
+set clock_slew_limit 50.0
+set clock_slew_near 40.0
+set near_distance 8.0
+set port_window [expr {0.05 * [sta::time_sta_ui [[sta::find_clock clk] period]]}]
+set port_early [expr {0.8 * $port_window}]
+set hold_margin 3.0
+set clock_buffer BUFx4_ASAP7_75t_L
+set port_buffer BUFx2_ASAP7_75t_L
+set hold_buffer BUFx2_ASAP7_75t_L
+
+proc eco_report {label} {
+  puts [format "eco: %s, worst setup %.2f, worst hold %.2f, slow hold %.2f, fast hold %.2f" $label \
+    [sta::worst_slack -max] [sta::worst_slack -min] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+}
+eco_report "start"
 report_check_types -max_slew -max_capacitance -violators
 
-# cell, place and nets of every instance, to find what the ECO changed
+# state of every instance before the edits
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 proc cell_state {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -34,20 +51,72 @@ foreach inst [$block getInsts] {
 }
 set reconnected [dict create]
 
-# edits with the router's guides kept, so that only touched nets are rerouted
+proc pin_xy {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
 remove_fillers
 global_route -start_incremental
 
-# Port registers clocked well after the mean arrival, the stream valids and
-# the through bus's valid stages on the routed tree, move one level up their
-# branch onto the input of the buffer that drove them, which takes out one
-# buffer delay. Only late registers were found on the routed tree. A register
-# more than 25 um from the driver of that net stays, since its wire would
-# slow every branch on the net (run 15's ECO raised seven such registers).
-set window [expr {0.05 * [sta::time_sta_ui [[sta::find_clock clk] period]]}]
-set mean [mean_clock_arrival clk slow]
+# long clock leaves
+# on run 18 the wire, not the BUFx12 driver (20 ps), set 104 ps at the far
+# registers, so they move to a buffer halfway along, with any register near them
+set leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    dict set leaves [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+set count 0
+foreach name [dict keys $leaves] {
+  set net [get_nets $name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set far {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin is_register_clock] && [get_property $pin slew_max] > $clock_slew_near} {
+      lappend far $pin
+    }
+  }
+  set loads $far
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {$pin in $loads || ![get_property $pin is_register_clock]} continue
+    lassign [pin_xy $pin] x y
+    foreach other $far {
+      lassign [pin_xy $other] ox oy
+      if {abs($x - $ox) + abs($y - $oy) <= $near_distance} {
+        lappend loads $pin
+        break
+      }
+    }
+  }
+  set sx 0.0
+  set sy 0.0
+  foreach pin $loads {
+    lassign [pin_xy $pin] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  lassign [pin_xy $driver] dx dy
+  set x [expr {($dx + $sx / [llength $loads]) / 2.0}]
+  set y [expr {($dy + $sy / [llength $loads]) / 2.0}]
+  set slews [lmap pin $far {format %.1f [get_property $pin slew_max]}]
+  insert_buffer -buffer_cell $clock_buffer -net $net -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_clock_$count -net_name eco_clock_${count}_net
+  dict set reconnected $name [sta::sta_to_db_net $net]
+  puts [format "eco: clock leaf %s: %d of its loads (slew %s ps) to eco_clock_%d at (%.1f, %.1f)" \
+    $name [llength $loads] [join $slews /] $count $x $y]
+  incr count
+}
+puts "eco: $count clock leaf buffers"
+eco_report "after the clock leaves"
+
+# early port registers
+# late ones were raised in the tree and are left
 source $::env(FLOW_DIR)/port_registers.tcl
-set raised 0
+set mean [mean_clock_arrival clk slow]
+set count 0
 foreach cell [port_registers] {
   set inst [sta::sta_to_db_inst $cell]
   if {![string match "SDF*" [[$inst getMaster] getName]]} continue
@@ -55,46 +124,59 @@ foreach cell [port_registers] {
   set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
   if {![dict exists $arrivals clk slow]} continue
   set arrival [sta::time_sta_ui [dict get $arrivals clk slow]]
-  if {$arrival <= $mean + 0.7 * $window} continue
-  set clock_iterm [$inst findITerm CLK]
-  set old_net [$clock_iterm getNet]
-  foreach iterm [$old_net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {[string match "BUF*" [[$driver getMaster] getName]]} {
-      set parent [[$driver findITerm A] getNet]
-      set source ""
-      foreach parent_iterm [$parent getITerms] {
-        if {[$parent_iterm isOutputSignal]} {
-          set source [$parent_iterm getInst]
-        }
-      }
-      if {$source eq ""} break
-      lassign [$source getLocation] source_x source_y
-      lassign [$inst getLocation] x y
-      if {abs($source_x - $x) + abs($source_y - $y) > 25000} break
-      $clock_iterm disconnect
-      $clock_iterm connect $parent
-      dict set reconnected [$old_net getName] $old_net
-      dict set reconnected [$parent getName] $parent
-      puts [format "port register %s: %.1f ps against a mean of %.1f ps, raised one level" \
-        [$inst getName] $arrival $mean]
-      incr raised
-    }
-    break
-  }
+  if {$arrival >= $mean - $port_early} continue
+  set net [get_nets -of_objects $clock_pin]
+  lassign [pin_xy $clock_pin] x y
+  insert_buffer -buffer_cell $port_buffer -load_pins $clock_pin -location [list $x $y] \
+    -buffer_name eco_port_$count -net_name eco_port_${count}_net
+  dict set reconnected [get_full_name $net] [sta::sta_to_db_net $net]
+  sta::worst_slack_cmd max
+  set now [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+  puts [format "eco: port register %s: %.1f ps against a mean of %.1f ps, buffered as eco_port_%d (now %.1f ps)" \
+    [$inst getName] $arrival $mean $count [sta::time_sta_ui [dict get $now clk slow]]]
+  incr count
 }
-puts "eco: $raised late port registers raised"
+puts "eco: $count early port registers buffered"
+eco_report "after the port registers"
 
-# slew, hold and setup with the extracted parasitics
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
-repair_timing -setup -setup_margin 3 -verbose
+# slew and capacitance
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+eco_report "after repair_design"
 
-# Only new and resized cells may move: the rest are locked while the new
-# cells are legalized, a site clear of their routed neighbours. Run 10,
-# legalized without padding, left 834 M1 spacing markers that its routing
-# had not had before.
+# hold at the fast corner
+# An edit deletes the path ends of a search, so the endpoints are listed
+# first. The buffer takes the register pin's place on the old net, whose
+# extracted network lacks the new pin, so this session drops that wire's
+# delay and shows little gain until the net is routed and extracted again.
+sta::worst_slack_cmd max
+set ends {}
+foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
+  -group_path_count 10000 -endpoint_path_count 1] {
+  lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set count 0
+foreach end $ends {
+  lassign $end name slack
+  set setup [get_property [get_pins $name] slack_max]
+  if {$setup < 30.0} {
+    puts [format "eco: hold at %s, %.1f ps, left: setup slack %.1f ps" $name $slack $setup]
+    continue
+  }
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  lassign [pin_xy $pin] x y
+  insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location [list $x $y] \
+    -buffer_name eco_hold_$count -net_name eco_hold_${count}_net
+  dict set reconnected [get_full_name $net] [sta::sta_to_db_net $net]
+  puts [format "eco: hold at %s, %.1f ps, buffered as eco_hold_%d" $name $slack $count]
+  incr count
+}
+puts "eco: $count hold buffers"
+eco_report "after the hold buffers"
+
+# legalize new and resized cells only
+# Run 10, legalized without padding, left 834 M1 spacing markers that its
+# routing had not had before, so new cells keep a site clear.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set locked {}
@@ -111,10 +193,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# The wires of every net on a new, resized, moved or reconnected cell are
-# routed again, and so are those of the cells in the same row within two
-# sites of it. A routed pin beside a new cell can lose its access point, and
-# the router then stops (DRT-1231) on a net that the ECO never touched.
+# nets to route again
+# A routed pin beside a new cell can lose its access point, and the router
+# then stops (DRT-1231) on a net that the ECO never touched, so the nets of
+# the row neighbours within two sites are routed again too.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -158,14 +240,43 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-report_worst_slack -max
-report_worst_slack -min
 global_route -end_incremental
 global_connect
 
-detailed_route -droute_end_iter 64 -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+# detailed route of the touched nets
+# On a routed database the router's first three iterations route only the
+# nets that had no wires (its INCR mode) and visit the whole die each time.
+# On run 19 the first took 56 minutes and left 4,304 markers, many of them
+# against untouched nets, and the second went at the same pace. So one such
+# pass is followed at once by the marker-driven rows of the router's own
+# schedule, without its rows that rip up every net.
+detailed_route -single_step_dr -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+drt::step_dr 7 0 3 8 0 8 0.95 3 1
+puts "eco: route pass 0, [drt::detailed_route_num_drvs] markers"
+set route_rows {
+  {7 0 8 8 32 16 0.95 0 0} {7 -1 8 8 32 16 0.95 0 0} {7 -2 8 8 32 16 0.95 0 0}
+  {7 -3 8 8 32 16 0.95 0 0} {7 -4 8 8 32 16 0.95 0 0} {7 -5 8 8 32 16 0.95 0 0}
+  {7 -6 8 8 32 16 0.95 0 0} {7 0 8 16 32 24 0.95 0 0} {7 -1 8 16 32 24 0.95 0 0}
+  {7 -2 8 16 32 24 0.95 0 0} {7 -3 8 16 32 24 0.95 0 0} {7 -4 8 16 32 24 0.95 0 0}
+  {7 -5 8 16 32 32 0.95 0 0} {7 -6 8 16 32 32 0.95 0 0} {7 0 8 32 32 32 0.95 0 0}
+  {7 -1 8 32 32 32 0.95 0 0} {7 -2 8 32 32 80 0.95 0 0} {7 -3 8 32 32 80 0.95 0 0}
+  {7 -4 8 32 32 80 0.95 0 0} {7 -5 8 8 32 80 0.95 2 0} {7 -6 8 32 32 80 0.95 0 0}
+  {7 0 8 64 64 80 0.95 0 0} {7 -1 8 64 64 80 0.95 0 0} {7 -2 8 64 64 80 0.95 0 0}
+  {7 -3 8 64 64 80 0.95 0 0}
+}
+set pass 0
+foreach row $route_rows {
+  if {[drt::detailed_route_num_drvs] == 0} break
+  drt::step_dr {*}$row
+  puts "eco: route pass [incr pass], [drt::detailed_route_num_drvs] markers"
+}
+drt::step_end
+set markers [drt::detailed_route_num_drvs]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+if {$markers > 0} {
+  error "eco: $markers router markers left"
+}
+puts "eco: finished"

@@ -36,5 +36,5 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
-orfs_write_db $::env(RESULTS_DIR)/5_4_vt.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(VT_OUTPUT)
 puts "vt_eco: finished, $slew slew, $clock clock, $setup setup and $hold hold swaps"
