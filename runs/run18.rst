@@ -225,8 +225,64 @@ M2 end-of-line keep-out is still the largest class after the first iteration
 (3,801), with 5,861 markers to be checked again. Barring the complex AND-OR
 cells took 14% of the first iteration's markers and 31 minutes of the route
 away, but the second iteration took as long as run 15's, and the first two
-iterations alone took 2 hours 6 minutes. The route misses the two hours allowed for detailed routing; where
-the second iteration's time goes was not measured.
+iterations alone took 2 hours 6 minutes. The route misses the two hours allowed for detailed routing.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+The router follows a fixed schedule (the strategy table of OpenROAD's
+detailed router, ``FlexDR.cpp``). Its first three iterations rip up and route
+again every net in every window (``RipUpMode::ALL``); only from the fourth
+does it route again just the nets around markers. The processor time of each
+iteration, from the route log (``DRT-0267``), shows that the three full
+passes are the route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Rip-up
+     - Markers before it
+     - Elapsed (min)
+     - Processor (h)
+   * - 0
+     - every net
+     - none
+     - 46.1
+     - 8.6
+   * - 1
+     - every net
+     - 15,491
+     - 79.5
+     - 14.9
+   * - 2
+     - every net
+     - 1,396
+     - 35.5
+     - 6.2
+   * - 3
+     - around markers
+     - 663
+     - 16.7
+     - 2.6
+   * - 4
+     - around markers
+     - 10
+     - 2.4
+     - 0.1
+
+The three full passes take 161 of the 180 minutes, while the marker-driven
+third iteration took 663 markers to 10 in 17 minutes. The second pass costs
+more than the first because the first pass's markers raise the maze cost
+around them, not because more is left to route. So the marker count after
+the first pass, which padding, the layer adjustments and the barred cells
+lowered from 19,904 to 15,491, decides little of the route's time; the
+number of nets and windows decides most of it. The two later full passes
+took 1 hour 55 minutes. A schedule that goes to the marker-driven rows after
+the first pass has no option in ``detailed_route`` itself, only its
+single-step interface (``detailed_route -single_step_dr`` with
+``drt::step_dr``), which run 19's ECO route uses. Whether a full route
+converges that way from 15,491 markers, and in how long, was not tried.
 
 Finish and threshold-voltage ECO
 --------------------------------

@@ -204,14 +204,19 @@ detailed routing. `scripts/report_clock_tree.tcl` reports each clock's
 insertion delay and skew, its slowest clock pins and the port registers'
 distance from the mean arrival on any stage, through the flow's `run` target
 with `REPORT_STAGE`. Between `route` and `final`, `make eco`
-runs three ECOs on the routed database: a timing ECO with extracted parasitics
-(`flow/eco.tcl`, slew, hold and setup repair and late port registers, then an
-incremental detailed route), a threshold-voltage ECO (`flow/vt_eco.tcl`: LVT
-cells on setup misses to SLVT, SLVT cells on hold misses back to LVT, on an
-extraction of the database it starts from; the twins share one abstract, so
-no wire changes), and a grid ECO that rebuilds the M8 and M9 mesh
-(`flow/grid_eco.tcl`). `TIMING_ECO=0` hands the router's database to the
-threshold-voltage ECO as it is. `build/` is a work area and holds nothing that the repository
+runs the ECOs on the routed database in this order: a threshold-voltage ECO
+(`flow/vt_eco.tcl`: LVT drivers of slew misses, clock cells above hold misses
+and cells on setup misses to SLVT, SLVT cells on hold misses back to LVT; the
+twins share one abstract, so no wire changes), a timing ECO for what a swap
+cannot reach (`flow/eco.tcl`: a clock buffer halfway along each long clock
+leaf, a clock buffer at each port register clocked more than 40 ps before
+the mean arrival, repeaters on slew misses and a delay buffer at each register
+input within 3 ps of a hold miss at FF, then an incremental detailed route of
+the touched nets), a second extraction and threshold-voltage ECO on its
+result, and a grid ECO that rebuilds the M8 and M9 mesh
+(`flow/grid_eco.tcl`). `TIMING_ECO=0` leaves out the timing ECO and the
+second threshold-voltage ECO.
+`build/` is a work area and holds nothing that the repository
 needs.
 
 `make signoff` runs every stage from a clean checkout to GDS, writes the
