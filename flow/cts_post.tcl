@@ -126,6 +126,85 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 detailed_placement
 puts "clock tree: [relocate_clock_buffers] clock buffer moves towards their loads"
 
+# Long clock leaves. Routed and extracted, run 18's 11 register clock pins
+# over the 60 ps limit at TT (up to 104 ps) lay 30 to 57 um from their leaf
+# driver, seven of them behind a BUFx12 with 13 to 23 ps at its input, so the
+# wire's own resistance set their slew; this stage's estimate had read all of
+# them under 50 ps at the slow corner. A leaf's registers more than 25 um from
+# its driver, with the registers within 8 um of them, are driven from a BUFx4
+# of their own halfway between the driver and their centre, so that neither
+# half of the wire is long.
+proc split_long_leaves {limit near} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$limit * $dbu}]
+  set near [expr {$near * $dbu}]
+  set split 0
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
+        && [string match "SDF*" [[[$iterm getInst] getMaster] getName]]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set far {}
+    foreach load $loads {
+      lassign $load iterm x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        lappend far $load
+      }
+    }
+    if {[llength $far] == 0} continue
+    set group {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign $load iterm x y
+      foreach other $far {
+        lassign $other other_iterm other_x other_y
+        if {abs($x - $other_x) + abs($y - $other_y) <= $near} {
+          lappend group $iterm
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          break
+        }
+      }
+    }
+    set name "leaf_split_$split"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+    $buffer setLocation [expr {int(($driver_x + $centre_x) / 2)}] [expr {int(($driver_y + $centre_y) / 2)}]
+    $buffer setPlacementStatus PLACED
+    incr split
+    incr moved [llength $group]
+  }
+  if {$split > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  return [list $split $moved]
+}
+lassign [split_long_leaves 25.0 8.0] split moved
+puts "clock tree: $split long leaves split, $moved registers on the new buffers"
+
 # clock arrival at a pin at the slow corner, in ps
 proc slow_arrival {pin} {
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -478,6 +557,44 @@ if {$branches > 0} {
   estimate_parasitics -placement
 }
 puts "clock tree: $branches late port registers given branches of their own"
+
+# Early port registers. Run 18's sign-off read three visited-filter slices of
+# bank 4 54.8 ps before the mean arrival at the slow corner, 5 ps earlier than
+# this stage's estimate, under a tree that has no slower cell to give. A
+# register clocked more than 70% of the window before the mean gets a BUFx2 at
+# its clock pin, which took one of them 18.9 ps later on run 19's extraction.
+# A second round takes the registers that the first made earlier by
+# unloading their leaf.
+set delayed 0
+for {set round 0} {$round < 2} {incr round} {
+  set mean [mean_clock_arrival clk slow]
+  set added 0
+  foreach cell $port_cells {
+    set arrival [slow_arrival [get_pins -of_objects $cell -filter "name == CLK"]]
+    if {$arrival eq "" || $arrival >= $mean - 0.7 * $window} continue
+    set inst [sta::sta_to_db_inst $cell]
+    set clock_pin [$inst findITerm CLK]
+    set name "port_delay_$delayed"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm Y] connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock tree: port register %s %.1f ps before the mean %.1f ps, delayed by %s" \
+      [get_full_name $cell] [expr {$mean - $arrival}] $mean $name]
+    incr delayed
+    incr added
+  }
+  if {$added == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock tree: $delayed early port registers delayed"
 set mean [mean_clock_arrival clk slow]
 set latest 0.0
 foreach cell $port_cells {

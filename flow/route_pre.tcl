@@ -32,6 +32,14 @@ set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 global_connect
 
+# The stage's repair after global route works to these margins. Routed and
+# extracted, run 18 kept five pins over the 320 ps slew limit at the slow
+# corner on two long nets (a BUFx3 driving an AO22 pin 116 um away at 375 ps),
+# which that repair had left within the limit on its estimate; 20% below the
+# limit covers that ratio (1.17).
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 10
+
 # hold repair after global route may use the delay cells, as after the tree
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
