@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(FL
   FLOW_VARIANT=$(VARIANT)
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: synth floorplan place cts route final views ci-flow check-flow check-floorplan \
+.PHONY: synth floorplan place cts grt route final views ci-flow check-flow check-floorplan \
   check-floorplan-bad layout-image clean-flow
 
 # flow stages, each saved under build/flow so that a stage restarts from the one before
@@ -33,14 +33,23 @@ place:
 cts:
 	$(ORFS) cts
 
-# global route, the delay cells for the hold misses that its repair left
-# (flow/grt_hold.tcl, which rewrites 5_1_grt.odb only when it adds one; the
-# flow's run target returns the log's status, not the script's, so the log
-# must show the script's last line), then detailed route
-route:
+# global route, then hold against the committed constraints with the delay
+# cells for the misses that its repair left (flow/grt_hold.tcl, which rewrites
+# 5_1_grt.odb only when it adds a cell; the flow's run target returns the
+# log's status, not the script's, so the log must show the script's last
+# line, and a stamp marks the step done), then detailed route
+grt: $(RESULTS)/5_1_grt_hold.ok
+
+$(RESULTS)/4_cts.odb:
+	$(ORFS) cts
+
+$(RESULTS)/5_1_grt_hold.ok: $(RESULTS)/4_cts.odb flow/grt_hold.tcl flow/hold_leftover.tcl
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold
 	grep -q '^grt_hold: finished' $(BUILD)/logs/asap7/yadkin_nfa/$(VARIANT)/5_1_grt_hold.log
+	touch $@
+
+route: grt
 	$(ORFS) route
 
 # Threshold-voltage, timing and grid ECOs on the routed database, between
