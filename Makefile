@@ -43,8 +43,10 @@ grt: $(RESULTS)/5_1_grt_hold.ok
 $(RESULTS)/4_cts.odb:
 	$(ORFS) cts
 
-$(RESULTS)/5_1_grt_hold.ok: $(RESULTS)/4_cts.odb flow/grt_hold.tcl flow/hold_leftover.tcl
+$(RESULTS)/5_1_grt_hold.ok: $(RESULTS)/4_cts.odb flow/grt_hold.tcl flow/hold_leftover.tcl flow/grt_clock.tcl
 	$(ORFS) $(RESULTS)/5_1_grt.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_clock.tcl RUN_LOG_NAME_STEM=5_1_grt_clock
+	grep -q '^grt_clock: finished' $(BUILD)/logs/asap7/yadkin_nfa/$(VARIANT)/5_1_grt_clock.log
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold
 	grep -q '^grt_hold: finished' $(BUILD)/logs/asap7/yadkin_nfa/$(VARIANT)/5_1_grt_hold.log
 	touch $@

@@ -26,6 +26,14 @@ foreach clock {clk ring_clk} {
   puts [format "grt_hold: %s budgets from %s, mean %.1f ps at the slow corner" $clock \
     [get_full_name [lindex [at_mean_arrival $clock] 3]] [mean_clock_arrival $clock slow]]
 }
+set worst 0.0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $worst} {
+    set worst [get_property $pin slew_max]
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "grt_hold: worst register clock slew %.1f ps at %s" $worst $worst_pin]
 report_worst_slack -min
 report_worst_slack -max
 set before [llength [get_cells *]]

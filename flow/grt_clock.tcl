@@ -1,0 +1,145 @@
+# Clock pins that global route's parasitics read slow. The clock-tree stage
+# splits long leaves by distance alone, and on run 20 two of its new buffers
+# took far registers that lay on opposite sides of the leaf driver (62 um east
+# and 27 um west of one), which left register clock pins at up to 79 ps at
+# the slow corner on the estimates, where sign-off allows 60 ps at TT. Here
+# each register clock pin over 45 ps at the slow corner on global-route
+# parasitics, with the other slow pins of its net within 15 um and the
+# registers within 8 um of them, gets a BUFx4 of its own halfway between the
+# net's driver and their centre, and the nets that changed are routed
+# globally again. The hold step (flow/grt_hold.tcl) follows in a session of
+# its own, which reads the new buffers' parasitics.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_1_grt.odb
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc [file dirname $::env(FLOW_DIR)]/constraints/yadkin_nfa_func.sdc
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+
+set slew_limit 45.0
+set cluster_distance 15.0
+set near_distance 8.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc slow_clock_pins {limit} {
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![string match "SDF*" [[$inst getMaster] getName]]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      lappend found [list $inst $slew]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $found]
+}
+
+proc worst_register_clock_slew {} {
+  set worst 0.0
+  set name ""
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set name [get_full_name $pin]
+    }
+  }
+  return [format "%.1f ps at %s" $worst $name]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+puts "grt_clock: worst register clock slew [worst_register_clock_slew] before"
+set slow [slow_clock_pins $slew_limit]
+set by_net [dict create]
+foreach entry $slow {
+  lassign $entry inst slew
+  set net [[$inst findITerm CLK] getNet]
+  dict lappend by_net [$net getName] $inst
+}
+set split 0
+set moved 0
+global_route -start_incremental
+dict for {net_name insts} $by_net {
+  set net [$block findNet $net_name]
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set assigned [dict create]
+  foreach seed $insts {
+    if {[dict exists $assigned [$seed getName]]} continue
+    lassign [$seed getLocation] seed_x seed_y
+    set cluster {}
+    foreach inst $insts {
+      if {[dict exists $assigned [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $cluster_distance * $dbu} {
+        lappend cluster $inst
+        dict set assigned [$inst getName] 1
+      }
+    }
+    set group $cluster
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set load [$iterm getInst]
+      if {[dict exists $assigned [$load getName]] || ![string match "SDF*" [[$load getMaster] getName]]} continue
+      lassign [$load getLocation] x y
+      foreach member $cluster {
+        lassign [$member getLocation] member_x member_y
+        if {abs($x - $member_x) + abs($y - $member_y) <= $near_distance * $dbu} {
+          lappend group $load
+          dict set assigned [$load getName] 1
+          break
+        }
+      }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $group {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+    set name "grt_clock_$split"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach inst $group {
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set x [expr {($driver_x + $centre_x) / 2 / $dbu}]
+    set y [expr {($driver_y + $centre_y) / 2 / $dbu}]
+    $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "grt_clock: %s drives %d registers of %s from (%.1f, %.1f)" $name [llength $group] $net_name $x $y]
+    incr split
+    incr moved [llength $group]
+  }
+}
+detailed_placement
+global_route -end_incremental
+if {$split > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+}
+puts "grt_clock: finished, $split clock buffers, $moved registers moved"
