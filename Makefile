@@ -61,7 +61,9 @@ route: grt
 # 2. the timing ECO (flow/eco.tcl) for what a flavour swap cannot mend, which
 #    adds cells and routes their nets again, then a second extraction and a
 #    second threshold-voltage ECO on the result;
-# 3. the grid ECO. TIMING_ECO=0 leaves out step 2.
+# 3. the grid ECO. Step 2 runs only with TIMING_ECO=1: its detailed route
+#    costs about an hour a row (runs/run19.rst), and the clock-tree and
+#    global-route steps now make its fixes before the route (runs/run20.rst).
 .PHONY: eco
 eco: route $(RESULTS)/5_5_grid.odb
 	cmp -s $(RESULTS)/5_5_grid.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_5_grid.odb $(RESULTS)/5_route.odb
@@ -90,7 +92,7 @@ $(RESULTS)/5_4_vt2.odb: $(RESULTS)/5_4_eco.spef flow/vt_eco.tcl flow/vt_swap.tcl
 	  VT_INPUT=5_4_eco.odb VT_SPEF=5_4_eco.spef VT_OUTPUT=5_4_vt2.odb
 	grep -q '^vt_eco: finished' $(BUILD)/logs/asap7/yadkin_nfa/$(VARIANT)/5_4_vt2.log
 
-TIMING_ECO ?= 1
+TIMING_ECO ?= 0
 GRID_INPUT = $(if $(filter 1,$(TIMING_ECO)),5_4_vt2.odb,5_4_vt.odb)
 
 $(RESULTS)/5_5_grid.odb: $(RESULTS)/$(GRID_INPUT) flow/grid_eco.tcl flow/pdn_upper.tcl
