@@ -2,9 +2,10 @@ Power
 =====
 
 This note gives each power figure of the block against its budget. The budget
-figures come from run 18, the latest clean route, and the analysis below them
-from run 11, the first whole sign-off run (``runs/eco_and_grid.rst``): run 9's
-routing with the supply mesh rebuilt above M7. Standard-cell power is
+figures come from run 20 (``runs/run20.rst``, variant ``j``, RTL of
+``f6cd828``), the latest clean route, with run 18's beside them, and the
+analysis by cell kind from run 11, the first whole sign-off run
+(``runs/eco_and_grid.rst``). Standard-cell power is
 measured by ``scripts/power_runs.sh``, which simulates the final netlist in
 Verilator over the testbench's power windows and runs OpenSTA at the typical
 corner (TT, 0.7 V, 25 C, 1.0 GHz) with the extracted parasitics of the final
@@ -15,9 +16,42 @@ the typical-only memory views and is an estimate.
 Budgets
 -------
 
+Run 20 (variant ``j``, on the RTL whose filter slices are clocked on checks
+alone) gives, by the same method on its own final netlist and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Standard-cell power, run 20 (mW)
+     - Share of full load, run 20
+     - Budget
+     - Result
+   * - full load (``+test=workload``)
+     - 21.49
+     - 100%
+     - reference
+     -
+   * - idle (``+test=idle``)
+     - 2.74
+     - 12.7%
+     - at most 15%
+     - met
+   * - partial load, bus toggling (``+test=partial``)
+     - 15.42
+     - 71.7%
+     - at most 45%
+     - missed
+   * - partial load, bus quiet (``+test=partial``)
+     - 4.61
+     - 21.5%
+     - reported only
+     -
+
 Run 18 (``runs/run18.rst``, variant ``h``: the barred-cell flow with its
-threshold-voltage ECO of ``76d227e``) and run 15, the first clean route, give
-these figures by the same method on their own final netlists and parasitics.
+threshold-voltage ECO of ``76d227e``, RTL ``9769514``) and run 15, the first
+clean route, give these figures by the same method on their own final
+netlists and parasitics.
 Run 18's took 56 minutes (models 20, simulation 34, analysis 1.4). The split
 by cell kind further below is still run 11's.
 
@@ -173,5 +207,11 @@ figure from ``power.macro_mw``. Its power check gives 27.08 mW for the
 full-load workload, standard cells and SRAMs together.
 
 The static drop at 1.25 times that power, fed at the bump landings on M9, is
-2.38% (16.7 mV) on VDD and 2.00% (14.0 mV) on VSS against 2.4%, worst at the
-through bus's first stage along the north edge. The margin on VDD is 0.13 mV.
+2.71% (19.0 mV) on VDD and 2.10% (14.7 mV) on VSS against 2.4% on run 20,
+worst at ``place10931`` (71.1, 115.8 um), among the 72 clock buffers that the
+clock tree put on one through-bus group's early stage-two registers, 35 to
+50 um from the nearest VDD bump landing; the VDD limit is missed. Run 18,
+with the same grid and without those buffers, read 2.20% (15.4 mV) on VDD and
+1.99% on VSS, and run 11 2.38% at the through bus's first stage along the
+north edge. Sign-off's power check gives 27.2 mW for run 20's full-load
+workload, standard cells and SRAMs together.

@@ -301,3 +301,46 @@ and this spot is 35 to 50 um from the nearest VDD bump landing, where run
 ahead of the group's clock gate would move the 72 registers together with
 one cell. That needs the clock tree built again and a new route, which did
 not fit in this run, so the miss stays open with its figure.
+
+A second run of the affected checks with run 18's rows removed from
+``signoff/pending`` (``--only lock,slack,clocks,electrical,ir --out
+build/signoff_j_pending``) passed slack (36 of 36 items), electrical (13 of
+13) and clocks (16 of 16), and read IR as OPEN under its new pending row:
+
+.. code-block:: none
+
+   PASS  electrical   13 of 13 items passed, 282 s
+   PASS  slack        36 of 36 items passed, 283 s
+   OPEN  ir           1 of 2 items passed, 970 s
+   PASS  clocks       16 of 16 items passed, 1221 s
+
+With the other 24 checks of the whole run passing, IR is the one sign-off
+check left open on this database. The project's own power check fails on
+partial load (below).
+
+Power
+-----
+
+``scripts/power_runs.sh`` on variant ``j``'s final netlist and parasitics, as
+part of ``scripts/own_checks.sh`` beside the sign-off command, took about
+95 minutes (models 26, simulations 66 with the partial and workload runs
+side by side, analysis 1.5):
+
+.. code-block:: none
+
+   window                  test        from ns   to ns  internal switching  leakage   cells  macros   total   pins  share
+   full load               workload      32698   34898    12.117     9.274   0.0991  21.490  36.422  57.912 100.0%      -
+   idle                    idle           5253    7453     1.499     1.124   0.1148   2.737  36.388  39.125 100.0%  12.7%
+   partial, bus toggling   partial        5558    7758     8.208     7.100   0.1086  15.417  36.409  51.826 100.0%  71.7%
+   partial, bus quiet      partial       15872   18072     2.570     1.930   0.1117   4.611  36.409  41.020 100.0%  21.5%
+   POWER FAIL: partial, bus toggling is 71.7% of full load, over 45%
+
+Against run 18 (RTL ``9769514``), partial load with the bus quiet fell from
+5.22 mW to 4.61 mW (22.9% to 21.5%) and with the bus toggling from 16.80 mW
+to 15.42 mW (73.7% to 71.7%); full load fell from 22.78 to 21.49 mW and idle
+stayed at 12.7% against its 15%. This is the engine attempt on the
+partial-load budget: the filter slices no longer open their gates on every
+clear, and the ingress no longer copies a waiting descriptor each cycle. The
+two runs differ in the whole layout as well, so the saving is not the RTL
+change's alone; an instance split of the new figures was not made. The bus
+still sets a floor above the budget, and the budget stays missed.

@@ -247,6 +247,28 @@ corners after its repair, from estimated wires. Cells are without taps.
      - 55,877 after placement, 65,549 at the end
      - 7,648 after placement, 8,723 at the end
      - `Run 18 <run18.rst>`_
+   * - 19
+     - 9769514
+     - timing ECO with new cells on run 18's route (variant ``h4``): 374 cells changed, 1,251 nets routed again; not finished, each router row about an hour with 4,300 markers
+     -
+     -
+     -
+     - none
+     - 4,304 after the first ECO pass
+     -
+     -
+     - `Run 19 <run19.rst>`_
+   * - 20
+     - f6cd828
+     - synthesis to sign-off and views with the ECO's fixes in the clock tree and after global route (variant ``j``; variant ``i`` on 9769514 to the clock tree); 24 checks passing, IR open
+     - +5.7 after global route; +11.4 signed
+     -
+     - 10.0 after global route; +4.5 signed at FF
+     - none
+     - 0 after six iterations (15,040, 1,455, 715, 4, 4, 0), 1 hour 53 minutes on 14 threads
+     - 53,864 after placement, 61,476 at the end
+     - 8,497 at the end
+     - `Run 20 <run20.rst>`_
 
 Runs 10 and 11 start from run 9's routed database, and run 17 from run 15's. Their slack is the
 sign-off command's or the flow's with extracted parasitics, as noted, as is run 18's signed figure.

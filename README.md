@@ -12,70 +12,74 @@ their budgets in `doc/power.rst`.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of run 18 (`scripts/save_image.tcl` on its
-final database of variant `h`, supply straps and pins left out; `doc/layout_large.png` is a
+The picture shows the routed block of run 20 (`scripts/save_image.tcl` on its
+final database of variant `j`, supply straps and pins left out; `doc/layout_large.png` is a
 larger copy): the eight node banks in two facing columns, the class map,
 payload buffer and result queue in the west zone, and the through-bus pins
 along the north and south edges.
 
-**Status.** The block is not signed off. The RTL was frozen at commit
-`2acdcdb`, and the outline with it: a die of 174.96 by 135.81 um (23,761 um2)
-around a core of 170.64 by 131.49 um (22,437 um2). Later RTL changes need a
-reason from a report, a review or a failing test. Since the freeze, the
-visited filter clears its slices from a register (`9769514`, for run 11's
-worst setup path) and assertions were added, which change no logic.
+**Status.** The block is not signed off: static IR drop on VDD misses its
+limit, and partial-load power with the through bus toggling misses its
+budget. Every timing, clock, slew, routing, DRC and LVS target is met on
+run 20. The RTL was frozen at commit `2acdcdb`, and the outline with it: a
+die of 174.96 by 135.81 um (23,761 um2) around a core of 170.64 by 131.49 um
+(22,437 um2). Later RTL changes need a reason from a report, a review or a
+failing test. Since the freeze, the visited filter clears its slices from a
+register (`9769514`, for run 11's worst setup path), assertions were added,
+which change no logic, and, for partial-load power, the filter slices are
+clocked on checks alone and the ingress copies a waiting descriptor once
+(`f6cd828`).
 
-Run 18 (`runs/run18.rst`) is the latest: RTL `9769514` from synthesis
-through the flow that is now the default (the complex AND-OR cells barred,
-clock buffers moved to their loads, branches for late port registers),
-detailed routing to zero markers in 3 hours 0 minutes on 12 threads, then the
-threshold-voltage ECO (`flow/vt_eco.tcl`, no wire changed), the grid ECO and
-the finish stage, without the timing ECO. Its sign-off, on variant `h3` with
-the ECO of `625c599`, ends SIGNOFF OPEN with 25 checks passing: routing, DRC,
-LVS, power, IR, the bench, coverage, mutants, equivalence and gate
-simulation pass, setup is met at every corner (+6.4 ps at SS) and hold at SS
-and TT. Open are hold at FF (-3.5 ps at one scan input, six more endpoints by
-0.5 ps or less), clocks (port-register skew 54.8 ps against 50, clock slew
-104 ps against 60 at 11 register clock pins) and slew (5 pins over 320 ps at
-SS). The open items, each with its figure, are in `signoff/pending`.
+Run 20 (`runs/run20.rst`) is the latest, on the RTL of `f6cd828`: synthesis
+to GDS and hand-off views on an empty build folder, with the clock-tree and
+global-route steps that now make the fixes the timing ECO used to make after
+routing (long clock leaves split, early port registers delayed, a 20% slew
+margin, clock pins that global route reads slow buffered, and hold repaired
+against the committed constraints after global route). Detailed routing
+reached zero markers in 1 hour 53 minutes on 14 threads, and the
+threshold-voltage ECO then found nothing to swap. Its sign-off ended with 24
+checks passing and IR failing; slack, clocks and electrical failed only on
+stale rows of `signoff/pending`, and a second run of those checks with the
+rows removed passes them (`build/signoff_j_pending`, recorded in
+`runs/run20.rst`). Open, with their figures in `signoff/pending`: VDD drop
+2.71% against 2.4%, at the 72 clock buffers that the tree put on one
+through-bus group's early registers, and partial-load power.
 
-Run 15 (`runs/run15.rst`) was the first clean route, on the flow of `37e42da`:
-setup -53.9 ps at SS, hold to -26.5 ps at FF, port skew 66.5 ps and 42 slew
-pins at SS, signed without an ECO.
+Run 18 (`runs/run18.rst`) was the previous route, on RTL `9769514`, three
+hours of detailed routing and a sign-off with hold at FF, port skew, clock
+slew and slew open. Run 15 (`runs/run15.rst`) was the first clean route.
 
 ## Targets and results
 
-The physical and timing figures come from run 18 (`runs/run18.rst`), the
-sign-off command on variant `h3` of commit `9769514`'s RTL, routed by the
-flow of `b37320d` and finished with the threshold-voltage ECO of `625c599`,
-without the timing ECO; its figures are also in `runs/signoff.csv`, and the
-project's own checks ran on the same database. The mutant figure comes from
-the same sign-off run. Power is measured at TT with the routed parasitics of
-run 18's variant `h`, which differs from `h3` only in the ECO's
-threshold-voltage swaps (`doc/power.rst`). Every figure that includes the
-SRAMs rests on the typical-only memory views and is an estimate.
+The physical and timing figures come from run 20 (`runs/run20.rst`), the
+sign-off command on variant `j`, RTL of `f6cd828`, routed by the flow of
+`d0083ed`; its figures are also in `runs/signoff.csv`, and the project's own
+checks ran on the same database. Power is measured at TT with the routed
+parasitics of the same database (`doc/power.rst`). Every figure that
+includes the SRAMs rests on the typical-only memory views and is an
+estimate.
 
-| Target | Limit | Measured | Source (run 18 unless named) |
+| Target | Limit | Measured | Source (run 20 unless named) |
 |---|---|---|---|
-| core clock `clk` at SS | 1.0 ns | setup +6.4 ps at SS, +238.6 ps at TT, +281.6 ps at FF (run 15: -53.9 ps) | `signoff` slack |
-| setup and hold at SS, TT and FF, both modes | met with extracted parasitics | setup met everywhere; hold met at SS (+2.8 ps) and TT (+0.3 ps), -3.5 ps at FF on 7 endpoints (a scan input and, by 0.5 ps or less, five through-bus inputs and one more scan input), both modes | `signoff` slack (open) |
+| core clock `clk` at SS | 1.0 ns | setup +11.4 ps at SS, +219.9 ps at TT, +265.5 ps at FF (run 18: +6.4 ps) | `signoff` slack |
+| setup and hold at SS, TT and FF, both modes | met with extracted parasitics | met: hold +11.5 ps SS, +9.5 ps TT, +4.5 ps FF (run 18: -3.5 ps at FF) | `signoff` slack |
 | throughput, 16 active nodes per step | at most 7.0 cycles per byte | 6.04 | bench `+test=workload` (`FIGURE cycles_per_byte`) |
 | throughput, loop-heavy graph | at most 7.0 cycles per byte | 6.42 | bench `+test=loops` |
-| cells | about 48,000 planned, 96,000 at most | 53,942 synthesized, 65,549 at the end | `signoff` size, `scripts/check_gating.tcl` |
-| utilization | 52% starting | 50.9% at the floorplan, 51.8% at placement; 56.6% at the end, with taps and macros (8,723 um2 of cells, 3,975 um2 of macros) | `scripts/check_port_skew.tcl`, `runs/signoff.csv` |
-| flops behind clock gates | at least 92% | 98.6% (7,873 of 7,984) | `scripts/check_gating.tcl` |
-| SLVT cells | at most 28% | 2.1% (1,383 of 65,549) | `scripts/check_gating.tcl` |
-| routing | no violation, signals on M1 to M7 | no marker, signals on M2 to M7; detailed routing took 3 hours 0 minutes on 12 threads against about two hours (run 15: 3 hours 32 minutes) | `signoff` routing |
+| cells | about 48,000 planned, 96,000 at most | 52,379 synthesized, 61,476 at the end | `signoff` size, `scripts/check_gating.tcl` |
+| utilization | 52% starting | 51.8% at placement (run 18, same floorplan); 8,497 um2 of cells and 3,975 um2 of macros at the end | `runs/signoff.csv` |
+| flops behind clock gates | at least 92% | 98.6% (7,889 of 8,000) | `scripts/check_gating.tcl` |
+| SLVT cells | at most 28% | 1.5% (908 of 61,476) | `scripts/check_gating.tcl` |
+| routing | no violation, signals on M1 to M7 | no marker, signals on M2 to M7; detailed routing took 1 hour 53 minutes on 14 threads (run 18: 3 hours on 12) | `signoff` routing |
 | DRC and LVS | no marker beyond the stock blocks' rules, no short | none beyond them (51 of 252 windows), no short | `signoff` drc, lvs |
-| line and branch coverage | at least 90% | 99.2% and 98.3% | `signoff` coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff` mutants |
-| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 54.8 ps at SS, 3 of 1,351 over, worst an early visited-filter slice register (run 15: 66.5 ps) | `signoff` clocks, `scripts/check_port_skew.tcl` (open) |
-| slew | 320 ps | 5 pins over at SS, worst 375 ps (run 15: 42, 437 ps); clock slew 104.0 ps at TT against 60 ps at 11 register clock pins (run 15: 139.9 ps, 70 pins) | `signoff` electrical, clocks (open) |
-| scan shift through every chain | every bit intact | 16 chains, 7,984 flops, pass | `scripts/check_scan_shift.sh` |
+| line and branch coverage | at least 90% | 99.2% and 98.3% (RTL of `f6cd828`, run on its commit) | `signoff` coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `signoff` mutants |
+| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 37.9 ps at SS, 31.8 ps at TT, 28.1 ps at FF, none of 1,350 over (run 18: 54.8 ps) | `signoff` clocks, `scripts/check_port_skew.tcl` |
+| slew | 320 ps | none over, worst 281.7 ps at SS (run 18: 5 pins, 375 ps); clock slew 33.9 ps at TT against 60 ps (run 18: 104.0 ps at 11 pins) | `signoff` electrical, clocks |
+| scan shift through every chain | every bit intact | 16 chains, 8,000 flops, pass | `scripts/check_scan_shift.sh` |
 | no unknown control output after reset | none | pass on the RTL and on the final netlist | `scripts/check_four_state.sh` |
-| idle standard-cell power | at most 15% of full load | 12.6% of 22.78 mW | `scripts/power_runs.sh` |
-| partial-load standard-cell power, bus toggling | at most 45% of full load | 73.7% (22.9% with the bus quiet); in run 11 the bus alone was 48.7% of full load | `scripts/power_runs.sh` (open) |
-| static IR drop per rail | at most 2.4% at 1.25 times full load | 2.20% (15.4 mV) on VDD, 1.99% (14.0 mV) on VSS | `signoff` ir |
+| idle standard-cell power | at most 15% of full load | 12.7% of 21.49 mW (run 18: 12.6%) | `scripts/power_runs.sh` |
+| partial-load standard-cell power, bus toggling | at most 45% of full load | 71.7% (21.5% with the bus quiet; run 18, RTL `9769514`: 73.7% and 22.9%) | `scripts/power_runs.sh` (open) |
+| static IR drop per rail | at most 2.4% at 1.25 times full load | 2.71% (19.0 mV) on VDD, 2.10% on VSS (run 18: 2.20% and 1.99%) | `signoff` ir (open) |
 
 ## Known weaknesses
 
@@ -129,16 +133,16 @@ in the flow and sign-off runs, and are not fixed yet.
   markers (3,801 of them M2 end-of-line keep-out) in 46 to 55 minutes on 12
   threads: 14% fewer than run 15's, not most of them. Its second iteration
   took 80 minutes, as long as run 15's, and the whole route 3 hours.
-- The tree moves whole clock gates to balance the port registers. In run 15
-  the through bus's stage-one gates ended at the far end of a routed clock
-  wire of 65 fF (382 ps of slew at FF), so the stage-one registers are
-  clocked late and 100 through-bus inputs miss hold at FF. The tree now puts
-  back every raise on a net whose slowest clock pin passes 45 ps on its
-  estimates (four in run 18), but nothing buffers a clock net after routing:
-  run 18 has 11 register clock pins over 60 ps at TT (worst 104 ps), and its
-  stage-one registers are still clocked after the register nearest the mean,
-  so a scan input misses hold at FF by 3.5 ps on run 18, after the ECO
-  clocked the stage-one groups earlier with SLVT clock cells.
+- The clock tree's early-port step gives each early port register a BUFx2
+  of its own. On run 20 it delayed all 72 stage-two registers of one
+  through-bus group that way, where one buffer ahead of the group's clock
+  gate would do, and the VDD drop of 2.71% (against 2.4%) sits among those
+  buffers, 35 to 50 um from the nearest VDD bump landing.
+- The clock tree's leaf split groups a leaf's far registers by distance
+  alone, so on run 20 two of its buffers took registers on opposite sides of
+  their driver; `flow/grt_clock.tcl` mends such pins after global route
+  (147.3 ps to 44.7 ps at SS on its parasitics), rather than the split
+  itself clustering by direction.
 - The threshold-voltage ECO can only speed a cell up from LVT or slow it down
   from SLVT. An early port register under LVT clock cells (run 18's port skew,
   54.8 ps), a hold path of one LVT port buffer, and a slew pin whose slew did
@@ -155,26 +159,27 @@ in the flow and sign-off runs, and are not fixed yet.
   iterations in the clock tree and 40 minutes in global route on run 18. The
   tree's leftover (-52.8 ps) got two delay cells from `flow/hold_leftover.tcl`;
   global route's repair met hold in the end.
-- The timing ECO's detailed route visits the whole die in its first
-  iteration, like a full route. On run 15 it reached 40% in 34 minutes at
-  23 GB and was stopped by the kernel for lack of memory while sign-off ran
-  beside it (`runs/run15.rst`). Run 10's ECO route left 834 M1 spacing markers
-  (`runs/eco_and_grid.rst`); whether padding and the rerouted row neighbours
-  cure that is not known.
-- The IR margin on VDD is 1.4 mV (0.20 points) in run 18 and was 1.0 mV
-  (0.14 points) in run 15, with the same grid; the margin moved with the
-  placement, not with a change to the grid.
+- The timing ECO's detailed route visits the whole die in every row while
+  markers are many. On run 19 its first pass left about 4,300 markers from
+  374 new or moved cells and took 54 to 56 minutes on 12 threads, and the
+  first marker-driven row would have taken about an hour (`runs/run19.rst`),
+  so the ECO is off by default (`TIMING_ECO=0`) and its fixes are made before
+  the route.
+- The VDD drop moves with the placement and the clock cells, not only with
+  the grid: 2.26% on run 15, 2.20% on run 18 and 2.71% on run 20 with the
+  same M8 and M9 mesh.
 - The Liberty views carry no OCV derate, and the hand-off SDCs source the
   sign-off command's Tcl library for the mean clock arrival
   (`doc/integration.rst`). On run 15 the views give the through bus 4.7 ps of
   hold margin at FF where sign-off, with its 5% derate, reads -26.5 ps.
-- `make signoff` from a clean checkout would take about five and a half hours
-  on this machine without the timing ECO, against the five allowed, most of
-  it in detailed routing. Run 18 took 5 minutes in synthesis, 1.4 in the
-  floorplan, 12 in placement, 27 in the clock tree, 52 in global route, 3
-  hours in detailed routing, 17 in the ECOs and finish and 31 in the sign-off
-  command; the hand-off views were not timed on it. The default
-  `TIMING_ECO=1` adds a second detailed route.
+- `make signoff` from a clean checkout takes about four hours on this
+  machine by run 20's stage times: 5 minutes in synthesis, 1.4 in the
+  floorplan, about 10 in placement, 23 in the clock tree, 22 in global route
+  and 5 in its clock and hold steps, 1 hour 55 minutes in detailed routing on
+  14 threads, 21 in the ECO and finish, 7 in the hand-off views and 31 in the
+  sign-off command, with the power runs beside it. Run 20's stages ran as
+  separate commands, not as one `make signoff`, and no clean-checkout run
+  has been made on this flow.
 
 ## Building
 
@@ -194,28 +199,37 @@ floorplan and scan check on a deliberately wrong settings file, which must
 fail.
 
 The flow stages are `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final` and `make views`. Each saves its database under
-`build/flow`, so a stage restarts from the one before it. `VARIANT=NAME` runs
-them in a flow variant of that name, and `FLOW_CONFIG` names the settings
-file: `flow/barred_cells.mk` (the default, `flow/config.mk` with the complex
-AND-OR cells barred) or `flow/config.mk`. `make route` adds delay cells for
-the hold misses that global route's repair left (`flow/grt_hold.tcl`) before
-detailed routing. `scripts/report_clock_tree.tcl` reports each clock's
-insertion delay and skew, its slowest clock pins and the port registers'
-distance from the mean arrival on any stage, through the flow's `run` target
-with `REPORT_STAGE`. Between `route` and `final`, `make eco`
-runs the ECOs on the routed database in this order: a threshold-voltage ECO
-(`flow/vt_eco.tcl`: LVT drivers of slew misses, clock cells above hold misses
-and cells on setup misses to SLVT, SLVT cells on hold misses back to LVT; the
-twins share one abstract, so no wire changes), a timing ECO for what a swap
-cannot reach (`flow/eco.tcl`: a clock buffer halfway along each long clock
-leaf, a clock buffer at each port register clocked more than 40 ps before
-the mean arrival, repeaters on slew misses and a delay buffer at each register
-input within 3 ps of a hold miss at FF, then an incremental detailed route of
-the touched nets), a second extraction and threshold-voltage ECO on its
-result, and a grid ECO that rebuilds the M8 and M9 mesh
-(`flow/grid_eco.tcl`). `TIMING_ECO=0` leaves out the timing ECO and the
-second threshold-voltage ECO.
+`make grt`, `make route`, `make final` and `make views`. Each saves its
+database under `build/flow`, so a stage restarts from the one before it.
+`VARIANT=NAME` runs them in a flow variant of that name, and `FLOW_CONFIG`
+names the settings file: `flow/barred_cells.mk` (the default,
+`flow/config.mk` with the complex AND-OR cells barred) or `flow/config.mk`.
+The clock-tree stage (`flow/cts_post.tcl`) hangs the SRAM clock pins on the
+register tree, moves clock buffers to their loads, splits clock leaves whose
+registers lie more than 25 um from their driver, balances the port registers
+against the mean arrival (late ones raised or given branches, early ones
+delayed by a buffer at their clock pin) and then repairs timing. Global
+route's repair works to a 20% slew margin (`flow/route_pre.tcl`). `make grt`
+then gives each register clock pin over 45 ps at the slow corner on
+global-route parasitics a buffer of its own (`flow/grt_clock.tcl`) and
+repairs hold against the committed constraints, read after those parasitics
+so that the port budgets count from the register nearest the layout's mean
+arrival, with delay cells for the misses that repair leaves
+(`flow/grt_hold.tcl`); `make route` runs detailed routing from there.
+`scripts/report_clock_tree.tcl` reports each clock's insertion delay and
+skew, its slowest clock pins and the port registers' distance from the mean
+arrival on any stage, through the flow's `run` target with `REPORT_STAGE`.
+Between `route` and `final`, `make eco` runs the ECOs on the routed database:
+a threshold-voltage ECO (`flow/vt_eco.tcl`: LVT drivers of slew misses, clock
+cells above hold misses and cells on setup misses to SLVT, SLVT cells on hold
+misses back to LVT; the twins share one abstract, so no wire changes) and a
+grid ECO that rebuilds the M8 and M9 mesh (`flow/grid_eco.tcl`). With
+`TIMING_ECO=1` a timing ECO for what a swap cannot reach runs between them
+(`flow/eco.tcl`: clock buffers on long leaves and early port registers,
+repeaters on slew misses and delay buffers at hold misses, then a detailed
+route of the touched nets), followed by a second extraction and
+threshold-voltage ECO. It is off by default, since its route took about an
+hour a row on run 19 (`runs/run19.rst`).
 `build/` is a work area and holds nothing that the repository
 needs.
 
