@@ -14,24 +14,33 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(FL
   FLOW_VARIANT=$(VARIANT)
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
+# Each stage runs on a pinned thread count, since the placer and the router
+# repeat exactly only at a fixed count; these are run 20's, whose stages a
+# whole run repeats up to the first change
+PLACE_CORES ?= 7
+GRT_CORES ?= 12
+ROUTE_CORES ?= 14
+FINAL_CORES ?= 12
+VIEWS_CORES ?= 4
+
 .PHONY: synth floorplan place cts grt route final views ci-flow check-flow check-floorplan \
   check-floorplan-bad layout-image clean-flow
 
 # flow stages, each saved under build/flow so that a stage restarts from the one before
 synth:
-	$(ORFS) synth
+	$(ORFS) NUM_CORES=$(PLACE_CORES) synth
 	SYNTH_RESULTS=$(RESULTS) $(OPENROAD) scripts/report_synth.tcl | tee $(REPORTS)/synth_summary.txt
 
 floorplan:
-	$(ORFS) floorplan
+	$(ORFS) NUM_CORES=$(PLACE_CORES) floorplan
 
 place:
-	$(ORFS) place
+	$(ORFS) NUM_CORES=$(PLACE_CORES) place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place
 	IMAGE_RESULTS=$(RESULTS) IMAGE_STAGE=3_place QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl
 
 cts:
-	$(ORFS) cts
+	$(ORFS) NUM_CORES=$(PLACE_CORES) cts
 
 # global route, then hold against the committed constraints with the delay
 # cells for the misses that its repair left (flow/grt_hold.tcl, which rewrites
@@ -41,18 +50,18 @@ cts:
 grt: $(RESULTS)/5_1_grt_hold.ok
 
 $(RESULTS)/4_cts.odb:
-	$(ORFS) cts
+	$(ORFS) NUM_CORES=$(PLACE_CORES) cts
 
 $(RESULTS)/5_1_grt_hold.ok: $(RESULTS)/4_cts.odb flow/grt_hold.tcl flow/hold_leftover.tcl flow/grt_clock.tcl
-	$(ORFS) $(RESULTS)/5_1_grt.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_clock.tcl RUN_LOG_NAME_STEM=5_1_grt_clock
+	$(ORFS) NUM_CORES=$(GRT_CORES) $(RESULTS)/5_1_grt.odb
+	$(ORFS) NUM_CORES=$(GRT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/grt_clock.tcl RUN_LOG_NAME_STEM=5_1_grt_clock
 	grep -q '^grt_clock: finished' $(BUILD)/logs/asap7/yadkin_nfa/$(VARIANT)/5_1_grt_clock.log
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold
+	$(ORFS) NUM_CORES=$(GRT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/grt_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold
 	grep -q '^grt_hold: finished' $(BUILD)/logs/asap7/yadkin_nfa/$(VARIANT)/5_1_grt_hold.log
 	touch $@
 
 route: grt
-	$(ORFS) route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
 # Threshold-voltage, timing and grid ECOs on the routed database, between
 # route and final: they start from the router's own database, so they can be
@@ -69,26 +78,26 @@ eco: route $(RESULTS)/5_5_grid.odb
 	cmp -s $(RESULTS)/5_5_grid.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_5_grid.odb $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_4_eco_start.spef: $(RESULTS)/5_3_fillcell.odb flow/eco_extract.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	$(ORFS) NUM_CORES=$(FINAL_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  EXTRACT_INPUT=5_3_fillcell.odb EXTRACT_SPEF=5_4_eco_start.spef
 
 # the flow's run target returns the status of its log, so the log's last line is checked
 $(RESULTS)/5_4_vt.odb: $(RESULTS)/5_4_eco_start.spef flow/vt_eco.tcl flow/vt_swap.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt \
+	$(ORFS) NUM_CORES=$(FINAL_CORES) run RUN_SCRIPT=$(CURDIR)/flow/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt \
 	  VT_INPUT=5_3_fillcell.odb VT_SPEF=5_4_eco_start.spef VT_OUTPUT=5_4_vt.odb
 	grep -q '^vt_eco: finished' $(BUILD)/logs/asap7/yadkin_nfa/$(VARIANT)/5_4_vt.log
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_4_vt.odb flow/eco.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(ORFS) NUM_CORES=$(FINAL_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_INPUT=5_4_vt.odb ECO_SPEF=5_4_eco_start.spef
 	grep -q '^eco: finished' $(BUILD)/logs/asap7/yadkin_nfa/$(VARIANT)/5_4_eco.log
 
 $(RESULTS)/5_4_eco.spef: $(RESULTS)/5_4_eco.odb flow/eco_extract.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract2 \
+	$(ORFS) NUM_CORES=$(FINAL_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract2 \
 	  EXTRACT_INPUT=5_4_eco.odb EXTRACT_SPEF=5_4_eco.spef
 
 $(RESULTS)/5_4_vt2.odb: $(RESULTS)/5_4_eco.spef flow/vt_eco.tcl flow/vt_swap.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt2 \
+	$(ORFS) NUM_CORES=$(FINAL_CORES) run RUN_SCRIPT=$(CURDIR)/flow/vt_eco.tcl RUN_LOG_NAME_STEM=5_4_vt2 \
 	  VT_INPUT=5_4_eco.odb VT_SPEF=5_4_eco.spef VT_OUTPUT=5_4_vt2.odb
 	grep -q '^vt_eco: finished' $(BUILD)/logs/asap7/yadkin_nfa/$(VARIANT)/5_4_vt2.log
 
@@ -96,10 +105,10 @@ TIMING_ECO ?= 0
 GRID_INPUT = $(if $(filter 1,$(TIMING_ECO)),5_4_vt2.odb,5_4_vt.odb)
 
 $(RESULTS)/5_5_grid.odb: $(RESULTS)/$(GRID_INPUT) flow/grid_eco.tcl flow/pdn_upper.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grid_eco.tcl RUN_LOG_NAME_STEM=5_5_grid GRID_INPUT=$(GRID_INPUT)
+	$(ORFS) NUM_CORES=$(FINAL_CORES) run RUN_SCRIPT=$(CURDIR)/flow/grid_eco.tcl RUN_LOG_NAME_STEM=5_5_grid GRID_INPUT=$(GRID_INPUT)
 
 final: eco
-	$(ORFS) finish
+	$(ORFS) NUM_CORES=$(FINAL_CORES) finish
 
 # Hand-off views. Each timing view is written in a session of its own, since
 # with both corners loaded the fast view would take the slow clock-to-output.
@@ -113,11 +122,11 @@ views: final
 	ln -sfn 6_final.odb $(RESULTS)/6_views.odb
 	ln -sfn 6_final.spef $(RESULTS)/6_views.spef
 	grep -v '^set_driving_cell .*get_ports {\(clk\|ring_clk\)}' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
-	$(ORFS) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=6_views
-	$(ORFS) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=6_views
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_arrival.tcl RUN_LOG_NAME_STEM=views_arrival_slow \
+	$(ORFS) NUM_CORES=$(VIEWS_CORES) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=6_views
+	$(ORFS) NUM_CORES=$(VIEWS_CORES) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=6_views
+	$(ORFS) NUM_CORES=$(VIEWS_CORES) run RUN_SCRIPT=$(CURDIR)/scripts/views_arrival.tcl RUN_LOG_NAME_STEM=views_arrival_slow \
 	  CORNERS=slow VIEWS_DIR=$(VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_arrival.tcl RUN_LOG_NAME_STEM=views_arrival_fast \
+	$(ORFS) NUM_CORES=$(VIEWS_CORES) run RUN_SCRIPT=$(CURDIR)/scripts/views_arrival.tcl RUN_LOG_NAME_STEM=views_arrival_fast \
 	  CORNERS=fast VIEWS_DIR=$(VIEWS)
 	cp $(RESULTS)/yadkin_nfa.lef $(RESULTS)/yadkin_nfa_slow.lib $(RESULTS)/yadkin_nfa_fast.lib $(VIEWS)/
 

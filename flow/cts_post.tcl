@@ -291,6 +291,22 @@ proc gate_arrivals {gate} {
   return [list $gate_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 }
 
+# puts a BUFx2 at an instance's clock pin, beside the instance
+proc delay_clock_pin {inst name} {
+  set block [ord::get_db_block]
+  set clock_pin [$inst findITerm CLK]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  [$buffer findITerm Y] connect $net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 set gates [get_cells -filter "ref_name =~ ICG*" *]
 set enables [get_pins -of_objects $gates -filter "name == ENA"]
 set port_gates {}
@@ -309,17 +325,7 @@ for {set round 0} {$round < 8} {incr round} {
     if {$arrivals eq ""} continue
     lassign $arrivals gate_arrival register_arrival
     if {$gate_arrival + $register_arrival >= 2 * $mean || $register_arrival > $mean + $window / 4} continue
-    set clock_pin [$gate findITerm CLK]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "gate_delay_${inserted}"]
-    set net [odb::dbNet_create $block "gate_delay_${inserted}_net"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $net
-    [$buffer findITerm Y] connect $net
-    lassign [$gate getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    delay_clock_pin $gate "gate_delay_${inserted}"
     incr inserted
     incr moved
   }
@@ -558,6 +564,40 @@ if {$branches > 0} {
 }
 puts "clock tree: $branches late port registers given branches of their own"
 
+# Early gated port registers. Run 20 put a BUFx2 at the clock pin of each of
+# the 72 stage-two registers of one through-bus group, 46.5 to 48.4 ps before
+# the mean, and those 72 buffers within about 10 um made the worst VDD drop
+# (2.71% against 2.4%). A clock gate whose registers include an early port
+# register and are on average more than half the window before the mean gets
+# one BUFx2 ahead of its clock pin instead, measured again after each round.
+set gate_delayed 0
+for {set round 0} {$round < 3} {incr round} {
+  set mean [mean_clock_arrival clk slow]
+  set early_gates [dict create]
+  foreach cell $port_cells {
+    set arrival [slow_arrival [get_pins -of_objects $cell -filter "name == CLK"]]
+    if {$arrival eq "" || $arrival >= $mean - 0.7 * $window} continue
+    set gate [gate_above [sta::sta_to_db_inst $cell]]
+    if {$gate ne ""} {
+      dict set early_gates [$gate getName] $gate
+    }
+  }
+  set added 0
+  foreach gate [dict values $early_gates] {
+    lassign [gate_arrivals $gate] gate_arrival register_arrival
+    if {$register_arrival eq "" || $register_arrival >= $mean - 0.5 * $window} continue
+    puts [format "clock tree: gate %s with registers %.1f ps before the mean %.1f ps, delayed by early_gate_delay_%d" \
+      [$gate getName] [expr {$mean - $register_arrival}] $mean $gate_delayed]
+    delay_clock_pin $gate "early_gate_delay_$gate_delayed"
+    incr gate_delayed
+    incr added
+  }
+  if {$added == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock tree: $gate_delayed delay buffers ahead of gates with early port registers"
+
 # Early port registers. Run 18's sign-off read three visited-filter slices of
 # bank 4 54.8 ps before the mean arrival at the slow corner, 5 ps earlier than
 # this stage's estimate, under a tree that has no slower cell to give. A
@@ -572,19 +612,8 @@ for {set round 0} {$round < 2} {incr round} {
   foreach cell $port_cells {
     set arrival [slow_arrival [get_pins -of_objects $cell -filter "name == CLK"]]
     if {$arrival eq "" || $arrival >= $mean - 0.7 * $window} continue
-    set inst [sta::sta_to_db_inst $cell]
-    set clock_pin [$inst findITerm CLK]
     set name "port_delay_$delayed"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $net
-    [$buffer findITerm Y] connect $net
-    lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    delay_clock_pin [sta::sta_to_db_inst $cell] $name
     puts [format "clock tree: port register %s %.1f ps before the mean %.1f ps, delayed by %s" \
       [get_full_name $cell] [expr {$mean - $arrival}] $mean $name]
     incr delayed
