@@ -270,6 +270,18 @@ corners after its repair, from estimated wires. Cells are without taps.
      - 8,497 at the end
      - `Run 20 <run20.rst>`_
 
+   * - 21
+     - f6cd828
+     - ``make signoff`` from a clean checkout of ``8758b17``, with one delay buffer ahead of each clock gate whose port registers are early; stopped in the finish, after detailed routing, at the end of the working session
+     - -0.4 after global route
+     -
+     - 10.0 after global route
+     - none
+     - 0 after seven iterations (15,108, 1,401, 817, 9, 3, 2, 0), 1 hour 57 minutes on 14 threads
+     - 61,312 after global route
+     -
+     - `Run 21 <run21.rst>`_
+
 Runs 10 and 11 start from run 9's routed database, and run 17 from run 15's. Their slack is the
 sign-off command's or the flow's with extracted parasitics, as noted, as is run 18's signed figure.
 

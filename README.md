@@ -45,6 +45,13 @@ rows removed passes them (`build/signoff_j_pending`, recorded in
 2.71% against 2.4%, at the 72 clock buffers that the tree put on one
 through-bus group's early registers, and partial-load power.
 
+Run 21 (`runs/run21.rst`) is the first whole `make signoff` from a clean
+checkout (commit `8758b17`), with one delay buffer ahead of the early
+stage-two gate in place of run 20's 72. Its detailed route reached zero
+markers in 1 hour 57 minutes on 14 threads, but the run was stopped in the
+finish, so it has no sign-off figure and the VDD drop is not measured with
+that change. The figures below are run 20's.
+
 Run 18 (`runs/run18.rst`) was the previous route, on RTL `9769514`, three
 hours of detailed routing and a sign-off with hold at FF, port skew, clock
 slew and slew open. Run 15 (`runs/run15.rst`) was the first clean route.
@@ -133,11 +140,12 @@ in the flow and sign-off runs, and are not fixed yet.
   markers (3,801 of them M2 end-of-line keep-out) in 46 to 55 minutes on 12
   threads: 14% fewer than run 15's, not most of them. Its second iteration
   took 80 minutes, as long as run 15's, and the whole route 3 hours.
-- The clock tree's early-port step gives each early port register a BUFx2
-  of its own. On run 20 it delayed all 72 stage-two registers of one
-  through-bus group that way, where one buffer ahead of the group's clock
-  gate would do, and the VDD drop of 2.71% (against 2.4%) sits among those
-  buffers, 35 to 50 um from the nearest VDD bump landing.
+- On run 20 the clock tree's early-port step gave each of the 72 early
+  stage-two registers of one through-bus group a BUFx2 of its own, and the
+  VDD drop of 2.71% (against 2.4%) sits among those buffers, 35 to 50 um
+  from the nearest VDD bump landing. The step now puts one buffer ahead of
+  such a group's clock gate (run 21), but no run has yet measured the drop
+  with it.
 - The clock tree's leaf split groups a leaf's far registers by distance
   alone, so on run 20 two of its buffers took registers on opposite sides of
   their driver; `flow/grt_clock.tcl` mends such pins after global route
