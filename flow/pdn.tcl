@@ -9,11 +9,25 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+# M6 straps every 5.4 um. The M5 straps, 0.12 um wide, are fed only where M6
+# crosses them, and run 22 dropped 16.6 mV on VDD in the north band between
+# crossings 10.8 um apart; 5.4 um read 12.6 mV in an estimate on its database.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # M7 straps every 10.8 um, not 21.6. Run 11 dropped 16.7 mV of the 16.8
 # allowed on VDD in the north band, which the last M8 VDD strap feeds through
 # M7 and M6. M7 carried 4% of the signal wire.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+
+# The class map stands 1.9 um taller than node bank 3 beside it, so the three
+# rows above bank 3 begin at the class map's east halo, and the nearest M5
+# straps that reach them are 7.8 um further east. Fed over that much M1 and
+# M2 rail, their west end dropped 19.1 mV against 11 mV beside it (run 22).
+# One more M5 pair stands over their first cells.
+set class_map [[ord::get_db_block] findInst u_class_map.u_sram]
+set core_left [expr {[[[ord::get_db_block] getCoreArea] xMin] / 1000.0}]
+set pocket_offset [expr {[[$class_map getBBox] xMax] / 1000.0 + $::env(MACRO_ROWS_HALO_X) + 0.28 - $core_left}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 160 -offset $pocket_offset \
+  -number_of_straps 1 -starts_with POWER
 
 source $::env(FLOW_DIR)/pdn_upper.tcl
 add_upper_mesh core
