@@ -98,3 +98,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 
 # final
 export SKIP_REPORT_METRICS = 1
+
+# Lean through bus (BUS_LEAN=1): no port buffers on the credit ports, each
+# stage held in its band under its pins, stage one clocked early and one
+# level of BUFx4 under the bus's clock gates. The default flow is unchanged.
+export BUS_LEAN ?= 0
+ifeq ($(BUS_LEAN),1)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bus_place.tcl
+endif
