@@ -307,12 +307,145 @@ proc delay_clock_pin {inst name} {
   $buffer setPlacementStatus PLACED
 }
 
+# Lean bus branches. The tree builder puts two levels of BUFx12 and BUFx8
+# and six or seven dummy loads under each through-bus gate, 83 ps from the
+# gate to its 72 registers, and they switch in every cycle while the bus
+# carries credits. In the lean flow each gate drives one level of BUFx4
+# instead, one buffer for each 18 registers in order along the band.
+set bus_lean $::env(BUS_LEAN)
+set bus_gates {}
+set bus_leaves 0
+if {$bus_lean} {
+  set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set removed_cells 0
+  foreach gate [$block getInsts] {
+    if {![string match "u_credit_pipe.*" [$gate getName]] || ![string match "ICG*" [[$gate getMaster] getName]]} continue
+    lappend bus_gates $gate
+    set gated [[$gate findITerm GCLK] getNet]
+    set registers {}
+    set branch_cells {}
+    set branch_nets {}
+    set nets [list $gated]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match "SDF*" [[$load getMaster] getName]]} {
+          lappend registers $load
+          continue
+        }
+        lappend branch_cells $load
+        set output [$load findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend branch_nets [$output getNet]
+          lappend nets [$output getNet]
+        }
+      }
+    }
+    set registers [lsort -command {apply {{a b} {
+      expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+    }}} $registers]
+    set count [expr {int(ceil([llength $registers] / 18.0))}]
+    for {set leaf 0} {$leaf < $count} {incr leaf} {
+      set first [expr {$leaf * [llength $registers] / $count}]
+      set last [expr {($leaf + 1) * [llength $registers] / $count - 1}]
+      set name "bus_leaf_$bus_leaves"
+      set buffer [odb::dbInst_create $block $leaf_master $name]
+      set net [odb::dbNet_create $block "${name}_net"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $gated
+      [$buffer findITerm Y] connect $net
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach register [lrange $registers $first $last] {
+        set clock_pin [$register findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        lassign [$register getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set size [expr {$last - $first + 1}]
+      $buffer setLocation [expr {int($sum_x / $size)}] [expr {int($sum_y / $size)}]
+      $buffer setPlacementStatus PLACED
+      incr bus_leaves
+    }
+    foreach cell $branch_cells {
+      odb::dbInst_destroy $cell
+      incr removed_cells
+    }
+    foreach net $branch_nets {
+      odb::dbNet_destroy $net
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock tree: $bus_leaves BUFx4 leaves under [llength $bus_gates] bus gates, $removed_cells branch buffers and dummy loads removed"
+
+  # Stage one is clocked 25 ps before the mean arrival, so that its bare
+  # input paths keep hold at the fast corner without delay cells, and stage
+  # two 10 ps before it, so that the crossing launched from stage one keeps
+  # its hold too. A gate whose registers are more than 10 ps late moves one
+  # level up the tree, and then a gate more than 10 ps early gets a BUFx2
+  # ahead of it, measured again after each round.
+  proc bus_target {gate} {
+    return [expr {[string match "*stage1*" [$gate getName]] ? -25.0 : -10.0}]
+  }
+  set bus_raised 0
+  for {set round 0} {$round < 3} {incr round} {
+    set mean [mean_clock_arrival clk slow]
+    set moved 0
+    foreach gate $bus_gates {
+      lassign [gate_arrivals $gate] gate_arrival register_arrival
+      if {$register_arrival eq "" || $register_arrival - $mean - [bus_target $gate] <= 10.0} continue
+      set clock_pin [$gate findITerm CLK]
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {![string match "BUF*" [[$driver getMaster] getName]]} continue
+      set parent [[$driver findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $parent
+      incr moved
+    }
+    if {$moved == 0} break
+    incr bus_raised $moved
+    estimate_parasitics -placement
+  }
+  set bus_delayed 0
+  for {set round 0} {$round < 4} {incr round} {
+    set mean [mean_clock_arrival clk slow]
+    set moved 0
+    foreach gate $bus_gates {
+      lassign [gate_arrivals $gate] gate_arrival register_arrival
+      if {$register_arrival eq "" || $register_arrival - $mean - [bus_target $gate] >= -10.0} continue
+      delay_clock_pin $gate "bus_gate_delay_$bus_delayed"
+      incr bus_delayed
+      incr moved
+    }
+    if {$moved == 0} break
+    estimate_parasitics -placement
+  }
+  set mean [mean_clock_arrival clk slow]
+  foreach gate $bus_gates {
+    lassign [gate_arrivals $gate] gate_arrival register_arrival
+    puts [format "bus gate %s: gate %+.1f, registers %+.1f ps from the mean %.1f ps, target %+.1f" [$gate getName] \
+      [expr {$gate_arrival - $mean}] [expr {$register_arrival - $mean}] $mean [bus_target $gate]]
+  }
+  puts "clock tree: $bus_raised bus gate moves up the tree, $bus_delayed delay buffers ahead of bus gates"
+}
+
 set gates [get_cells -filter "ref_name =~ ICG*" *]
 set enables [get_pins -of_objects $gates -filter "name == ENA"]
 set port_gates {}
 foreach path [find_timing_paths -from [get_ports {s_axis_* m_axis_tready credit_in_*}] -to $enables \
   -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  lappend port_gates [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+  set gate [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+  # lean bus: the bus gates keep the arrivals set above
+  if {$gate in $bus_gates} continue
+  lappend port_gates $gate
 }
 
 set window [expr {0.05 * [sta::time_sta_ui [[sta::find_clock clk] period]]}]
