@@ -383,9 +383,10 @@ if {$bus_lean} {
   puts "clock tree: $bus_leaves BUFx4 leaves under [llength $bus_gates] bus gates, $removed_cells branch buffers and dummy loads removed"
 
   # Stage one is clocked 25 ps before the mean arrival, so that its bare
-  # input paths keep hold at the fast corner without delay cells, and stage
-  # two 10 ps before it, so that the crossing launched from stage one keeps
-  # its hold too. A gate whose registers are more than 10 ps late moves one
+  # input paths need fewer hold cells, and stage two 10 ps before it, so
+  # that the crossing launched from stage one keeps its hold. At the fast
+  # corner the 5% derates take about 20 ps of that offset, so many inputs
+  # still get a delay cell. A gate whose registers are more than 10 ps late moves one
   # level up the tree, and then a gate more than 10 ps early gets a BUFx2
   # ahead of it, measured again after each round.
   proc bus_target {gate} {
