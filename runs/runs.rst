@@ -281,6 +281,28 @@ corners after its repair, from estimated wires. Cells are without taps.
      - 61,312 after global route
      -
      - `Run 21 <run21.rst>`_
+   * - 22
+     - f6cd828
+     - ``make signoff`` from a clean checkout of ``58330d5``, 3 hours 8 minutes; 28 sign-off checks passing, IR failing (VDD 2.725%), own checks passing but the partial-load budget
+     - -0.4 after global route; +10.5 signed
+     -
+     - 10.0 after global route; +6.4 signed at FF
+     - none
+     - 0 after seven iterations (15,089, 1,358, 846, 6, 2, 2, 0), 1 hour 20 minutes on 14 threads
+     - 61,326 at the end
+     - 8,486 at the end
+     - `Run 22 <run22.rst>`_
+   * - 23
+     - f6cd828
+     - lean through bus (``BUS_LEAN=1``, variant ``bus``) to global route, beside run 22
+     - +11.3 after global route
+     -
+     - 9.7 after global route
+     - none
+     -
+     - 58,629 after global route
+     - 8,260 after global route
+     - `Lean through bus <bus_lean.rst>`_
 
 Runs 10 and 11 start from run 9's routed database, and run 17 from run 15's. Their slack is the
 sign-off command's or the flow's with extracted parasitics, as noted, as is run 18's signed figure.

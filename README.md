@@ -12,81 +12,77 @@ their budgets in `doc/power.rst`.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of run 20 (`scripts/save_image.tcl` on its
-final database of variant `j`, supply straps and pins left out; `doc/layout_large.png` is a
+The picture shows the routed block of run 22 (`scripts/save_image.tcl` on its
+final database, supply straps and pins left out; `doc/layout_large.png` is a
 larger copy): the eight node banks in two facing columns, the class map,
 payload buffer and result queue in the west zone, and the through-bus pins
 along the north and south edges.
 
-**Status.** The block is not signed off: static IR drop on VDD misses its
-limit, and partial-load power with the through bus toggling misses its
-budget. Every timing, clock, slew, routing, DRC and LVS target is met on
-run 20. The RTL was frozen at commit `2acdcdb`, and the outline with it: a
-die of 174.96 by 135.81 um (23,761 um2) around a core of 170.64 by 131.49 um
-(22,437 um2). Later RTL changes need a reason from a report, a review or a
-failing test. Since the freeze, the visited filter clears its slices from a
-register (`9769514`, for run 11's worst setup path), assertions were added,
-which change no logic, and, for partial-load power, the filter slices are
-clocked on checks alone and the ingress copies a waiting descriptor once
-(`f6cd828`).
+**Status.** The block is not signed off. Run 22, one `make signoff` from a
+clean checkout of commit `58330d5`, passed every sign-off check but one:
+static IR drop on VDD, 2.725% against 2.4%. Partial-load power with the
+through bus toggling misses its budget in the project's own power check.
+Every timing, clock, slew, routing, DRC, LVS, equivalence, coverage, mutant
+and bench target is met on run 22. The RTL was frozen at commit `2acdcdb`,
+and the outline with it: a die of 174.96 by 135.81 um (23,761 um2) around a
+core of 170.64 by 131.49 um (22,437 um2). Later RTL changes need a reason
+from a report, a review or a failing test. Since the freeze, the visited
+filter clears its slices from a register (`9769514`, for run 11's worst
+setup path), assertions were added, which change no logic, and, for
+partial-load power, the filter slices are clocked on checks alone and the
+ingress copies a waiting descriptor once (`f6cd828`).
 
-Run 20 (`runs/run20.rst`) is the latest, on the RTL of `f6cd828`: synthesis
-to GDS and hand-off views on an empty build folder, with the clock-tree and
-global-route steps that now make the fixes the timing ECO used to make after
-routing (long clock leaves split, early port registers delayed, a 20% slew
-margin, clock pins that global route reads slow buffered, and hold repaired
-against the committed constraints after global route). Detailed routing
-reached zero markers in 1 hour 53 minutes on 14 threads, and the
-threshold-voltage ECO then found nothing to swap. Its sign-off ended with 24
-checks passing and IR failing; slack, clocks and electrical failed only on
-stale rows of `signoff/pending`, and a second run of those checks with the
-rows removed passes them (`build/signoff_j_pending`, recorded in
-`runs/run20.rst`). Open, with their figures in `signoff/pending`: VDD drop
-2.71% against 2.4%, at the 72 clock buffers that the tree put on one
-through-bus group's early registers, and partial-load power.
+Run 22 (`runs/run22.rst`) took 3 hours 8 minutes from an empty build folder:
+10 minutes to placement, 12 in the clock tree, 16 in global route and its
+steps, 1 hour 20 minutes in detailed routing on 14 threads (zero markers
+after seven iterations), 13 in the ECOs and finish, 3 in the views, then 21
+in the sign-off command and 53 in the own checks beside it. Its VDD drop
+lies in three rows above node bank 3 that begin at the class map's east
+halo and are fed over 7.8 um of M1 and M2 rail from the nearest M5 strap.
+The grid now adds an M5 pair over those rows and M6 straps every 5.4 um
+(`flow/pdn.tcl`, after run 22). Drawn on a copy of run 22's database they
+read 1.79% on VDD, an estimate that no routed run has confirmed, so the
+drop stays open in `signoff/pending`.
 
-Run 21 (`runs/run21.rst`) is the first whole `make signoff` from a clean
-checkout (commit `8758b17`), with one delay buffer ahead of the early
-stage-two gate in place of run 20's 72. Its detailed route reached zero
-markers in 1 hour 57 minutes on 14 threads, but the run was stopped in the
-finish, so it has no sign-off figure and the VDD drop is not measured with
-that change. The figures below are run 20's.
-
-Run 18 (`runs/run18.rst`) was the previous route, on RTL `9769514`, three
-hours of detailed routing and a sign-off with hold at FF, port skew, clock
-slew and slew open. Run 15 (`runs/run15.rst`) was the first clean route.
+Runs 20 and 21 (`runs/run20.rst`, `runs/run21.rst`) had the same drop at the
+same cell (2.71%), which run 20 put down to the clock buffers on one
+through-bus group; run 21 removed them and run 22 shows that they were not
+its cause. Run 18 (`runs/run18.rst`) was the route before, with hold at FF,
+port skew, clock slew and slew open, and run 15 (`runs/run15.rst`) the first
+clean route. The lean through-bus flow (`BUS_LEAN=1`, off by default) was
+taken to global route beside run 22 (`runs/bus_lean.rst`), for partial-load
+power.
 
 ## Targets and results
 
-The physical and timing figures come from run 20 (`runs/run20.rst`), the
-sign-off command on variant `j`, RTL of `f6cd828`, routed by the flow of
-`d0083ed`; its figures are also in `runs/signoff.csv`, and the project's own
-checks ran on the same database. Power is measured at TT with the routed
-parasitics of the same database (`doc/power.rst`). Every figure that
-includes the SRAMs rests on the typical-only memory views and is an
-estimate.
+The physical and timing figures come from run 22 (`runs/run22.rst`), the
+sign-off command on `make signoff` from a clean checkout of `58330d5`, RTL of
+`f6cd828`, and the project's own checks ran on the same database. Power is
+measured at TT with the routed parasitics of the same database
+(`doc/power.rst`). Every figure that includes the SRAMs rests on the
+typical-only memory views and is an estimate.
 
-| Target | Limit | Measured | Source (run 20 unless named) |
+| Target | Limit | Measured | Source (run 22 unless named) |
 |---|---|---|---|
-| core clock `clk` at SS | 1.0 ns | setup +11.4 ps at SS, +219.9 ps at TT, +265.5 ps at FF (run 18: +6.4 ps) | `signoff` slack |
-| setup and hold at SS, TT and FF, both modes | met with extracted parasitics | met: hold +11.5 ps SS, +9.5 ps TT, +4.5 ps FF (run 18: -3.5 ps at FF) | `signoff` slack |
+| core clock `clk` at SS | 1.0 ns | setup +10.5 ps at SS, +216.1 ps at TT, +263.0 ps at FF (run 20: +11.4 ps) | `signoff` slack |
+| setup and hold at SS, TT and FF, both modes | met with extracted parasitics | met: hold +18.4 ps SS, +11.2 ps TT, +6.4 ps FF (run 20: +4.5 ps at FF) | `signoff` slack |
 | throughput, 16 active nodes per step | at most 7.0 cycles per byte | 6.04 | bench `+test=workload` (`FIGURE cycles_per_byte`) |
 | throughput, loop-heavy graph | at most 7.0 cycles per byte | 6.42 | bench `+test=loops` |
-| cells | about 48,000 planned, 96,000 at most | 52,379 synthesized, 61,476 at the end | `signoff` size, `scripts/check_gating.tcl` |
-| utilization | 52% starting | 51.8% at placement (run 18, same floorplan); 8,497 um2 of cells and 3,975 um2 of macros at the end | `runs/signoff.csv` |
+| cells | about 48,000 planned, 96,000 at most | 52,379 synthesized, 61,326 at the end | `signoff` size, `scripts/check_gating.tcl` |
+| utilization | 52% starting | 51.8% at placement (run 18, same floorplan); 8,486 um2 of cells and 3,975 um2 of macros at the end | `signoff` size, `runs/signoff.csv` (run 18) |
 | flops behind clock gates | at least 92% | 98.6% (7,889 of 8,000) | `scripts/check_gating.tcl` |
-| SLVT cells | at most 28% | 1.5% (908 of 61,476) | `scripts/check_gating.tcl` |
-| routing | no violation, signals on M1 to M7 | no marker, signals on M2 to M7; detailed routing took 1 hour 53 minutes on 14 threads (run 18: 3 hours on 12) | `signoff` routing |
+| SLVT cells | at most 28% | 1.6% (959 of 61,326) | `scripts/check_gating.tcl` |
+| routing | no violation, signals on M1 to M7 | no marker, signals on M2 to M7; detailed routing took 1 hour 20 minutes on 14 threads (run 20: 1 hour 53 minutes, run 18: 3 hours on 12) | `signoff` routing |
 | DRC and LVS | no marker beyond the stock blocks' rules, no short | none beyond them (51 of 252 windows), no short | `signoff` drc, lvs |
 | line and branch coverage | at least 90% | 99.2% and 98.3% (RTL of `f6cd828`, run on its commit) | `signoff` coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `signoff` mutants |
-| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 37.9 ps at SS, 31.8 ps at TT, 28.1 ps at FF, none of 1,350 over (run 18: 54.8 ps) | `signoff` clocks, `scripts/check_port_skew.tcl` |
-| slew | 320 ps | none over, worst 281.7 ps at SS (run 18: 5 pins, 375 ps); clock slew 33.9 ps at TT against 60 ps (run 18: 104.0 ps at 11 pins) | `signoff` electrical, clocks |
+| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 37.0 ps at SS, 27.2 ps at TT, 23.7 ps at FF, none of 1,350 over (run 18: 54.8 ps) | `signoff` clocks, `scripts/check_port_skew.tcl` |
+| slew | 320 ps | none over, worst 289.9 ps at SS (run 18: 5 pins, 375 ps); clock slew 36.8 ps at TT against 60 ps (run 18: 104.0 ps at 11 pins) | `signoff` electrical, clocks |
 | scan shift through every chain | every bit intact | 16 chains, 8,000 flops, pass | `scripts/check_scan_shift.sh` |
 | no unknown control output after reset | none | pass on the RTL and on the final netlist | `scripts/check_four_state.sh` |
-| idle standard-cell power | at most 15% of full load | 12.7% of 21.49 mW (run 18: 12.6%) | `scripts/power_runs.sh` |
-| partial-load standard-cell power, bus toggling | at most 45% of full load | 71.7% (21.5% with the bus quiet; run 18, RTL `9769514`: 73.7% and 22.9%) | `scripts/power_runs.sh` (open) |
-| static IR drop per rail | at most 2.4% at 1.25 times full load | 2.71% (19.0 mV) on VDD, 2.10% on VSS (run 18: 2.20% and 1.99%) | `signoff` ir (open) |
+| idle standard-cell power | at most 15% of full load | 12.7% of 21.45 mW (run 18: 12.6%) | `scripts/power_runs.sh` |
+| partial-load standard-cell power, bus toggling | at most 45% of full load | 71.7% (21.4% with the bus quiet; run 18, RTL `9769514`: 73.7% and 22.9%) | `scripts/power_runs.sh` (open) |
+| static IR drop per rail | at most 2.4% at 1.25 times full load | 2.725% (19.1 mV) on VDD, 2.075% on VSS (run 18: 2.20% and 1.99%); 1.79% estimated with the new grid (`runs/run22.rst`) | `signoff` ir (open) |
 
 ## Known weaknesses
 
@@ -140,12 +136,12 @@ in the flow and sign-off runs, and are not fixed yet.
   markers (3,801 of them M2 end-of-line keep-out) in 46 to 55 minutes on 12
   threads: 14% fewer than run 15's, not most of them. Its second iteration
   took 80 minutes, as long as run 15's, and the whole route 3 hours.
-- On run 20 the clock tree's early-port step gave each of the 72 early
-  stage-two registers of one through-bus group a BUFx2 of its own, and the
-  VDD drop of 2.71% (against 2.4%) sits among those buffers, 35 to 50 um
-  from the nearest VDD bump landing. The step now puts one buffer ahead of
-  such a group's clock gate (run 21), but no run has yet measured the drop
-  with it.
+- The VDD drop sits where rows begin at a macro's halo and the core's M5
+  straps, cut by that halo and by the macro beside it, stand several
+  micrometres away: on run 22, three rows above node bank 3 fed over 7.8 um
+  of M1 and M2 rail. `flow/pdn.tcl` now adds one M5 pair there by the class
+  map's position alone; other such corners of a changed floorplan would need
+  the same.
 - The clock tree's leaf split groups a leaf's far registers by distance
   alone, so on run 20 two of its buffers took registers on opposite sides of
   their driver; `flow/grt_clock.tcl` mends such pins after global route
@@ -173,21 +169,17 @@ in the flow and sign-off runs, and are not fixed yet.
   first marker-driven row would have taken about an hour (`runs/run19.rst`),
   so the ECO is off by default (`TIMING_ECO=0`) and its fixes are made before
   the route.
-- The VDD drop moves with the placement and the clock cells, not only with
-  the grid: 2.26% on run 15, 2.20% on run 18 and 2.71% on run 20 with the
+- The VDD drop moves with the placement, not only with the grid: 2.26% on
+  run 15, 2.20% on run 18 and 2.71% to 2.725% on runs 20 and 22 with the
   same M8 and M9 mesh.
 - The Liberty views carry no OCV derate, and the hand-off SDCs source the
   sign-off command's Tcl library for the mean clock arrival
   (`doc/integration.rst`). On run 15 the views give the through bus 4.7 ps of
   hold margin at FF where sign-off, with its 5% derate, reads -26.5 ps.
-- `make signoff` from a clean checkout takes about four hours on this
-  machine by run 20's stage times: 5 minutes in synthesis, 1.4 in the
-  floorplan, about 10 in placement, 23 in the clock tree, 22 in global route
-  and 5 in its clock and hold steps, 1 hour 55 minutes in detailed routing on
-  14 threads, 21 in the ECO and finish, 7 in the hand-off views and 31 in the
-  sign-off command, with the power runs beside it. Run 20's stages ran as
-  separate commands, not as one `make signoff`, and no clean-checkout run
-  has been made on this flow.
+- `make signoff` from a clean checkout took 3 hours 8 minutes on run 22,
+  and the router did not repeat exactly at its pinned thread count: its
+  first iteration left 15,089 markers where run 21's left 15,108 from the
+  same global route.
 
 ## Building
 
