@@ -216,7 +216,9 @@ rail. Run 20 read 2.71% at the same cell, run 18 2.20% (15.4 mV) with the same
 grid, and run 11 2.38% at the through bus's first stage along the north edge.
 The grid now adds an M5 pair over those rows and M6 straps every 5.4 um; on a
 copy of run 22's database with those straps drawn and the signal wires
-ignored, the drop reads 1.79% (12.55 mV) on VDD and 12.3 mV on VSS, an
-estimate until a routed run measures it (``runs/run22.rst``). Sign-off's
+ignored, the drop reads 1.79% (12.55 mV) on VDD and 12.3 mV on VSS
+(``runs/run22.rst``). Run 24 routed the flow with that grid and read 1.77%
+(12.4 mV) on VDD and 1.72% (12.1 mV) on VSS, worst in the north band at
+(50.7, 128.3 um) (``runs/run24.rst``); its power runs were not made. Sign-off's
 power check gives 27.2 mW for run 22's full-load workload, standard cells and
 SRAMs together.

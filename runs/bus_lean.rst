@@ -142,3 +142,26 @@ The crossings were not held to particular layers: the router keeps them on
 its own choice, and the worst crossing slew (246.9 ps) is within the limit.
 Nothing was routed in detail, extracted or signed off, and no power run was
 made.
+
+With the finer grid
+-------------------
+
+Run 25 repeated the variant on the grid of ``cb3e560`` (M6 straps every
+5.4 um and the extra M5 pair of ``runs/run22.rst``), as ``make grt
+BUS_LEAN=1 VARIANT=combo`` beside run 24, the same grid on the base flow.
+Its global route had no overflow (653,170 um), but setup read -67.1 ps at
+the slow corner after ``flow/grt_hold.tcl`` (hold +9.81 ps), where run 24
+read +7.88 ps. The worst path is the engine's, not the bus's:
+
+.. code-block:: none
+
+   u_worklist.scan_context$_SDFFE_PN0P_/QN to u_worklist.candidate_row[19]$_DFF_P_/D
+     113.5  827.5 v wire15347/Y (BUFx16f_ASAP7_75t_L)
+     -67.1   slack (VIOLATED)
+
+``flow/grt_clock.tcl`` also had to buffer 155 registers (14 buffers), against
+9 in run 24. Holding the 1,154 bus registers at the core edges during
+global placement moves the worklist's candidate logic, and on this grid its
+scan path came out with a 113 ps repeated wire. The variant is not yet fit
+for a full run: the engine's placement has to be held to its base shape, or
+the bus registers set after global placement rather than before it.

@@ -303,6 +303,28 @@ corners after its repair, from estimated wires. Cells are without taps.
      - 58,629 after global route
      - 8,260 after global route
      - `Lean through bus <bus_lean.rst>`_
+   * - 24
+     - f6cd828
+     - the grid of ``cb3e560`` (M6 every 5.4 um, one more M5 pair above node bank 3) on the base flow, to detailed route and the VDD drop
+     - +7.9 after global route; +10.5 signed
+     -
+     - 9.6 after global route; +5.6 signed at FF
+     - none
+     - 0 after six iterations (15,369, 1,547, 750, 18, 1, 0), 1 hour 5 minutes on 14 threads; VDD drop 1.77%
+     -
+     -
+     - `Run 24 <run24.rst>`_
+   * - 25
+     - f6cd828
+     - the lean through bus on the grid of ``cb3e560`` (variant ``combo``), to global route
+     - -67.1 after global route
+     -
+     - 9.8 after global route
+     - none
+     -
+     -
+     -
+     - `Lean through bus <bus_lean.rst>`_
 
 Runs 10 and 11 start from run 9's routed database, and run 17 from run 15's. Their slack is the
 sign-off command's or the flow's with extracted parasitics, as noted, as is run 18's signed figure.

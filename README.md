@@ -37,12 +37,15 @@ Run 22 (`runs/run22.rst`) took 3 hours 8 minutes from an empty build folder:
 steps, 1 hour 20 minutes in detailed routing on 14 threads (zero markers
 after seven iterations), 13 in the ECOs and finish, 3 in the views, then 21
 in the sign-off command and 53 in the own checks beside it. Its VDD drop
-lies in three rows above node bank 3 that begin at the class map's east
+lay in three rows above node bank 3 that begin at the class map's east
 halo and are fed over 7.8 um of M1 and M2 rail from the nearest M5 strap.
 The grid now adds an M5 pair over those rows and M6 straps every 5.4 um
-(`flow/pdn.tcl`, after run 22). Drawn on a copy of run 22's database they
-read 1.79% on VDD, an estimate that no routed run has confirmed, so the
-drop stays open in `signoff/pending`.
+(`flow/pdn.tcl`). Run 24 (`runs/run24.rst`) routed the base flow with that
+grid to zero markers and read 1.77% on VDD and 1.72% on VSS, with setup,
+hold, clocks, slew, routing and LVS passing in the sign-off command, so the
+drop row is gone from `signoff/pending`. Run 24 was not a `make signoff`
+from a clean checkout, and its DRC, power, views and own checks did not
+run, so the block is not signed off until such a run passes.
 
 Runs 20 and 21 (`runs/run20.rst`, `runs/run21.rst`) had the same drop at the
 same cell (2.71%), which run 20 put down to the clock buffers on one
@@ -82,7 +85,7 @@ typical-only memory views and is an estimate.
 | no unknown control output after reset | none | pass on the RTL and on the final netlist | `scripts/check_four_state.sh` |
 | idle standard-cell power | at most 15% of full load | 12.7% of 21.45 mW (run 18: 12.6%) | `scripts/power_runs.sh` |
 | partial-load standard-cell power, bus toggling | at most 45% of full load | 71.7% (21.4% with the bus quiet; run 18, RTL `9769514`: 73.7% and 22.9%) | `scripts/power_runs.sh` (open) |
-| static IR drop per rail | at most 2.4% at 1.25 times full load | 2.725% (19.1 mV) on VDD, 2.075% on VSS (run 18: 2.20% and 1.99%); 1.79% estimated with the new grid (`runs/run22.rst`) | `signoff` ir (open) |
+| static IR drop per rail | at most 2.4% at 1.25 times full load | run 22: 2.725% (19.1 mV) on VDD, 2.075% on VSS; run 24, with the finer grid: 1.77% (12.4 mV) and 1.72% | `signoff` ir (run 24: `runs/run24.rst`) |
 
 ## Known weaknesses
 
@@ -136,10 +139,10 @@ in the flow and sign-off runs, and are not fixed yet.
   markers (3,801 of them M2 end-of-line keep-out) in 46 to 55 minutes on 12
   threads: 14% fewer than run 15's, not most of them. Its second iteration
   took 80 minutes, as long as run 15's, and the whole route 3 hours.
-- The VDD drop sits where rows begin at a macro's halo and the core's M5
+- The VDD drop sat where rows begin at a macro's halo and the core's M5
   straps, cut by that halo and by the macro beside it, stand several
   micrometres away: on run 22, three rows above node bank 3 fed over 7.8 um
-  of M1 and M2 rail. `flow/pdn.tcl` now adds one M5 pair there by the class
+  of M1 and M2 rail. `flow/pdn.tcl` adds one M5 pair there by the class
   map's position alone; other such corners of a changed floorplan would need
   the same.
 - The clock tree's leaf split groups a leaf's far registers by distance
@@ -171,7 +174,9 @@ in the flow and sign-off runs, and are not fixed yet.
   the route.
 - The VDD drop moves with the placement, not only with the grid: 2.26% on
   run 15, 2.20% on run 18 and 2.71% to 2.725% on runs 20 and 22 with the
-  same M8 and M9 mesh.
+  same mesh. The finer grid also moves the placement, since global placement
+  reads the routing resources that its straps take: run 24's port skew came
+  to 40.5 ps at SS against run 22's 37.0.
 - The Liberty views carry no OCV derate, and the hand-off SDCs source the
   sign-off command's Tcl library for the mean clock arrival
   (`doc/integration.rst`). On run 15 the views give the through bus 4.7 ps of
