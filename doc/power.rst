@@ -2,8 +2,8 @@ Power
 =====
 
 This note gives each power figure of the block against its budget. The budget
-figures come from run 22 (``runs/run22.rst``, ``make signoff`` from a clean
-checkout, RTL of ``f6cd828``), the latest clean route, with run 18's beside them, and the
+figures come from run 26 (``runs/run26.rst``, ``make signoff`` from a clean
+checkout that gave SIGNOFF PASS, RTL of ``f6cd828``), with run 18's beside them, and the
 analysis by cell kind from run 11, the first whole sign-off run
 (``runs/eco_and_grid.rst``). Standard-cell power is
 measured by ``scripts/power_runs.sh``, which simulates the final netlist in
@@ -16,36 +16,36 @@ the typical-only memory views and is an estimate.
 Budgets
 -------
 
-Run 22 (on the RTL whose filter slices are clocked on checks alone) gives,
-by the same method on its own final netlist and parasitics (run 20, on the
-same RTL, read 21.49 mW, 12.7%, 71.7% and 21.5%):
+Run 26 (on the RTL whose filter slices are clocked on checks alone) gives,
+by the same method on its own final netlist and parasitics (run 22, on the
+same RTL and the grid before, read 21.45 mW, 12.7%, 71.7% and 21.4%):
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Standard-cell power, run 22 (mW)
-     - Share of full load, run 22
+     - Standard-cell power, run 26 (mW)
+     - Share of full load, run 26
      - Budget
      - Result
    * - full load (``+test=workload``)
-     - 21.45
+     - 21.66
      - 100%
      - reference
      -
    * - idle (``+test=idle``)
-     - 2.73
-     - 12.7%
+     - 2.80
+     - 12.9%
      - at most 15%
      - met
    * - partial load, bus toggling (``+test=partial``)
-     - 15.38
-     - 71.7%
+     - 15.58
+     - 71.9%
      - at most 45%
      - missed
    * - partial load, bus quiet (``+test=partial``)
-     - 4.59
-     - 21.4%
+     - 4.68
+     - 21.6%
      - reported only
      -
 
@@ -208,17 +208,12 @@ figure from ``power.macro_mw``. Its power check gives 27.08 mW for the
 full-load workload, standard cells and SRAMs together.
 
 The static drop at 1.25 times that power, fed at the bump landings on M9, is
-2.725% (19.1 mV) on VDD and 2.075% (14.5 mV) on VSS against 2.4% on run 22,
-so the VDD limit is missed. The worst point, ``place10931`` (71.1, 115.8 um),
-lies at the west end of three rows above node bank 3 that begin at the class
-map's east halo, where the nearest M5 VDD strap stands 7.8 um away along the
-rail. Run 20 read 2.71% at the same cell, run 18 2.20% (15.4 mV) with the same
-grid, and run 11 2.38% at the through bus's first stage along the north edge.
-The grid now adds an M5 pair over those rows and M6 straps every 5.4 um; on a
-copy of run 22's database with those straps drawn and the signal wires
-ignored, the drop reads 1.79% (12.55 mV) on VDD and 12.3 mV on VSS
-(``runs/run22.rst``). Run 24 routed the flow with that grid and read 1.77%
-(12.4 mV) on VDD and 1.72% (12.1 mV) on VSS, worst in the north band at
-(50.7, 128.3 um) (``runs/run24.rst``); its power runs were not made. Sign-off's
-power check gives 27.2 mW for run 22's full-load workload, standard cells and
-SRAMs together.
+1.72% (12.1 mV) on VDD and 1.71% (12.0 mV) on VSS against 2.4% on run 26,
+worst at the north band's first stage at (50.7, 128.3 um) on VDD. The grid
+of run 26 adds an M5 pair over the rows east of the class map and M6 straps
+every 5.4 um. Before it, run 22 read 2.725% (19.1 mV) on VDD at the west end
+of three rows above node bank 3 that begin at the class map's east halo,
+where the nearest M5 VDD strap stood 7.8 um away along the rail
+(``runs/run22.rst``), run 18 2.20% and run 11 2.38%. Sign-off's power check
+gives 27.4 mW for run 26's full-load workload, standard cells and SRAMs
+together (an estimate, since the SRAM part rests on the typical-only views).

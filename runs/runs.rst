@@ -325,6 +325,17 @@ corners after its repair, from estimated wires. Cells are without taps.
      -
      -
      - `Lean through bus <bus_lean.rst>`_
+   * - 26
+     - f6cd828
+     - ``make signoff`` from a clean checkout of ``7c1a36d``, 3 hours 5 minutes; SIGNOFF PASS (29 checks), own checks passing but the partial-load budget (71.9%)
+     - -8.2 after global route; +5.3 signed
+     -
+     - 9.7 after global route; +6.1 signed at FF
+     - none
+     - 0 after seven iterations (15,467, 1,515, 696, 14, 1, 1, 0), 1 hour 28 minutes on 14 threads beside another run; VDD drop 1.72%
+     - 61,634 at the end
+     - 8,511 at the end
+     - `Run 26 <run26.rst>`_
 
 Runs 10 and 11 start from run 9's routed database, and run 17 from run 15's. Their slack is the
 sign-off command's or the flow's with extracted parasitics, as noted, as is run 18's signed figure.

@@ -12,80 +12,75 @@ their budgets in `doc/power.rst`.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of run 22 (`scripts/save_image.tcl` on its
+The picture shows the routed block of run 26 (`scripts/save_image.tcl` on its
 final database, supply straps and pins left out; `doc/layout_large.png` is a
 larger copy): the eight node banks in two facing columns, the class map,
 payload buffer and result queue in the west zone, and the through-bus pins
 along the north and south edges.
 
-**Status.** The block is not signed off. Run 22, one `make signoff` from a
-clean checkout of commit `58330d5`, passed every sign-off check but one:
-static IR drop on VDD, 2.725% against 2.4%. Partial-load power with the
-through bus toggling misses its budget in the project's own power check.
-Every timing, clock, slew, routing, DRC, LVS, equivalence, coverage, mutant
-and bench target is met on run 22. The RTL was frozen at commit `2acdcdb`,
-and the outline with it: a die of 174.96 by 135.81 um (23,761 um2) around a
-core of 170.64 by 131.49 um (22,437 um2). Later RTL changes need a reason
-from a report, a review or a failing test. Since the freeze, the visited
-filter clears its slices from a register (`9769514`, for run 11's worst
-setup path), assertions were added, which change no logic, and, for
-partial-load power, the filter slices are clocked on checks alone and the
-ingress copies a waiting descriptor once (`f6cd828`).
+**Status.** Run 26, one `make signoff` from a clean checkout of commit
+`7c1a36d`, gave SIGNOFF PASS at `yadkin_nfa` (29 checks passed), and the
+project's own checks passed except the partial-load power budget: with the
+through bus toggling, partial load draws 71.9% of full load's standard-cell
+power against 45%. That budget is the one open item (`signoff/pending`).
+The RTL was frozen at commit `2acdcdb`, and the outline with it: a die of
+174.96 by 135.81 um (23,761 um2) around a core of 170.64 by 131.49 um
+(22,437 um2). Later RTL changes need a reason from a report, a review or a
+failing test. Since the freeze, the visited filter clears its slices from a
+register (`9769514`, for run 11's worst setup path), assertions were added,
+which change no logic, and, for partial-load power, the filter slices are
+clocked on checks alone and the ingress copies a waiting descriptor once
+(`f6cd828`).
 
-Run 22 (`runs/run22.rst`) took 3 hours 8 minutes from an empty build folder:
-10 minutes to placement, 12 in the clock tree, 16 in global route and its
-steps, 1 hour 20 minutes in detailed routing on 14 threads (zero markers
-after seven iterations), 13 in the ECOs and finish, 3 in the views, then 21
-in the sign-off command and 53 in the own checks beside it. Its VDD drop
-lay in three rows above node bank 3 that begin at the class map's east
-halo and are fed over 7.8 um of M1 and M2 rail from the nearest M5 strap.
-The grid now adds an M5 pair over those rows and M6 straps every 5.4 um
-(`flow/pdn.tcl`). Run 24 (`runs/run24.rst`) routed the base flow with that
-grid to zero markers and read 1.77% on VDD and 1.72% on VSS, with setup,
-hold, clocks, slew, routing and LVS passing in the sign-off command, so the
-drop row is gone from `signoff/pending`. Run 24 was not a `make signoff`
-from a clean checkout, and its DRC, power, views and own checks did not
-run, so the block is not signed off until such a run passes.
+Run 26 (`runs/run26.rst`) took 3 hours 5 minutes from an empty build
+folder: 8 minutes to placement, 11 in the clock tree, 12 in global route and
+its steps, 1 hour 28 minutes in detailed routing on 14 threads beside
+another flow run (zero markers after seven iterations), 15 in the ECOs and
+finish, 4 in the views, then 19 in the sign-off command and 47 in the own
+checks beside it. It is the first whole run with the grid of `cb3e560`,
+which adds an M5 pair over the rows east of the class map and M6 straps
+every 5.4 um: the VDD drop went from 2.725% on run 22 (`runs/run22.rst`) to
+1.72%.
 
-Runs 20 and 21 (`runs/run20.rst`, `runs/run21.rst`) had the same drop at the
-same cell (2.71%), which run 20 put down to the clock buffers on one
-through-bus group; run 21 removed them and run 22 shows that they were not
-its cause. Run 18 (`runs/run18.rst`) was the route before, with hold at FF,
-port skew, clock slew and slew open, and run 15 (`runs/run15.rst`) the first
-clean route. The lean through-bus flow (`BUS_LEAN=1`, off by default) was
-taken to global route beside run 22 (`runs/bus_lean.rst`), for partial-load
-power.
+Run 22 was the run before, with every check but the VDD drop passing, and
+run 24 (`runs/run24.rst`) the first route with the finer grid. Runs 20 and
+21 (`runs/run20.rst`, `runs/run21.rst`) had the same drop at the same cell
+(2.71%) as run 22. Run 18 (`runs/run18.rst`) was the route before, with
+hold at FF, port skew, clock slew and slew open, and run 15
+(`runs/run15.rst`) the first clean route. The lean through-bus flow
+(`BUS_LEAN=1`, off by default) was taken to global route beside run 22
+(`runs/bus_lean.rst`), for partial-load power.
 
 ## Targets and results
 
-The physical and timing figures come from run 22 (`runs/run22.rst`), the
-sign-off command on `make signoff` from a clean checkout of `58330d5`, RTL of
+The physical and timing figures come from run 26 (`runs/run26.rst`), the
+sign-off command on `make signoff` from a clean checkout of `7c1a36d`, RTL of
 `f6cd828`, and the project's own checks ran on the same database. Power is
 measured at TT with the routed parasitics of the same database
 (`doc/power.rst`). Every figure that includes the SRAMs rests on the
 typical-only memory views and is an estimate.
 
-| Target | Limit | Measured | Source (run 22 unless named) |
+| Target | Limit | Measured | Source (run 26 unless named) |
 |---|---|---|---|
-| core clock `clk` at SS | 1.0 ns | setup +10.5 ps at SS, +216.1 ps at TT, +263.0 ps at FF (run 20: +11.4 ps) | `signoff` slack |
-| setup and hold at SS, TT and FF, both modes | met with extracted parasitics | met: hold +18.4 ps SS, +11.2 ps TT, +6.4 ps FF (run 20: +4.5 ps at FF) | `signoff` slack |
+| core clock `clk` at SS | 1.0 ns | setup +5.3 ps at SS, +212.7 ps at TT, +260.2 ps at FF (run 22: +10.5 ps) | `signoff` slack |
+| setup and hold at SS, TT and FF, both modes | met with extracted parasitics | met: hold +19.3 ps SS, +13.9 ps TT, +6.1 ps FF (run 22: +6.4 ps at FF) | `signoff` slack |
 | throughput, 16 active nodes per step | at most 7.0 cycles per byte | 6.04 | bench `+test=workload` (`FIGURE cycles_per_byte`) |
 | throughput, loop-heavy graph | at most 7.0 cycles per byte | 6.42 | bench `+test=loops` |
-| cells | about 48,000 planned, 96,000 at most | 52,379 synthesized, 61,326 at the end | `signoff` size, `scripts/check_gating.tcl` |
-| utilization | 52% starting | 51.8% at placement (run 18, same floorplan); 8,486 um2 of cells and 3,975 um2 of macros at the end | `signoff` size, `runs/signoff.csv` (run 18) |
+| cells | about 48,000 planned, 96,000 at most | 52,379 synthesized, 61,634 at the end | `signoff` size, `scripts/check_gating.tcl` |
+| utilization | 52% starting | 51.8% at placement (run 18, same floorplan); 8,511 um2 of cells and 3,974 um2 of macros at the end | `signoff` size, `runs/signoff.csv` (run 18) |
 | flops behind clock gates | at least 92% | 98.6% (7,889 of 8,000) | `scripts/check_gating.tcl` |
-| SLVT cells | at most 28% | 1.6% (959 of 61,326) | `scripts/check_gating.tcl` |
-| routing | no violation, signals on M1 to M7 | no marker, signals on M2 to M7; detailed routing took 1 hour 20 minutes on 14 threads (run 20: 1 hour 53 minutes, run 18: 3 hours on 12) | `signoff` routing |
+| SLVT cells | at most 28% | 1.6% (995 of 61,634) | `scripts/check_gating.tcl` |
+| routing | no violation, signals on M1 to M7 | no marker, signals on M2 to M7; detailed routing took 1 hour 28 minutes on 14 threads beside another run (run 22: 1 hour 20 minutes, run 18: 3 hours on 12) | `signoff` routing |
 | DRC and LVS | no marker beyond the stock blocks' rules, no short | none beyond them (51 of 252 windows), no short | `signoff` drc, lvs |
 | line and branch coverage | at least 90% | 99.2% and 98.3% (RTL of `f6cd828`, run on its commit) | `signoff` coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `signoff` mutants |
-| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 37.0 ps at SS, 27.2 ps at TT, 23.7 ps at FF, none of 1,350 over (run 18: 54.8 ps) | `signoff` clocks, `scripts/check_port_skew.tcl` |
-| slew | 320 ps | none over, worst 289.9 ps at SS (run 18: 5 pins, 375 ps); clock slew 36.8 ps at TT against 60 ps (run 18: 104.0 ps at 11 pins) | `signoff` electrical, clocks |
+| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 43.3 ps at SS, 36.5 ps at TT, 34.9 ps at FF, none of 1,350 over (run 22: 37.0 ps, run 18: 54.8 ps) | `signoff` clocks, `scripts/check_port_skew.tcl` |
+| slew | 320 ps | none over, worst 270.7 ps at SS (run 18: 5 pins, 375 ps); clock slew 32.7 ps at TT against 60 ps (run 18: 104.0 ps at 11 pins) | `signoff` electrical, clocks |
 | scan shift through every chain | every bit intact | 16 chains, 8,000 flops, pass | `scripts/check_scan_shift.sh` |
 | no unknown control output after reset | none | pass on the RTL and on the final netlist | `scripts/check_four_state.sh` |
-| idle standard-cell power | at most 15% of full load | 12.7% of 21.45 mW (run 18: 12.6%) | `scripts/power_runs.sh` |
-| partial-load standard-cell power, bus toggling | at most 45% of full load | 71.7% (21.4% with the bus quiet; run 18, RTL `9769514`: 73.7% and 22.9%) | `scripts/power_runs.sh` (open) |
-| static IR drop per rail | at most 2.4% at 1.25 times full load | run 22: 2.725% (19.1 mV) on VDD, 2.075% on VSS; run 24, with the finer grid: 1.77% (12.4 mV) and 1.72% | `signoff` ir (run 24: `runs/run24.rst`) |
+| idle standard-cell power | at most 15% of full load | 12.9% of 21.66 mW (run 22: 12.7%) | `scripts/power_runs.sh` |
+| partial-load standard-cell power, bus toggling | at most 45% of full load | 71.9% (21.6% with the bus quiet; run 22: 71.7% and 21.4%) | `scripts/power_runs.sh` (open) |
+| static IR drop per rail | at most 2.4% at 1.25 times full load | 1.72% (12.1 mV) on VDD, 1.71% (12.0 mV) on VSS (run 22, before the finer grid: 2.725% and 2.075%) | `signoff` ir |
 
 ## Known weaknesses
 
@@ -175,16 +170,20 @@ in the flow and sign-off runs, and are not fixed yet.
 - The VDD drop moves with the placement, not only with the grid: 2.26% on
   run 15, 2.20% on run 18 and 2.71% to 2.725% on runs 20 and 22 with the
   same mesh. The finer grid also moves the placement, since global placement
-  reads the routing resources that its straps take: run 24's port skew came
-  to 40.5 ps at SS against run 22's 37.0.
+  reads the routing resources that its straps take: port skew came to
+  40.5 ps at SS on run 24 and 43.3 ps on run 26, against run 22's 37.0, and
+  setup at SS to +5.3 ps on run 26 against +10.5 ps.
 - The Liberty views carry no OCV derate, and the hand-off SDCs source the
   sign-off command's Tcl library for the mean clock arrival
   (`doc/integration.rst`). On run 15 the views give the through bus 4.7 ps of
   hold margin at FF where sign-off, with its 5% derate, reads -26.5 ps.
-- `make signoff` from a clean checkout took 3 hours 8 minutes on run 22,
-  and the router did not repeat exactly at its pinned thread count: its
-  first iteration left 15,089 markers where run 21's left 15,108 from the
-  same global route.
+- `make signoff` from a clean checkout took 3 hours 8 minutes on run 22 and
+  3 hours 5 minutes on run 26, and the router did not repeat exactly at its
+  pinned thread count: its first iteration left 15,089 markers where run
+  21's left 15,108 from the same global route.
+- Run 26's global route ended 8.2 ps short of setup after its hold step, and
+  the threshold-voltage ECO on the routed database closed it with 194 swaps
+  (+5.3 ps signed).
 
 ## Building
 
