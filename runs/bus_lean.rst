@@ -165,3 +165,31 @@ global placement moves the worklist's candidate logic, and on this grid its
 scan path came out with a 113 ps repeated wire. The variant is not yet fit
 for a full run: the engine's placement has to be held to its base shape, or
 the bus registers set after global placement rather than before it.
+
+Setup again after legalization
+------------------------------
+
+Run 25's slack was met when global route's own repair ended (+25.0 ps at its
+margin) and read -67.1 ps when ``flow/grt_hold.tcl`` started. In between,
+the flow legalized the repaired placement and ``flow/grt_clock.tcl`` added
+its clock buffers. The worst path's repeater ``wire15347`` (``BUFx16f``),
+added by global route's repair, stood at (87.3, 67.0 um), while its driver
+stood at (55.0, 42.7) and its 24 loads at x = 88 to 98 um and y = 28 to
+43 um, so the path took a 25 um detour. None of the path's clock cells was
+added by ``flow/grt_clock.tcl``.
+
+``flow/grt_hold.tcl`` now repairs setup again, before hold, when the layout
+misses it after those steps. On a copy of run 25's global-route database it
+found 162 endpoints, resized 101 cells and added 11 buffers:
+
+.. code-block:: none
+
+   worst slack min 9.81
+   worst slack max -67.06
+   [INFO RSZ-0094] Found 162 endpoints with setup violations.
+   worst slack max 21.18
+   worst slack min 10.01
+   grt_hold: finished, 13 cells from the hold repair, 0 delay cells
+
+Run 26 (``runs/run26.rst``), built before this step, ended global route at
+-8.2 ps, which the threshold-voltage ECO closed on the routed database.

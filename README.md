@@ -216,7 +216,8 @@ delayed by a buffer at their clock pin) and then repairs timing. Global
 route's repair works to a 20% slew margin (`flow/route_pre.tcl`). `make grt`
 then gives each register clock pin over 45 ps at the slow corner on
 global-route parasitics a buffer of its own (`flow/grt_clock.tcl`) and
-repairs hold against the committed constraints, read after those parasitics
+repairs setup again if the legalized layout misses it, then hold against
+the committed constraints, read after those parasitics
 so that the port budgets count from the register nearest the layout's mean
 arrival, with delay cells for the misses that repair leaves
 (`flow/grt_hold.tcl`); `make route` runs detailed routing from there.
