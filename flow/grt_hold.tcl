@@ -37,6 +37,20 @@ puts [format "grt_hold: worst register clock slew %.1f ps at %s" $worst $worst_p
 report_worst_slack -min
 report_worst_slack -max
 set before [llength [get_cells *]]
+
+# Global route's setup repair comes before its legalization, which may move
+# a large repeater well away from its loads: on the lean-bus placement of
+# run 25 a BUFx16f went 25 um from its loads and its path read -67.1 ps here.
+# A layout that misses setup now is repaired again before hold.
+if {[worst_slack -max] < 0.0} {
+  global_route -start_incremental
+  repair_timing_helper -setup
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+}
+
 global_route -start_incremental
 repair_timing_helper -hold
 detailed_placement
