@@ -280,10 +280,23 @@ module nfa_visited_filter
       end
     end
 
-    always_ff @(posedge result_clock) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        result_row[bank] <= queue_row[context_index][bank][queue_head[context_index][bank]];
+    // a row is read only with its valid bit, so each is clocked on its own check
+    for (genvar bank = 0; bank < BANKS; bank++) begin : gen_result
+      logic                 row_clock;
+      logic [ROW_WIDTH-1:0] checked_row;
+
+      nfa_clock_gate u_row_gate (
+        .clk       (clk),
+        .enable    (check[context_index][bank]),
+        .scan_en   (scan_en),
+        .gated_clk (row_clock)
+      );
+
+      always_ff @(posedge row_clock) begin
+        checked_row <= queue_row[context_index][bank][queue_head[context_index][bank]];
       end
+
+      assign result_row[bank] = checked_row;
     end
 
     assign new_valid[context_index] = valid_value;
