@@ -190,7 +190,7 @@ module nfa_visited_filter
 
       nfa_clock_gate u_state_gate (
         .clk       (clk),
-        .enable    (push_first | check[context_index][bank] | clear_pending[context_index] | ~rst_n),
+        .enable    (push_first | check[context_index][bank] | (clear_pending[context_index] & ~stale) | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (state_clock)
       );
