@@ -571,7 +571,7 @@ module nfa_step_control
 
     // scan position
     assign scan_update = open | segment_end | step_done | fast_forward | fetch_grant[context_index]
-                       | fetch_return[context_index] | class_grant[context_index] | (|inject_start);
+                       | fetch_return[context_index] | class_grant[context_index] | inject_start[context_index];
 
     nfa_clock_gate u_scan_gate (
       .clk       (clk),
