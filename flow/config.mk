@@ -83,6 +83,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Trunk sizing (TRUNK_SIZING=1): the delay buffers and gate leaves that the
+# tree builder makes of BUFx12 are sized to their loads after the clock-tree
+# steps (runs/clock_trunk.rst). It is off by default, since its first trial
+# read 26 ps less setup after global route than run 24.
+export TRUNK_SIZING ?= 0
 # Extracted parasitics read 24 to 26 ps worse setup than the flow's estimates
 # after global route (runs 9 and 11). Hold missed by 13 to 15 ps only at one
 # through-bus input, whose register is clocked late; the port registers are

@@ -758,6 +758,11 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
 }
 puts "clock tree: $delayed early port registers delayed"
+
+# trunk buffers sized to their loads (TRUNK_SIZING=1)
+if {$::env(TRUNK_SIZING)} {
+  source $::env(FLOW_DIR)/trunk_sizing.tcl
+}
 set mean [mean_clock_arrival clk slow]
 set latest 0.0
 foreach cell $port_cells {

@@ -325,6 +325,17 @@ corners after its repair, from estimated wires. Cells are without taps.
      -
      -
      - `Lean through bus <bus_lean.rst>`_
+   * - 26
+     - f6cd828
+     - run 24's placement with the trunk buffers sized to their loads (``TRUNK_SIZING=1``), to global route
+     - -18.6 after global route
+     -
+     - 10.0 after global route
+     - none
+     -
+     -
+     -
+     - `Clock trunk sizing <clock_trunk.rst>`_
 
 Runs 10 and 11 start from run 9's routed database, and run 17 from run 15's. Their slack is the
 sign-off command's or the flow's with extracted parasitics, as noted, as is run 18's signed figure.
