@@ -1,10 +1,13 @@
 set block [ord::get_db_block]
 
-# The through bus's ports take no port buffer, so that the neighbours drive
-# and load the bus's own registers. buffer_ports passes by a dont-touch net,
-# and flow/place.tcl frees these nets again after global placement.
+# The through bus's data ports take no port buffer, so that the neighbours
+# drive and load the bus's own registers. buffer_ports passes by a
+# dont-touch net, and flow/place.tcl frees these nets again after global
+# placement. The valid ports keep theirs: credit_in_valid feeds the stage
+# gates' enables, and sign-off wants a buffer between a port and logic
+# (run 28).
 foreach bterm [$block getBTerms] {
-  if {[string match "credit_*" [$bterm getName]]} {
+  if {[string match "credit_*_data*" [$bterm getName]]} {
     [$bterm getNet] setDoNotTouch 1
   }
 }

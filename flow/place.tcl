@@ -21,7 +21,7 @@ foreach bterm [$block getBTerms] {
 set bus_lean $::env(BUS_LEAN)
 if {$bus_lean} {
   foreach bterm [$block getBTerms] {
-    if {[string match "credit_*" [$bterm getName]]} {
+    if {[string match "credit_*_data*" [$bterm getName]]} {
       [$bterm getNet] setDoNotTouch 0
     }
   }
@@ -100,7 +100,7 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # buffer_ports leaves out inputs under case analysis (test_mode)
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK" || [$bterm getName] in {clk ring_clk}} continue
-  if {$bus_lean && [string match "credit_*" [$bterm getName]]} continue
+  if {$bus_lean && [string match "credit_*_data*" [$bterm getName]]} continue
   set net [$bterm getNet]
   set loads [$net getITerms]
   if {[llength $loads] == 0} continue
