@@ -194,6 +194,47 @@ its own edge, the crossing on M7 with the repeaters the slew limit needs),
 smaller hold cells at its inputs, and registers clocked earlier, which would
 need no hold cells there.
 
+Partial-load attempts
+---------------------
+
+Three attempts were made at the partial-load budget
+(``runs/power_attempts.rst``). Run 28 routed the lean through bus
+(``BUS_LEAN=1``) and the narrowed engine enables together and measured them
+with ``scripts/power_runs.sh``. The trunk sizing (``TRUNK_SIZING=1``) went to
+global route only, as run 29, so its figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Full load (mW)
+     - Partial, bus toggling
+     - Partial, bus quiet
+     - Idle
+   * - 26, signed off
+     - 21.66
+     - 71.9%
+     - 21.6%
+     - 12.9%
+   * - 28, lean bus and engine enables
+     - 19.46
+     - 68.4%
+     - 24.4%
+     - 14.9%
+   * - 29, as 28 with the trunk sized (estimate)
+     - 18.89
+     - 67.5%
+     - 22.2%
+     - 12.3%
+
+The lean bus saved 2.34 mW, the engine enables nothing measurable, and the
+trunk sizing about 0.57 mW in every window. The bus still draws 8.58 mW,
+44.1% of run 28's full load, in registers and crossing wires that toggle in
+every cycle, so the budget with the bus toggling is missed and stays in
+``signoff/pending``. Run 28 was not signed off (IR drop along the bus bands,
+one crossing's slew, one port buffer), so the budget figures of this note
+stay run 26's.
+
 SRAMs and IR drop
 -----------------
 

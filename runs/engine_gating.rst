@@ -121,7 +121,9 @@ clock gates against 373, 8,000 flops in both and no problem in the check pass.
 Not run
 -------
 
-No power run and no layout were made, so no figure above is power. The scan
+No power run and no layout were made for this record, so no figure above is
+power. Run 28 later carried this RTL through the flow with the lean bus and
+measured it (``runs/power_attempts.rst``). The scan
 shift check needs a placed database with its chains and was not run, nor were
 gate-level simulation, equivalence or timing. The new enables come from
 registers through a few gates, but the 16 added gates are new clock tree

@@ -347,6 +347,28 @@ corners after its repair, from estimated wires. Cells are without taps.
      -
      -
      - `Clock trunk sizing <clock_trunk.rst>`_
+   * - 28
+     - b6c3401
+     - lean through bus (``BUS_LEAN=1``) and the narrowed engine enables, variant ``power``, to ``make signoff``; SIGNOFF FAIL on IR (2.56%), a slew pin, a port buffer and the record; partial load 68.4%
+     - +9.8 after global route; +12.1 signed
+     -
+     - 8.5 after global route; +1.2 signed at FF
+     - none
+     - 0 after seven iterations (17,033, 1,705, 1,067, 30, 1, 1, 0), 1 hour 40 minutes on 14 threads beside run 26
+     - 59,851 at the end
+     - 8,372 at the end
+     - `Power attempts <power_attempts.rst>`_
+   * - 29
+     - b6c3401
+     - run 28's placement with the trunk sized (``TRUNK_SIZING=1``), to global route
+     - -30.2 before the setup repair of global route's hold step, +4.0 after
+     -
+     - 9.1 after global route
+     - none
+     -
+     -
+     -
+     - `Power attempts <power_attempts.rst>`_
 
 Runs 10 and 11 start from run 9's routed database, and run 17 from run 15's. Their slack is the
 sign-off command's or the flow's with extracted parasitics, as noted, as is run 18's signed figure.

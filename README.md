@@ -30,7 +30,15 @@ failing test. Since the freeze, the visited filter clears its slices from a
 register (`9769514`, for run 11's worst setup path), assertions were added,
 which change no logic, and, for partial-load power, the filter slices are
 clocked on checks alone and the ingress copies a waiting descriptor once
-(`f6cd828`).
+(`f6cd828`). After run 26, three more enables were narrowed for partial-load
+power (`71c8954`, `1e71fe4`, `b6c3401`, `runs/engine_gating.rst`): the filter
+result rows are clocked on their own bank's check, a step's clear no longer
+opens the state gate of a slice that is already stale, and each context's
+scan registers open on its own injection. Run 28 carried this RTL through
+the flow, where equivalence, gate simulation, bench, coverage and mutants
+passed, but it was built with the lean through bus and is not signed off
+(`runs/power_attempts.rst`). The figures below are run 26's, on the RTL of
+`f6cd828`, so main's RTL is newer than the signed-off run.
 
 Run 26 (`runs/run26.rst`) took 3 hours 5 minutes from an empty build
 folder: 8 minutes to placement, 11 in the clock tree, 12 in global route and
@@ -79,7 +87,7 @@ typical-only memory views and is an estimate.
 | scan shift through every chain | every bit intact | 16 chains, 8,000 flops, pass | `scripts/check_scan_shift.sh` |
 | no unknown control output after reset | none | pass on the RTL and on the final netlist | `scripts/check_four_state.sh` |
 | idle standard-cell power | at most 15% of full load | 12.9% of 21.66 mW (run 22: 12.7%) | `scripts/power_runs.sh` |
-| partial-load standard-cell power, bus toggling | at most 45% of full load | 71.9% (21.6% with the bus quiet; run 22: 71.7% and 21.4%) | `scripts/power_runs.sh` (open) |
+| partial-load standard-cell power, bus toggling | at most 45% of full load | 71.9% (21.6% with the bus quiet); after three attempts 68.4% on run 28, not signed off, and about 67.5% with the trunk sized (`runs/power_attempts.rst`) | `scripts/power_runs.sh` (open) |
 | static IR drop per rail | at most 2.4% at 1.25 times full load | 1.72% (12.1 mV) on VDD, 1.71% (12.0 mV) on VSS (run 22, before the finer grid: 2.725% and 2.075%) | `signoff` ir |
 
 ## Known weaknesses
@@ -119,9 +127,21 @@ in the flow and sign-off runs, and are not fixed yet.
   rotating order. E4 takes at most two successors per bank and cycle. The
   workload still runs at 6.04 cycles per byte against the limit of 7.0.
 - Partial load with the through bus toggling cannot meet its budget with this
-  bus: the bus and the ungated clock trunk draw 13.1 mW, more than the 45%
-  budget leaves even for an engine that draws nothing at partial load
-  (`runs/power_partial.rst`, `doc/power.rst`).
+  bus. After three attempts (`runs/power_attempts.rst`) the lean bus still
+  draws 8.58 mW, 44.1% of run 28's full load, in registers and crossing
+  wires that toggle in every cycle, and the ungated clock trunk about 2.5 mW
+  in every window (`runs/power_partial.rst`, `doc/power.rst`).
+- The lean through bus (`BUS_LEAN=1`) failed run 28's sign-off on the IR drop
+  along its bands at the core's north edge (2.56%), one crossing's slew
+  (323.4 ps) and the missing port buffer on `credit_in_valid`. The last is
+  fixed in the flow (`81c7552`) but not run; the first two have no fix yet.
+- The narrowed engine enables saved about 0.1 mW in their branches on run 28
+  and their 16 new gates took four more leaf buffers, so the engine drew
+  0.08 mW more at partial load than on run 26.
+- The trunk sizing step (`TRUNK_SIZING=1`) matches arrivals on placement
+  estimates only; on runs 27 and 29 setup missed by 18.6 and 30.2 ps after
+  global route, and the setup repair of `flow/grt_hold.tcl` took run 29 to
+  +4.0 ps. It has not been routed.
 - In run 11, 216 of the 576 registers of each through-bus stage lie outside
   their band. The cause was not traced.
 - Detailed routing leaves 18,000 to 20,000 markers after its first iteration,
@@ -208,6 +228,9 @@ database under `build/flow`, so a stage restarts from the one before it.
 `VARIANT=NAME` runs them in a flow variant of that name, and `FLOW_CONFIG`
 names the settings file: `flow/barred_cells.mk` (the default,
 `flow/config.mk` with the complex AND-OR cells barred) or `flow/config.mk`.
+`BUS_LEAN=1` (the lean through bus) and `TRUNK_SIZING=1` (the clock trunk's
+buffers sized to their loads) build the partial-load power attempts of
+`runs/power_attempts.rst`; both are off by default.
 The clock-tree stage (`flow/cts_post.tcl`) hangs the SRAM clock pins on the
 register tree, moves clock buffers to their loads, splits clock leaves whose
 registers lie more than 25 um from their driver, balances the port registers
