@@ -38,7 +38,9 @@ scan registers open on its own injection. Run 28 carried this RTL through
 the flow, where equivalence, gate simulation, bench, coverage and mutants
 passed, but it was built with the lean through bus and is not signed off
 (`runs/power_attempts.rst`). The figures below are run 26's, on the RTL of
-`f6cd828`, so main's RTL is newer than the signed-off run.
+`f6cd828` and the flow of `7c1a36d`. Main's RTL is newer than the signed-off
+run, and so is global route's hold step, which now repairs setup again when
+the legalized layout misses it (`b96e1f7`).
 
 Run 26 (`runs/run26.rst`) took 3 hours 5 minutes from an empty build
 folder: 8 minutes to placement, 11 in the clock tree, 12 in global route and
@@ -57,7 +59,8 @@ run 24 (`runs/run24.rst`) the first route with the finer grid. Runs 20 and
 hold at FF, port skew, clock slew and slew open, and run 15
 (`runs/run15.rst`) the first clean route. The lean through-bus flow
 (`BUS_LEAN=1`, off by default) was taken to global route beside run 22
-(`runs/bus_lean.rst`), for partial-load power.
+(`runs/bus_lean.rst`) and routed and measured as run 28, for partial-load
+power (`runs/power_attempts.rst`).
 
 ## Targets and results
 
