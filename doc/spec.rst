@@ -247,19 +247,24 @@ Clocks and crossings
 
 Both modes use 30 ps setup and 8 ps hold uncertainty. Setup is checked at SS and
 hold at SS and FF, with 5% derates on cells and nets and 10% on the SRAMs, whose
-views are typical only.
+views are typical only. The flow times and repairs at SS and FF (``CORNERS`` in
+``flow/config.mk``), and sign-off reads TT as well. Run 26
+(``runs/run26.rst``) read setup at +5.3 ps at SS and hold at +6.1 ps at FF.
 
 The bridge is the only path between the clocks. Its request and acknowledge
 each cross through a two-flop synchronizer, and the address, data and write bit
 are held while the request stands. A crossing path is bounded at one core cycle
 (1.0 ns, ignoring clock latency) with no hold check, so the held data settles
 well before the synchronized request can be seen. The reset pins are bounded
-the same way into their synchronizers.
+the same way into their synchronizers. In ``shift`` the synchronizers are
+bypassed and ``ring_rst_n`` reaches ``ring_out_start`` and ``ring_out_valid``
+directly, so that path is bounded at 5 ns, one core cycle plus the ring's
+4 ns output budget (``constraints/yadkin_nfa_shift.sdc``).
 
 Resets
 ~~~~~~
 
-Each reset pin enters a synchronizer of two plain flops on its own clock. No flop
+Each reset pin enters a synchronizer of two flops on its own clock. No flop
 in the block has an asynchronous reset, because an asynchronous assertion
 would reach synchronous logic, SRAM controls and neighbouring blocks untimed. The
 synchronizer output drives every synchronous reset of its domain and forces the
@@ -268,7 +273,11 @@ the reset acts on the second clock edge after the pin changes. Flops that hold
 an SRAM address, SRAM write data or port data have no reset. Only valid and
 enable bits are reset, so reset skew can drop an access but never corrupt one.
 In test mode the synchronizers are bypassed and the pins act directly. The
-synchronizer flops are kept out of the scan chains.
+synchronizer flops were to stay out of the scan chains, but the scan swap
+(``flow/scan_swap.tcl``) makes them scan flops like every other flop, and the
+stitching (``flow/scan_stitch.tcl``) puts them in the chains of their clocks.
+Only a synchronizer's first stage is kept from ending a chain, because its
+output would then reach a scan port.
 
 What a reset of either domain alone does at the ports is given in the Resets
 section of the Yadkin-NFA interface. The through bus has no reset.
@@ -281,15 +290,26 @@ runs both clocks at 100 MHz. In ``shift`` every clock gate is enabled through
 its test input, every SRAM enable is held low, and the reset synchronizers are
 bypassed.
 
+The flow leaves ``scan_en`` free in ``func`` (``TEST_PORTS_FREE`` in
+``flow/config.mk``), so that it is buffered and hold is repaired on the chains.
+Paths from ``scan_en`` then take 10 core cycles for setup, as in ``shift``,
+with hold at the launching edge, and 10 ns into ``ring_clk``
+(``constraints/yadkin_nfa_func.sdc``). Without that setting the functional
+constraints hold ``scan_en`` at 0.
+
 Port budgets
 ------------
 
-A port budget counts from the mean clock arrival at the registers. What is left
-inside the block is the period less the external delay, the setup uncertainty
-and 30 ps for the port register's offset from the mean arrival. The late 5%
-derate then leaves the path delay below at SS, which includes the register's
-setup time on an input and its clock-to-output delay on an output. For the
-payload stream this is (1,000 − 400 − 30 − 30) / 1.05 = 514 ps.
+A port budget counts from the mean clock arrival at the registers. The
+constraints take that arrival from the register nearest the mean on the layout
+that they are read with (``at_mean_arrival`` in
+``constraints/yadkin_nfa_func.sdc``). What is left inside the block is the
+period less the external delay, the setup uncertainty and 50 ps for the port
+register's offset from the mean arrival, the 5% of the period that the clock
+tree is held to (see Clock tree). The late 5% derate then leaves the path delay
+below at SS, which includes the register's setup time on an input and its
+clock-to-output delay on an output. For the payload stream this is
+(1,000 − 400 − 30 − 50) / 1.05 = 495 ps.
 
 .. list-table::
    :header-rows: 1
@@ -304,51 +324,51 @@ payload stream this is (1,000 − 400 − 30 − 30) / 1.05 = 514 ps.
      - ``s_axis_*`` in, ``s_axis_tready`` out
      - west
      - 400
-     - 540
-     - 514
+     - 520
+     - 495
    * - result stream
      - ``m_axis_*`` out, ``m_axis_tready`` in
      - west
      - 400
-     - 540
-     - 514
+     - 520
+     - 495
    * - through bus in
      - ``credit_in_data``, ``credit_in_valid``
      - north
      - 550
-     - 390
-     - 371
+     - 370
+     - 352
    * - through bus out
      - ``credit_out_data``, ``credit_out_valid``
      - south
      - 500
-     - 440
-     - 419
+     - 420
+     - 400
    * - ring
      - ``ring_in_*``, ``ring_out_*`` on the 10 ns ``ring_clk``
      - west
      - 4,000
-     - 5,940
-     - 5,657
+     - 5,920
+     - 5,638
    * - test in ``func``
      - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` of chains 0 to 14 (chain 15 takes the ring budget)
      - west
      - 400
-     - 540
-     - 514
+     - 520
+     - 495
    * - test in ``shift``
      - the same, on the 10 ns shift clock
      - west
      - 4,000
-     - 5,940
-     - 5,657
+     - 5,920
+     - 5,638
 
 Every stream and bus output comes from a register, gated at most with the
 synchronized reset. The tightest port path is ``credit_in_valid``, which
 enables the eight stage-one clock gates spread across the north edge within
-371 ps. Its pin is therefore at the middle
-of the north edge. The minimum external delay of every port is 0, so hold at FF
-is repaired at the port registers.
+352 ps. Its pin is therefore at the middle of the north edge. The minimum
+external delay of every port is 0, so hold at FF is repaired at the port
+registers.
 
 Clock gating and power
 ----------------------
@@ -500,68 +520,158 @@ The core area is 10,909 / 0.52 = 20,979 um2, which at 1.3 to 1 is 165.1 by
 127.17 um (471 rows of 0.27 um) at 51.9% utilization, and the die adds 2.16 um
 on every side. The macros take 3,974 um2. The mean area of the cells other than
 flops is the least certain figure, so the flow computes the outline in the same
-way from the first synthesis, and that outline is frozen at RTL freeze. The
-frozen outline is a core of 170.64 by 131.49 um (22,437 um2) inside a die of
-174.96 by 135.81 um (23,761 um2).
+way from the first synthesis, and that outline is frozen at RTL freeze.
+
+``flow/outline.tcl`` computes the outline from the synthesized netlist before
+the floorplan is made. It counts every flop at ``SCAN_FLOP_AREA`` (0.36 um2),
+adds ``PLACEMENT_GROWTH`` (5% of the cell area) for the port buffers, taps and
+repair buffers that placement adds, divides by ``TARGET_UTILIZATION`` (0.52) at
+``CORE_ASPECT_RATIO`` 1.3, and rounds up to the 0.27 um rows and 0.054 um
+sites. The die adds ``CORE_MARGIN`` (2.16 um) on every side. These settings are
+in ``flow/config.mk``. The first synthesis (run 1) gave 53,207 cells with 7,874
+flops, 11% and 21% over the plan, and the outline grew with the RTL until it was
+frozen.
+
+The frozen outline is a core of 170.64 by 131.49 um (22,437 um2) inside a die
+of 174.96 by 135.81 um (23,761 um2). ``CORE_WIDTH`` and ``CORE_HEIGHT`` in
+``flow/config.mk`` fix it in place of the computed outline, so a later
+synthesis does not move it. Placement on it reached 51.1% utilization (runs 5
+and 8). The RTL of runs 20 to 26 synthesizes to 52,379 cells with 8,000 flops
+(``runs/run20.rst``). Run 26 (``runs/run26.rst``) ended with 61,634 cells of
+8,510.6 um2 beside 3,974.5 um2 of macros, which is 55.6% of the core.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 Every macro has its signal pins on one long side, which faces the logic that
-uses them.
+uses them. ``flow/floorplan.tcl`` finds the macros by master and places them on
+the outline, and ``scripts/check_floorplan.tcl`` holds the placed design to
+the orientations, the channel and the keep-outs in CI. Coordinates below are
+in um from the die's south-west corner.
 
 - The eight node banks stand in two columns of four that face each other across
-  a channel of about 70 um. The east column is flush with the east core edge
-  and unmirrored, so its pins face west. The west column is mirrored so that its
-  pins face east. The workers, crossbar, worklist and visited filter fill the
-  channel.
-- The four banks of a column are 86.4 um tall together. The columns are centred
-  vertically, which leaves a band of about 20 um along the north edge and along
-  the south edge.
-- The west zone, about 62 um wide, holds the ingress, step control, egress, ring
-  node and bridge. The payload buffer stands against the west edge in the
-  north part of the zone and the result queue against the west edge in the
-  south part, both mirrored so that their pins face east. The class map stands
-  in the north part against the back of the west bank column, with its pins
-  facing west. The middle of the west edge stays free for the pins.
+  a channel of 70 um (``BANK_CHANNEL_WIDTH``). The east column is flush with
+  the east core edge and unmirrored (``R0``), so its pins face west. The west
+  column is mirrored (``MY``) so that its pins face east. The workers,
+  crossbar, worklist and visited filter fill the channel. With banks of 16.72
+  by 21.6 um, the west column spans x = 69.36 to 86.08 and the east column
+  x = 156.08 to 172.80.
+- The banks of a column stand 2.16 um apart, twice the macro keep-out of
+  1.08 um in y (``MACRO_ROWS_HALO_Y``, with 1.0 um in x), so a column is
+  92.88 um tall. The columns are centred vertically and snapped to the rows,
+  from y = 21.33 to 114.21. That leaves 19.4 um of core above them and 19.2 um
+  below them.
+- The west zone, 67.2 um wide between the west core edge and the west bank
+  column, holds the ingress, step control, egress, ring node and bridge. The
+  class map, payload buffer and result queue stand in one stack against the
+  back of the west bank column, 2.16 um apart, and the stack is centred
+  vertically. The class map spans y = 74.1 to 116.1, the payload buffer
+  y = 38.34 to 71.94 and the result queue y = 19.38 to 36.18. All three are
+  unmirrored (``R0``), so their pins face west toward the ingress, step control
+  and egress logic. The class map stands 1.89 um above node bank 3 beside it.
+  No macro touches the west edge, and the middle of the edge carries the pins.
 
 Pins
 ~~~~
 
-The stream, ring, test, clock and reset pins are on the west edge between the
-payload buffer and the result queue, on M4 at a pitch of 0.288 um. From north
+The stream, ring, test, clock and reset pins are on the west edge, on M4 at a
+pitch of 0.288 um (six M4 tracks), centred on the middle of the edge. From north
 to south they are the ring (with ``ring_clk`` and ``ring_rst_n``), the payload
-stream, ``clk`` and ``rst_n``, the result stream and the test pins.
+stream, ``clk`` and ``rst_n``, the result stream and the test pins. The 215
+pins span 61.6 um (``flow/floorplan.tcl``).
 
-The through-bus pins are spread over the whole width, ``credit_in_*`` on the
-north edge and ``credit_out_*`` on the south edge. Each bit's two pins are at the
-same x, so the bit runs straight across the block. ``credit_in_valid`` and
-``credit_out_valid`` are at the middle of their edges. Stage-one registers are
-placed in the north band and stage-two registers in the south band, so the
-crossing lies in the stage-to-stage path and both port paths stay short.
+The through-bus pins are on M5 and spread over the whole width, ``credit_in_*``
+on the north edge and ``credit_out_*`` on the south edge, at a pitch of
+0.288 um (six M5 tracks) over 165.9 um. Each bit's two pins are at the same x,
+so the bit runs straight across the block. ``credit_in_valid`` and
+``credit_out_valid`` are at the middle of their edges.
+
+Stage-one registers are placed in the north band and stage-two registers in the
+south band, so the crossing lies in the stage-to-stage path and both port paths
+stay short. ``flow/floorplan.tcl`` makes each band an exclusive region of 12
+rows (3.24 um) along the core edge, sized so that its stage's flops fill about
+40% of it. ``flow/place.tcl`` adds the through-bus port buffers to the band of
+the registers that they serve. Placement does not keep every register in its
+band. In run 11, 216 of the 576 registers of each stage lay outside it, and the
+cause was not traced.
 
 Layers
 ~~~~~~
 
-Signals are routed on M1 to M7 and clocks on M4 to M7. The through bus and the
-crossbar cross the bank columns on M5 to M7, above the macros' obstructions on
-M1 to M4. M8 and M9 carry power only.
+Signals are routed on M2 to M7 (``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER``
+in ``flow/config.mk``), so M1 carries only the cells' own shapes and the rails.
+Clocks are routed on M4 to M7 (``MIN_CLK_ROUTING_LAYER``). The through bus and
+the crossbar cross the bank columns on M5 to M7, above the macros' obstructions
+on M1 to M4. M8 and M9 carry power only. Global route lowers the capacity of M2
+by 65%, M3 by 50% and M4 to M7 by 15% (``flow/route_pre.tcl``), to keep room
+for pin access on M2, where detailed routing left most of its markers (run 13).
 
 Clock tree
 ----------
 
-The ``clk`` tree is built from the middle of the west edge. The SRAM clock pins
-are sinks of the same tree as the registers and are not gated, so the address
-path into a bank and the read path out of it see only the local skew between
-the SRAM and its neighbouring registers. The clock gates ahead of the bank
-request registers are balanced by the tree, because their insertion delay would
-otherwise come out of the SRAM paths.
+The ``clk`` tree is built from the middle of the west edge. The tool's tree
+builder makes it from ``BUFx12``, ``BUFx8`` and ``BUFx4`` with sink clustering
+(``CTS_BUF_LIST`` in ``flow/config.mk``). The flow's own steps before and after
+it (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``) place the SRAM clock pins,
+balance the port registers and shorten long clock wires. Timing is repaired
+after those steps, not by the tree stage's own repair
+(``SKIP_CTS_REPAIR_TIMING``), with the kit's delay cells allowed for hold.
 
-Registers on port paths, with their gates, stay within 30 ps of the mean clock
-arrival at every corner. The specification's limit for ASAP7 is 5% of the
-period or 30 ps, and 30 ps meets either reading. Clock-pin slew at the typical
-corner stays at or below 60 ps. The ``ring_clk`` tree is small and stays in the
-west zone.
+The SRAM clock pins are sinks of the same tree as the registers and are not
+gated, so the address path into a bank and the read path out of it see only the
+local skew between the SRAM and its neighbouring registers. The tree builder
+would put the SRAMs on a macro tree of their own, clocked well ahead of the
+registers, so ``flow/cts_pre.tcl`` takes their clock pins off the clock net
+before the tree is built. ``flow/cts_post.tcl`` then gives each pin a buffer
+beside it, of the same cell as the nearest leaf buffer of the register tree of
+its own clock net, driven from that leaf's input. A leaf behind a clock gate is
+never taken. While a pin is clocked more than 10 ps after the mean arrival at
+SS, its buffer moves one level up the tree, for up to four rounds. The clock
+gates ahead of the bank request registers are balanced by the tree, because
+their insertion delay would otherwise come out of the SRAM paths.
+
+Registers on port paths, with their gates, stay within 5% of the period (50 ps)
+of the mean clock arrival at every corner. This is the limit of sign-off's
+clock check and of ``scripts/check_port_skew.tcl``. ``flow/cts_post.tcl``
+holds it on placement estimates at SS, in this order:
+
+- A clock gate enabled from a port (``s_axis_*``, ``m_axis_tready``,
+  ``credit_in_*``) gets ``BUFx2`` delay buffers ahead of its clock pin until
+  the gate and its registers straddle the mean, without taking the registers
+  more than 12.5 ps past it.
+- A port register more than 15 ps late moves one level up its branch. Where
+  the registers of its clock gate are late on average, the gate moves instead.
+  At most 12 registers join a net in a round, and a move is undone where the
+  new net's slowest clock pin passes 45 ps of slew.
+- An ungated port register that is still late gets a ``BUFx12`` branch of its
+  own from the ancestor net whose arrival comes nearest the mean.
+- A clock gate whose registers are more than 25 ps early on average, and
+  include a port register more than 35 ps early, gets one ``BUFx2`` ahead of
+  its clock pin.
+- A port register still more than 35 ps early gets a ``BUFx2`` at its own
+  clock pin.
+
+Run 26 read 43.3 ps at SS, 36.5 ps at TT and 34.9 ps at FF over 1,350 port
+registers, with the mean arrival at 405.1 ps at SS. Its tree stage had
+estimated 32.5 ps and put six delay buffers ahead of gates with early port
+registers.
+
+Clock-pin slew at the typical corner stays at or below 60 ps. The flow works
+to 45 ps at SS on its own estimates. ``flow/cts_post.tcl`` moves each clock
+buffer whose farthest load lies more than 30 um away to the centre of its
+loads. It gives the registers of a leaf that lie more than 25 um from its
+driver, with the registers within 8 um of them, a ``BUFx4`` of their own
+halfway to the driver. After global route, ``flow/grt_clock.tcl`` does the same for each
+register clock pin over 45 ps at SS on global-route parasitics, which in run 26
+took seven buffers on 13 registers. Run 26 read 32.7 ps at TT, with none of the
+8,000 register clock pins over 60 ps. The ``ring_clk`` tree is small and stays
+in the west zone.
+
+Two settings for partial-load power change the tree, and both are off by
+default and were not used in run 26. ``BUS_LEAN=1`` drives the registers of
+each through-bus gate from one level of ``BUFx4``, and ``TRUNK_SIZING=1`` sizes
+the tree builder's delay buffers and gate leaves to their loads
+(``flow/trunk_sizing.tcl``).
 
 Power grid
 ----------
@@ -573,21 +683,36 @@ and row 25 um from the block's south-west corner, which puts three columns
 five VDD landings, with the first at (25, 25) um, and four VSS landings. The
 landings move with the package's bump map.
 
-The grid has these layers:
+The grid is drawn by ``flow/pdn.tcl`` and ``flow/pdn_upper.tcl``. It has these
+layers:
 
-- M1 and M2 rails along every cell row
-- sparse M5, M6 and M7 straps that leave tracks for the through bus and the
-  crossbar
-- under every bump column an M9 strap of each net, and under every bump row an
-  M8 strap of each net
-- over every macro, M5 straps of both nets at 2 um pitch or less across its M4
-  supply pins, tied to the M6 and M7 straps
+- M1 and M2 rails, 0.018 um wide, along every row edge
+- M5 straps 0.12 um wide, a VDD and VSS pair every 10.8 um
+- M6 straps 0.288 um wide, a pair every 5.4 um
+- M7 straps 0.544 um wide, a pair every 10.8 um
+- M8 and M9 straps 2.0 um wide, the widest that the rules allow, over the whole
+  core, with each net every 6.4 um, so that the nets alternate every 3.2 um.
+  VDD straps are centred at 20.2 um plus multiples of 6.4 um, under the first
+  bump, and VSS straps at 23.4 um plus multiples of 6.4 um.
+- over every SRAM and its keep-out, M5 straps of both nets 0.12 um wide at
+  2.0 um pitch, across its M4 supply pins and tied to the M6 straps
+- one more M5 pair, placed from the class map's position, over the first
+  cells of the three rows above node bank 3. These rows begin at the class
+  map's keep-out, 7.8 um west of the nearest core M5 pair.
 
-The M5 straps over the macros are needed because sparse straps could miss a
-narrow macro such as the 6.08 um result queue entirely. Each landing is a pad of
-at most 16 um on the M9 strap of its own net, and these landings are the
-sources of the static IR analysis. The block is flat and is fed straight from
-the bumps, so the whole drop limit is its own.
+The M5, M6 and M7 straps are sparse so that they leave tracks for the through
+bus and the crossbar. The M5 straps over the macros are needed because sparse
+straps could miss a narrow macro such as the 6.08 um result queue entirely.
+Every M9 strap is a block pin. Each landing is a pad of at most 16 um on the M9
+straps of its own net, and these landings are the sources of the static IR
+analysis. A 16 um pad covers two or three M9 straps of its net, and the
+analysis feeds each of them at points 1.6 um apart along the pad
+(``scripts/bump_sources.py``). The block is flat and is fed straight from the
+bumps, so the whole drop limit is its own.
+
+The grid ECO (``flow/grid_eco.tcl``) draws the M8 and M9 mesh, its vias onto
+M7 and the M9 pins again on the routed database from ``flow/pdn_upper.tcl``.
+Signals stay on M7 and below, so no signal wire changes.
 
 First sizing
 ~~~~~~~~~~~~
@@ -609,19 +734,78 @@ landing to the cells it feeds may have about 1.75 ohm. The first grid is drawn
 for half of these figures, because the current is an estimate, and the first
 static IR run on the placed design checks it.
 
+The first grid had M8 and M9 straps only under the bump rows and columns and
+M7 straps every 21.6 um. Sign-off on run 9's final database read 9.64% on VDD
+and 10.14% on VSS, because the current between the bump rows spread on M7
+(``runs/eco_and_grid.rst``). The grid then grew in three steps, each after a
+measured drop. The M8 and M9 mesh over the whole core came first. M7 went to
+10.8 um after run 11 dropped 16.7 mV of the 16.8 mV allowed on VDD in the north
+band. M6 went from 10.8 um to 5.4 um, and the M5 pair above node bank 3 was
+added, after run 22 read 2.725% on VDD (19.1 mV where those rows were fed over
+7.8 um of M1 and M2 rail).
+
+Run 26 (``runs/run26.rst``), the first whole run on the present grid, read
+1.724% (12.1 mV) on VDD and 1.708% (12.0 mV) on VSS at the full-load workload,
+against 2.4%. Its full-load power at sign-off was 27.4 mW, an estimate because
+the SRAMs rest on the typical-only views, against the 27 mW assumed above. At
+that power the worst VDD drop corresponds to an effective resistance of about
+0.31 ohm, inside the bound of 0.44 ohm, though above the 0.22 ohm that the
+first sizing aimed at.
+
 Test
 ----
 
-The block has full scan with 16 chains. Chains 0 to 14 hold the ``clk`` flops,
-about 420 each. Chain 15 holds the ``ring_clk`` flops, so no chain mixes clocks.
-Flops are swapped to ``SDFH`` cells after the floorplan and stitched by location
-after global placement. The ``SDFH`` scan output is inverting, so the stitching
-and the shift simulation allow for the inversions along each chain. Scan ports
-are declared in the RTL with ``scan_out`` driven low, and they are connected
-when the chains are stitched. The shift simulation runs every chain at 100 MHz.
+The block has full scan with 16 chains (``SCAN_CHAINS`` in ``flow/config.mk``).
+Chains 0 to 14 hold the ``clk`` flops and chain 15 holds the ``ring_clk``
+flops, so no chain mixes clocks. On run 26 the ``clk`` chains hold 525 flops
+each and chain 15 holds 125, 8,000 in all (its ``scan_chains.txt``), and the
+shift check passed 160 bits through every chain.
+
+``flow/scan_swap.tcl`` swaps every flop for its scan twin (``SDFH``, or
+``SDFL`` for a negative-edge flop) with its scan enable on ``scan_en``. It runs
+in the floorplan stage, after the macros, pins and through-bus bands are
+placed, and each scan flop takes over its flop's band. ``flow/scan_stitch.tcl``
+stitches the chains after global placement, from ``flow/place.tcl``. It cuts
+the ``clk`` flops into 15 horizontal stripes of equal count. Each chain runs east along the lower half of its stripe and
+back west along the upper half, so that both of its ends lie near the scan
+ports on the west edge. The ``ring_clk`` flops are ordered by position into
+chain 15. Each scan port gets a ``BUFx2`` port buffer beside its pin.
+
+The ``SDFH`` scan output is inverting, so the stitching and the shift
+simulation allow for the inversions along each chain. Scan ports are declared
+in the RTL with ``scan_out`` driven low. The stitching replaces each tie with
+the last flop of its chain, through a port buffer. The stitching writes the
+chain order to ``scan_chains.txt`` beside the results, and the shift simulation
+(``scripts/check_scan_shift.sh``) runs every chain at 100 MHz.
 
 Threshold voltage
 -----------------
 
 The netlist is mapped to LVT cells, and LVT use is unrestricted. Timing repair
 may use SLVT cells on critical paths, up to 28% of all cells.
+
+``flow/synth.tcl`` bars the SLVT cells in synthesis, so the synthesized netlist
+is LVT alone. The flow reads both flavours (``ASAP7_USE_VT`` in
+``flow/config.mk``), so the repairs of placement, the clock tree and global
+route may use SLVT. RVT cells are barred throughout, and their library is read
+only for the driving cell at the boundary.
+
+Between detailed routing and the finish, the threshold-voltage ECO
+(``flow/vt_eco.tcl`` with ``flow/vt_swap.tcl``) changes cell flavours on the
+routed database. It is timed on parasitics extracted from that database and on
+the committed constraints. The LVT and SLVT twins of a cell share one abstract,
+so no wire changes. The steps run in this order:
+
+- drivers of nets over the slew limit go from LVT to SLVT
+- LVT clock cells above registers that miss hold go to SLVT, up to the first
+  cell that drives more than 80 registers, so that those registers are clocked
+  earlier
+- cells on failing setup paths go from LVT to SLVT
+- cells on failing hold paths go from SLVT back to LVT
+
+The margins are 5 ps for setup and hold. A cell is swapped only where its
+slack on the other check exceeds that margin by a 15 ps guard band. A swap
+that takes a path of the other check below its margin is undone, and that cell
+is not swapped again. Run 26 ended global route 8.2 ps short of setup, and the
+ECO's 194 setup and 3 clock swaps took the routed database to +5.3 ps at SS.
+Run 26 ended with 995 SLVT cells of 61,634 (1.6%, ``scripts/check_gating.tcl``).
