@@ -7,12 +7,12 @@ configuration ring, a 576-bit credit bus that it only carries from north to
 south, and scan ports. This note gives what the coprocessor's top level needs
 to place one and connect it.
 
-The figures below come from run 15, the first clean route and its sign-off
-(``runs/run15.rst``), and from the hand-off views written from it, except
-where a figure names run 11 (``runs/eco_and_grid.rst``). The block is not
-signed off. Run 15 misses setup, hold, port skew and slew, and each open item
-stands with its figure in ``signoff/pending``. The views will change with the
-next full run.
+The figures below come from run 30 (``runs/run30.rst``), ``make signoff`` from
+a clean checkout of the release commit, and from the hand-off views that it
+wrote. It gave SIGNOFF PASS, with every timing, layout and
+electrical check met. The one open item is the partial-load power budget with
+the through bus toggling (see Supply and power), which the specification
+holds to 45% of full load and run 30 reads at 71.6%.
 
 Outline and pins
 ----------------
@@ -64,26 +64,20 @@ and the east edge has none.
 
 The 217 west pins are 0.288 um apart. From north to south they follow the
 names listed in ``flow/floorplan.tcl`` group by group, and a bus runs from
-bit 0 at its north end. The through-bus pins are
-also 0.288 um apart. Bits 0 to 287 lie west of ``credit_in_valid`` at
-x = 87.468 um and bits 288 to 575 east of it. Bit ``i`` of ``credit_out_data``
-is at the same x as bit ``i`` of ``credit_in_data``, so the neighbours' bus
-wires can run straight in and out. The stage-one registers stand in a band
-along the north edge and the stage-two registers in a band along the south
-edge.
+bit 0 at its north end. The through-bus pins are also 0.288 um apart. Bits 0
+to 287 lie west of ``credit_in_valid`` at x = 87.468 um and bits 288 to 575
+east of it. Bit ``i`` of ``credit_out_data`` is at the same x as bit ``i`` of
+``credit_in_data``, so the neighbours' bus wires can run straight in and out.
+The stage-one registers stand in a band along the north edge and the
+stage-two registers in a band along the south edge.
 
 ``VDD`` runs from y = 6.4 to 130.0 um with its first strap centred at
 x = 7.4 um, and ``VSS`` from y = 9.6 to 133.2 um with its first strap at
-x = 10.6 um. The block routes signals on M1 to M7 and uses M8 and M9 for its
+x = 10.6 um. The block routes signals on M2 to M7 and uses M8 and M9 for its
 supply mesh. The abstract obstructs every layer from M1 to M9 between x = 0
-and 173.405 um over the whole height, so the top must not route across the
-block. The strip between x = 173.405 um and the east edge is not obstructed in
+and 173.543 um over the whole height, so the top must not route across the
+block. The strip between x = 173.543 um and the east edge is not obstructed in
 the abstract, and the top should keep out of it as well.
-
-``scripts/check_views.py`` reads the LEF back and holds every pin's edge and
-layer, the order on the west edge, the through-bus pairs and the outline to
-the floorplan script and the frozen outline. On run 15's views it finds every
-pin where the floorplan places it and the outline as frozen.
 
 Interfaces
 ----------
@@ -132,17 +126,17 @@ an engine, so the wiring order is the order in which software numbers them.
 The ring master must keep at most one access outstanding on the whole ring.
 
 Port timing in the views
-~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The Liberty views give setup and hold constraints and clock-to-output delays
 from the block's clock pins, with the clock tree inside them. The sign-off
 constraints drive the clock ports through a BUFx2 like every other input, but
 the views are written without that driver, because the top's own tree drives
-the pins and write_timing_model would count the driver into every arc. On run
-15's database the driver accounts for 55 ps at SS. ``make views`` measures the
-views' own mean arrival on the same database into ``mean_arrival_slow.json``
-and ``mean_arrival_fast.json``. The mean arrivals of run 15 are these (the
-views at SS and FF, sign-off at every corner with the driver):
+the pins and write_timing_model would count the driver into every arc.
+``make views`` measures the views' own mean arrival on the same database into
+``mean_arrival_slow.json`` and ``mean_arrival_fast.json``. The mean arrivals of
+run 30 are these (the views at SS and FF, sign-off at every corner with the
+driver):
 
 .. list-table::
    :header-rows: 1
@@ -154,24 +148,24 @@ views at SS and FF, sign-off at every corner with the driver):
      - Sign-off TT (ps)
      - Sign-off FF (ps)
    * - ``clk``
-     - 317.1
-     - 205.5
-     - 371.7
-     - 276.8
-     - 224.9
+     - 331.0
+     - 199.9
+     - 396.4
+     - 283.5
+     - 221.8
    * - ``ring_clk``
-     - 126.8
-     - 77.5
-     - 169.4
-     - 120.9
-     - 94.0
+     - 127.9
+     - 79.2
+     - 175.0
+     - 124.3
+     - 96.8
 
-``scripts/check_views.py`` refers each view figure to the views' own mean arrival and
-compares it with what the SDC leaves inside the period, which is the period
-less the external delay and the setup uncertainty for setup, and the minimum
-external delay less the hold uncertainty for hold. Every compared port fits its
-budget in both views. The worst port of each interface in run 15's views is
-given below.
+``scripts/check_views.py`` refers each view figure to the views' own mean
+arrival and compares it with what the SDC leaves inside the period, which is
+the period less the external delay and the setup uncertainty for setup, and
+the minimum external delay less the hold uncertainty for hold. On run 30's
+views it reports 55 matches and no mismatch, so every compared port fits its
+budget in both views. The worst port of each interface is given below.
 
 .. list-table::
    :header-rows: 1
@@ -185,75 +179,81 @@ given below.
    * - payload stream in
      - setup, slow
      - ``s_axis_tvalid``
-     - 406.1
+     - 368.2
      - 570
-     - 163.9
+     - 201.8
    * - payload stream in
      - hold, fast
-     - ``s_axis_tuser``
-     - -39.6
+     - ``s_axis_tdata[12]``
+     - -49.9
      - -8
-     - 31.6
+     - 41.9
    * - ``s_axis_tready``
      - clock to output, slow
      - ``s_axis_tready``
-     - 232.6
+     - 188.7
      - 570
-     - 337.4
+     - 381.3
    * - result stream out
      - clock to output, slow
      - ``m_axis_tvalid``
-     - 216.5
+     - 224.0
      - 570
-     - 353.5
+     - 346.0
    * - ``m_axis_tready``
      - setup, slow
      - ``m_axis_tready``
-     - 378.0
+     - 289.9
      - 570
-     - 192.0
+     - 280.1
    * - through bus in
      - setup, slow
      - ``credit_in_valid``
-     - 261.5
+     - 254.6
      - 420
-     - 158.5
+     - 165.4
    * - through bus in
      - hold, fast
-     - ``credit_in_data[39]``
-     - -12.7
+     - ``credit_in_valid``
+     - -57.7
      - -8
-     - 4.7
+     - 49.7
    * - through bus out
      - clock to output, slow
-     - ``credit_out_data[27]``
-     - 272.5
+     - ``credit_out_data[248]``
+     - 288.9
      - 470
-     - 197.5
+     - 181.1
    * - ring in
      - hold, fast
-     - ``ring_in_data[4]``
-     - -36.0
+     - ``ring_in_data[2]``
+     - -29.8
      - -8
-     - 28.0
+     - 21.8
+   * - ring out
+     - clock to output, slow
+     - ``ring_out_start``
+     - 246.9
+     - 5,970
+     - 5,723.1
 
 The views need care in four places:
 
-- They carry no derate. Sign-off applies 5% OCV, and with it run 15 misses hold
-  at the through bus's inputs by 26.5 ps at FF (``credit_in_data[39]``), where
-  the fast view shows a margin of 4.7 ps. The top must apply its own derates.
+- They carry no derate. Sign-off applies 5% OCV on top of the same arcs, and
+  with it run 30 meets hold by 2.6 ps at FF over the whole block. The top
+  must apply its own derates.
 - They carry only the late clock-to-output delay. Hold against the block's
   outputs is held to the 0 ps minimum output delay by the block's own sign-off,
   not by the views.
 - ``m_axis_tdata[63:46]`` are tied low in the netlist and have no timing arc.
   ``VDD`` and ``VSS`` appear in the Liberty views as inputs without timing.
-- The area in the Liberty views (11,963 um2) is not the outline. The LEF
+- The area in the Liberty views (12,315 um2) is not the outline. The LEF
   ``SIZE`` is.
 
-The port budgets rely on the port registers sitting near the mean arrival. On
-run 15's clock tree seven of the 1,349 port registers of ``clk``, the first and
-last registers of scan chains among them, are clocked late by more than the 50
-ps allowed, worst 66.5 ps at SS, and this is an open item.
+The port budgets rely on the port registers sitting near the mean arrival.
+Sign-off holds every port register of ``clk`` within 5% of the period (50 ps)
+of the mean, and run 30 reads 29.0 ps at SS, 28.7 ps at TT and
+31.7 ps at FF.
 
 Through bus
 -----------
@@ -309,17 +309,17 @@ clock, so a reset takes effect on the second rising edge after the pin falls
 and ends on the second rising edge after it rises. A pulse must last at least
 two cycles of its own clock. Either reset may be asserted alone and recovers
 without the other. The reset pins have no port budget, only a bound of one
-core cycle (1 ns) from the pin inside the block, so the top needs
-no timing relation between a reset and either clock. In test mode the
-synchronizers are bypassed and the pins act directly. The full rules,
-including a ring access that meets a core reset, are in the Resets section of
-the Yadkin-NFA interface.
+core cycle (1 ns) from the pin inside the block, so the top needs no timing
+relation between a reset and either clock. In test mode the synchronizers are
+bypassed and the pins act directly. The full rules, including a ring access
+that meets a core reset, are in the Resets section of the Yadkin-NFA
+interface.
 
 Test
 ----
 
 The block has full scan with 16 chains, each from ``scan_in[i]`` to
-``scan_out[i]``. No chain mixes clocks. In run 15 the chains hold 7,984 flops.
+``scan_out[i]``. No chain mixes clocks. In run 30 the chains hold 8,000 flops.
 
 .. list-table::
    :header-rows: 1
@@ -328,14 +328,10 @@ The block has full scan with 16 chains, each from ``scan_in[i]`` to
      - Clock
      - Flops per chain
      - Output inverted
-   * - 0, 5, 10
+   * - 0 to 14
      - clk
-     - 523
+     - 525
      - yes
-   * - 1 to 4, 6 to 9, 11 to 14
-     - clk
-     - 524
-     - no
    * - 15
      - ring_clk
      - 125
@@ -343,11 +339,11 @@ The block has full scan with 16 chains, each from ``scan_in[i]`` to
 
 Every scan flop is an ``SDFH``, whose scan output is inverting, so a bit
 leaves a chain after as many shift edges as the chain has flops, inverted when
-that count is odd. The inversion column is traced from run 11's final
-netlist. The flow writes each chain's flops in order to ``scan_chains.txt``
-beside the final database, and the shift simulation
-(``scripts/check_scan_shift.sh``) passed 160 bits through every chain of
-run 11 and of run 15.
+that count is odd. The flow writes each chain's flops in order to
+``scan_chains.txt`` beside the final database, from which the table is
+counted, and the shift simulation (``scripts/check_scan_shift.sh``) passed 160
+bits through every chain of run 30. The reset synchronizers' flops are in the
+chains too.
 
 For shift, the tester holds ``test_mode`` and ``scan_en`` high and runs both
 clocks at 100 MHz. Every clock gate is then enabled through its test input,
@@ -378,7 +374,7 @@ Each bump lands on a pad of at most 16 um on the M9 straps of its own net.
 analysis. A package whose bump map puts the bumps elsewhere needs a new IR
 run.
 
-Power was measured on run 11's final netlist with its extracted parasitics at
+Power was measured on run 30's final netlist with its extracted parasitics at
 TT (0.7 V, 25 C, 1.0 GHz) over the testbench's power windows
 (``doc/power.rst``). Where the through bus toggles, every data bit changes in
 every cycle.
@@ -391,34 +387,34 @@ every cycle.
      - Share of full load
      - Budget
    * - full load, through bus toggling
-     - 21.35
+     - 21.45
      - 100%
      - reference
    * - partial load, through bus toggling
-     - 15.27
-     - 71.5%
+     - 15.35
+     - 71.6%
      - at most 45%, missed
    * - partial load, through bus quiet
-     - 4.88
-     - 22.8%
+     - 4.63
+     - 21.6%
      - reported only
    * - idle, through bus quiet
-     - 2.71
-     - 12.7%
+     - 2.85
+     - 13.3%
      - at most 15%, met
 
-The through bus alone draws 10.39 mW at TT when it toggles in every cycle,
+The through bus alone draws 10.74 mW at TT when it toggles in every cycle,
 which is why partial load misses its budget. The eleven SRAMs are estimated at
-5.62 mW at full load, and sign-off's power check gives 27.08 mW for standard
-cells and SRAMs together at full load, also an estimate.
+5.68 mW at full load, and sign-off's power check gives 27.17 mW for
+standard cells and SRAMs together at full load, also an estimate.
 
-Static IR drop was analyzed at 1.25 times that full-load power, fed at the
-bump landings. It is 2.38% of 0.7 V (16.7 mV) on VDD and 2.00% (14.0 mV) on
-VSS, against the specification's 2.4%, worst at the through bus's first stage
-along the north edge. These figures include the SRAM power and are estimates.
-No IR run was made at idle or partial load. The block takes the whole drop
-limit for itself, with 0.13 mV to spare on VDD, so any drop in the package or
-in a top-level grid comes on top of it.
+Static IR drop was analyzed at that full-load power, fed at the bump landings,
+against the specification's 3% at 1.25 times full load, which is 2.4% at the
+full-load workload. It is 1.785% (12.5 mV) on VDD, worst at (62.8, 129.9) um, and
+1.893% (13.3 mV) on VSS, worst at (126.2, 131.2) um. These figures include the SRAM power
+and are estimates. No IR run was made at idle or partial load. The block takes
+the whole drop limit for itself, so any drop in the package or in a top-level
+grid comes on top of it.
 
 SRAM views
 ----------
@@ -445,11 +441,16 @@ which the sign-off command's Tcl library provides, so a tool without that
 library needs the reference replaced by the mean arrivals above.
 
 ``python3 scripts/check_views.py`` holds the views to the floorplan, the frozen
-outline and the port budgets. It takes the mean clock arrivals from the two
-files that ``make views`` writes, each of which names the GDS it was measured on.
-On run 15's views it reports 55 matches and no mismatch. It does not compare
-the minimum clock-to-output delay, which the views lack, the 18 tied outputs,
-or ``scan_en`` and ``test_mode``, which the functional SDC holds constant.
-``sh tests/cases/views_wrong.sh`` damages one copy of a view in each of four
-ways (a through-bus pin moved to the south edge, a west pin on M5, a wider
-outline and a late input) and requires the check to fail on each.
+outline and the port budgets. It reads the LEF back and compares every pin's
+edge and layer, the order and pitch on the west edge, the through-bus pairs
+and the outline with the floorplan script and the frozen outline, and it
+checks that the LEF and the Liberty views list the same ports. It takes the
+mean clock arrivals from the two files that ``make views`` writes, each of
+which names the GDS it was measured on. On run 30's views it reports 55
+matches and no mismatch. It does not compare the minimum clock-to-output
+delay, which the views lack, the 18 tied outputs, or ``scan_en`` and
+``test_mode``, which the functional SDC holds constant, and it does not read
+the GDS. ``sh tests/cases/views_wrong.sh`` damages one copy of a view in each
+of four ways (a through-bus pin moved to the south edge, a west pin on M5, a
+wider outline and a late input) and requires the check to fail on each. On
+run 30's views all four failed as required.

@@ -1,114 +1,76 @@
 Power
 =====
 
-This note gives each power figure of the block against its budget. The budget
-figures come from run 26 (``runs/run26.rst``, ``make signoff`` from a clean
-checkout that gave SIGNOFF PASS, RTL of ``f6cd828``), with run 18's beside them, and the
-analysis by cell kind from run 11, the first whole sign-off run
-(``runs/eco_and_grid.rst``). Standard-cell power is
-measured by ``scripts/power_runs.sh``, which simulates the final netlist in
-Verilator over the testbench's power windows and runs OpenSTA at the typical
-corner (TT, 0.7 V, 25 C, 1.0 GHz) with the extracted parasitics of the final
-database. The through bus toggles as the specification defines it, with every
-data bit changing in every cycle. Every figure that includes the SRAMs rests on
-the typical-only memory views and is an estimate.
+This note gives each power figure of the block against its budget. Every
+figure comes from run 30 (``runs/run30.rst``), ``make signoff`` from a clean
+checkout of the release commit, which gave SIGNOFF PASS, unless another run is
+named. Standard-cell power is measured by ``scripts/power_runs.sh``, which
+simulates the final netlist in Verilator over the testbench's power windows
+and runs OpenSTA at the typical corner (TT, 0.7 V, 25 C, 1.0 GHz) with the
+extracted parasitics of the final database. The through bus toggles as the
+specification defines it, with every data bit changing in every cycle. Every
+figure that includes the SRAMs rests on the typical-only memory views and is
+an estimate.
 
 Budgets
 -------
 
-Run 26 (on the RTL whose filter slices are clocked on checks alone) gives,
-by the same method on its own final netlist and parasitics (run 22, on the
-same RTL and the grid before, read 21.45 mW, 12.7%, 71.7% and 21.4%):
-
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Standard-cell power, run 26 (mW)
-     - Share of full load, run 26
-     - Budget
-     - Result
-   * - full load (``+test=workload``)
-     - 21.66
-     - 100%
-     - reference
-     -
-   * - idle (``+test=idle``)
-     - 2.80
-     - 12.9%
-     - at most 15%
-     - met
-   * - partial load, bus toggling (``+test=partial``)
-     - 15.58
-     - 71.9%
-     - at most 45%
-     - missed
-   * - partial load, bus quiet (``+test=partial``)
-     - 4.68
-     - 21.6%
-     - reported only
-     -
-
-Run 18 (``runs/run18.rst``, variant ``h``: the barred-cell flow with its
-threshold-voltage ECO of ``76d227e``, RTL ``9769514``) and run 15, the first
-clean route, give these figures by the same method on their own final
-netlists and parasitics.
-Run 18's took 56 minutes (models 20, simulation 34, analysis 1.4). The split
-by cell kind further below is still run 11's.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
+   * - Load
      - Window (ns)
-     - Standard-cell power, run 18 (mW)
-     - Share of full load, run 18
-     - Share, run 15
-     - Share, run 11
+     - Standard cells (mW)
+     - Share of full load
+     - Run 26
      - Budget
      - Result
    * - full load (``+test=workload``)
      - 32,698 to 34,898
-     - 22.78
+     - 21.45
      - 100%
-     - 100% of 22.79 mW
-     - 100% of 21.35 mW
+     - 21.66 mW
      - reference
      -
    * - idle (``+test=idle``)
      - 5,253 to 7,453
-     - 2.88
-     - 12.6%
-     - 12.7%
-     - 12.7%
+     - 2.85
+     - 13.3%
+     - 12.9%
      - at most 15%
      - met
    * - partial load, bus toggling (``+test=partial``)
      - 5,558 to 7,758
-     - 16.80
-     - 73.7%
-     - 73.4%
-     - 71.5%
+     - 15.35
+     - 71.6%
+     - 71.9%
      - at most 45%
      - missed
    * - partial load, bus quiet (``+test=partial``)
      - 15,872 to 18,072
-     - 5.22
-     - 22.9%
-     - 22.7%
-     - 22.8%
+     - 4.63
+     - 21.6%
+     - 21.6%
      - reported only
      -
 
-The SRAMs add 36.4 mW in every window of run 15, an estimate from the
-typical-only views.
+.. code-block:: none
+
+   window                  test        from ns   to ns  internal switching  leakage   cells  macros   total   pins  share
+   full load               workload      32698   34898    12.005     9.340   0.1015  21.446  36.422  57.868 100.0%      -
+   idle                    idle           5253    7453     1.530     1.202   0.1174   2.850  36.388  39.238 100.0%  13.3%
+   partial, bus toggling   partial        5558    7758     8.061     7.181   0.1111  15.354  36.409  51.763 100.0%  71.6%
+   partial, bus quiet      partial       15872   18072     2.549     1.971   0.1141   4.634  36.409  41.043 100.0%  21.6%
+
+Each window's activity file and report stay beside the figures in
+``build/checks/power``.
 
 Where the power goes
 --------------------
 
-The table splits each run's standard-cell power by the kind of cell, from
-OpenSTA's report for each instance on the same inputs. Repeaters are the
-buffers that placement inserted, and port buffers those on the block's ports.
+``scripts/power_instances.tcl`` reads OpenSTA's power of every instance on the
+same netlist, parasitics and activity, and ``scripts/power_branches.py``
+splits it between the through bus and the engine and by kind of cell.
 
 .. list-table::
    :header-rows: 1
@@ -118,90 +80,114 @@ buffers that placement inserted, and port buffers those on the block's ports.
      - Partial, bus toggling
      - Partial, bus quiet
      - Idle
-   * - through-bus registers
-     - 3.70
-     - 3.70
+   * - through bus: registers
+     - 3.52
+     - 3.52
      - 0.01
      - 0.01
-   * - repeaters
-     - 3.21
-     - 2.68
-     - 0.35
-     - 0.01
-   * - port buffers
-     - 1.75
-     - 1.75
+   * - through bus: repeaters
+     - 3.37
+     - 3.37
      - 0.00
-     - 0.06
-   * - clock leaf buffers
-     - 0.99
-     - 0.99
-     - 0.99
-     - 0.99
-   * - clock delay buffers
-     - 0.69
-     - 0.69
-     - 0.69
-     - 0.69
-   * - other clock buffers
-     - 4.64
-     - 2.68
-     - 1.25
-     - 0.55
-   * - clock gates
-     - 0.27
-     - 0.20
+     - 0.00
+   * - through bus: port buffers
+     - 1.35
+     - 1.35
+     - 0.00
+     - 0.00
+   * - through bus: gated clock branches
+     - 1.39
+     - 1.39
+     - 0.00
+     - 0.00
+   * - through bus: hold cells
+     - 0.67
+     - 0.67
+     - 0.00
+     - 0.00
+   * - through bus: logic and clock gates
+     - 0.45
+     - 0.45
+     - 0.01
+     - 0.01
+   * - through bus, total
+     - 10.74
+     - 10.74
+     - 0.02
+     - 0.02
+   * - engine: clock leaf buffers
+     - 1.08
+     - 1.08
+     - 1.08
+     - 1.08
+   * - engine: clock delay buffers
+     - 0.53
+     - 0.53
+     - 0.53
+     - 0.53
+   * - engine: other clock buffers and loads
+     - 0.71
+     - 0.71
+     - 0.71
+     - 0.71
+   * - engine: clock gates
+     - 0.26
+     - 0.17
      - 0.17
      - 0.14
-   * - engine flops
-     - 2.48
-     - 0.75
-     - 0.75
-     - 0.17
-   * - hold cells
-     - 0.65
-     - 0.63
+   * - engine: gated clock branches
+     - 2.34
+     - 0.48
+     - 0.49
      - 0.01
-     - 0.04
-   * - logic
-     - 2.97
-     - 1.19
-     - 0.65
-     - 0.06
+   * - engine: registers
+     - 2.26
+     - 0.55
+     - 0.55
+     - 0.17
+   * - engine: logic
+     - 2.61
+     - 0.73
+     - 0.74
+     - 0.07
+   * - engine: repeaters
+     - 0.87
+     - 0.34
+     - 0.34
+     - 0.01
+   * - engine: hold cells and port buffers
+     - 0.05
+     - 0.01
+     - 0.01
+     - 0.10
+   * - engine, total
+     - 10.70
+     - 4.61
+     - 4.62
+     - 2.83
    * - total
-     - 21.35
-     - 15.27
-     - 4.87
-     - 2.71
+     - 21.45
+     - 15.35
+     - 4.63
+     - 2.85
 
-**Idle** is met with 2.3 points to spare. Of its 2.71 mW, 2.23 mW is clock
-buffers that toggle in every cycle: the 92 leaf buffers of the register tree,
-76 delay buffers that the tree builder inserted to balance the branches'
-latencies, and the 13 SRAM clock buffers among the others. Run 9's
-15.5% came from a bench that drove random through-bus words, which change half
-the bits in a cycle, so its full load was 17.50 mW.
+**Idle** is met. Of its 2.85 mW, 2.32 mW is the clock buffers ahead of the
+gates (leaf, delay and other clock buffers), which toggle in every cycle
+whatever the engine does.
 
-**Partial load with the bus toggling** is missed. The bus alone, the difference
-between the two partial runs, draws 10.39 mW, which is 48.7% of full load: its
-1,152 registers, the repeaters on the 576 wires that cross the block from the
-north edge to the south edge, the port buffers of its 1,154 ports, the gated
-clock branches of its registers, and the hold cells on its inputs. Since full
-load includes the same 10.39 mW, no engine power at partial load would bring
-the ratio under 48.7%. The budget can only be met with a bus that costs far
-less, or if it applies with the bus quiet, where the block draws 22.8%. The
-levers on the bus itself are fewer repeaters (each stage's registers placed at
-its own edge, the crossing on M7 with the repeaters the slew limit needs),
-smaller hold cells at its inputs, and registers clocked earlier, which would
-need no hold cells there.
+**Partial load with the bus toggling** is missed. The bus draws 10.74 mW in
+both windows that toggle it, 50.1% of full load: its 1,152 registers,
+the repeaters on the 576 wires that cross the block from the north edge to the
+south edge, the port buffers of its 1,154 ports, the gated clock branches of
+its registers, and the hold cells on its inputs. Since full load includes the
+same power, no engine saving at partial load would bring the ratio under
+50.1%. With the bus quiet the block draws 21.6%.
 
 Partial-load attempts
 ---------------------
 
 Three attempts were made at the partial-load budget
-(``runs/power_attempts.rst``). Run 28 routed the lean through bus
-(``BUS_LEAN=1``) and the narrowed engine enables together and measured them
-with ``scripts/power_runs.sh``. The trunk sizing (``TRUNK_SIZING=1``) went to
-global route only, as run 29, so its figure is an estimate.
+(``runs/power_attempts.rst``), each measured on a routed database:
 
 .. list-table::
    :header-rows: 1
@@ -211,50 +197,51 @@ global route only, as run 29, so its figure is an estimate.
      - Partial, bus toggling
      - Partial, bus quiet
      - Idle
-   * - 26, signed off
+   * - 26, base flow, RTL of ``f6cd828``, signed off
      - 21.66
      - 71.9%
      - 21.6%
      - 12.9%
-   * - 28, lean bus and engine enables
+   * - 30, base flow, narrowed engine enables, signed off
+     - 21.45
+     - 71.6%
+     - 21.6%
+     - 13.3%
+   * - 28, lean bus and engine enables, not signed off
      - 19.46
      - 68.4%
      - 24.4%
      - 14.9%
-   * - 29, as 28 with the trunk sized (estimate)
+   * - 29, as 28 with the trunk sized (estimate at global route)
      - 18.89
      - 67.5%
      - 22.2%
      - 12.3%
 
-The lean bus saved 2.34 mW, the engine enables nothing measurable, and the
-trunk sizing about 0.57 mW in every window. The bus still draws 8.58 mW,
-44.1% of run 28's full load, in registers and crossing wires that toggle in
-every cycle, so the budget with the bus toggling is missed and stays in
-``signoff/pending``. Run 28 was not signed off (IR drop along the bus bands,
-one crossing's slew, one port buffer), so the budget figures of this note
-stay run 26's.
+The lean bus (run 28) saved 2.34 mW, the engine enables about 0.05 mW
+(run 30 against run 26, the same flow), and the trunk sizing an estimated
+0.57 mW in every window. Run 28 was not signed off (IR drop along the bus
+bands, one crossing's slew, one port buffer), so the budget figures of this
+note are run 30's, and the budget stays in ``signoff/pending``.
 
 SRAMs and IR drop
 -----------------
 
 The SRAMs are counted at 1.5 mW each when accessed in every cycle, scaled by
 their enable rate in the full-load window (``scripts/sram_enable_rates.sh``):
-0.425 for each node bank and 5.62 mW for the eleven. This is an estimate. The
+0.425 for each node bank and 5.68 mW for the eleven. This is an estimate. The
 kit's memory views charge about 2.7 pJ on every cycle of each clock pin, with
-or without an access, so the macro column of ``scripts/power_runs.sh`` (36.4 mW) and the
-kit's views are not used for any budget. Sign-off reads copies of the views
-without their power (``scripts/sram_views.py``) and takes the specification's
-figure from ``power.macro_mw``. Its power check gives 27.08 mW for the
-full-load workload, standard cells and SRAMs together.
+or without an access, so the macro column of ``scripts/power_runs.sh``
+(36.4 mW) and the kit's views are not used for any budget. Sign-off reads
+copies of the views without their power (``scripts/sram_views.py``) and takes
+the specification's figure from ``power.macro_mw``. Its power check gives
+27.17 mW for the full-load workload, standard cells and SRAMs together, an
+estimate.
 
-The static drop at 1.25 times that power, fed at the bump landings on M9, is
-1.72% (12.1 mV) on VDD and 1.71% (12.0 mV) on VSS against 2.4% on run 26,
-worst at the north band's first stage at (50.7, 128.3 um) on VDD. The grid
-of run 26 adds an M5 pair over the rows east of the class map and M6 straps
-every 5.4 um. Before it, run 22 read 2.725% (19.1 mV) on VDD at the west end
-of three rows above node bank 3 that begin at the class map's east halo,
-where the nearest M5 VDD strap stood 7.8 um away along the rail
-(``runs/run22.rst``), run 18 2.20% and run 11 2.38%. Sign-off's power check
-gives 27.4 mW for run 26's full-load workload, standard cells and SRAMs
-together (an estimate, since the SRAM part rests on the typical-only views).
+The specification holds the static drop to 3% per rail at 1.25 times
+full-load power, which is 2.4% at the full-load workload. Sign-off, fed at
+the bump landings on M9, reads 1.785% (12.5 mV) on VDD, worst at
+(62.8, 129.9) um, and 1.893% (13.3 mV) on VSS, worst at (126.2, 131.2) um.
+Both worst points lie in the north band of the through bus's stage-one
+registers. The figures rest on the SRAM estimate above. The voltage of every
+node is in ``build/signoff/yadkin_nfa/ir``.

@@ -146,6 +146,16 @@ changed gates) hold, but 30 flop clock pulses a cycle come to about 0.1 mW
 (about 3 fJ a pulse with its branch), and a new gate's clock pin is charged
 in every cycle.
 
+Run 30, the release run, carries the same RTL on the base flow, so it
+measures attempt 2 alone against run 26. By the same split, the engine drew
+4.61 mW at partial load against run 26's 4.66 mW, and 10.70 mW at full load
+against 10.74 mW. The gated branches and registers fell from 1.13 to
+1.03 mW at partial load, and the leaf buffers rose from 1.01 to 1.08 mW (92
+to 96 leaves). Partial load went from 71.9% to 71.6%, with the bus at
+10.74 mW against 10.92 mW on a different placement, so the saving from the
+enables is about 0.05 mW. Run 30 also gave SIGNOFF PASS, so the narrowed
+enables cost no timing or layout check (``runs/run30.rst``).
+
 Run 28 on its own
 -----------------
 

@@ -369,6 +369,17 @@ corners after its repair, from estimated wires. Cells are without taps.
      -
      -
      - `Power attempts <power_attempts.rst>`_
+   * - 30
+     - b6c3401
+     - ``make signoff`` from a clean checkout of ``f50576e``, the release commit, 3 hours 17 minutes; SIGNOFF PASS (29 checks), own checks passing but the partial-load budget (71.6%)
+     - -0.5 after global route's hold step, +22.8 after its setup repair; +9.4 signed
+     -
+     - 10.0 after global route; +2.6 signed at FF
+     - none
+     - 0 after five iterations (15,423, 1,438, 676, 3, 0), 1 hour 24 minutes on 14 threads; VDD drop 1.78%, VSS 1.89%
+     - 61,767 at the end
+     - 8,518 at the end
+     - `Run 30 <run30.rst>`_
 
 Runs 10 and 11 start from run 9's routed database, and run 17 from run 15's. Their slack is the
 sign-off command's or the flow's with extracted parasitics, as noted, as is run 18's signed figure.

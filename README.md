@@ -4,94 +4,92 @@ Yadkin-NFA is the NFA regex engine of a deep-packet-inspection coprocessor. It
 scans job payloads against a position automaton of up to 1,024 nodes and
 reports every match with its rule ID and byte offset on a 64-bit AXI4-Stream.
 It is one flat block, `yadkin_nfa`, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C),
-with about 55,000 cells, 11 SRAM macros and four worker pipelines. It also
+with about 62,000 cells, 11 SRAM macros and four worker pipelines. It also
 carries a 576-bit credit bus through two register stages. The specification is
 in `doc/spec.rst`, the ports, records and register map in `doc/interface.rst`,
-the review findings in `doc/design_review.rst` and the power figures against
-their budgets in `doc/power.rst`.
+the review findings in `doc/design_review.rst`, what the top level needs in
+`doc/integration.rst` and the power figures against their budgets in
+`doc/power.rst`.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed block of run 26 (`scripts/save_image.tcl` on its
+The picture shows the routed block of run 30 (`scripts/save_image.tcl` on its
 final database, supply straps and pins left out; `doc/layout_large.png` is a
 larger copy): the eight node banks in two facing columns, the class map,
 payload buffer and result queue in the west zone, and the through-bus pins
 along the north and south edges.
 
-**Status.** Run 26, one `make signoff` from a clean checkout of commit
-`7c1a36d`, gave SIGNOFF PASS at `yadkin_nfa` (29 checks passed), and the
-project's own checks passed except the partial-load power budget: with the
-through bus toggling, partial load draws 71.9% of full load's standard-cell
-power against 45%. That budget is the one open item (`signoff/pending`).
+**Release 1.0** is commit `f50576e`. Run 30 (`runs/run30.rst`), one `make
+signoff` from a clean checkout of that commit on an empty build folder, gave
+SIGNOFF PASS at `yadkin_nfa` (29 checks passed), and the project's own checks
+passed except the partial-load power budget. Every figure below comes from
+run 30 unless another run is named. The commits after the release commit
+change only records and documents.
+
+The block is signed off on every target that the sign-off command judges. It
+is not complete against the specification, which also asks for both power
+budgets to be met on the final routed database. One item is open
+(`signoff/pending`):
+
+- Partial load with the through bus toggling draws 71.6% of full load's
+  standard-cell power against 45%. The bus toggles every data bit in every
+  cycle, and its 1,152 registers, 576 crossings and port buffers draw
+  10.74 mW of the 21.45 mW full load in both windows, so the ratio
+  cannot fall below 50.1% whatever the engine draws. Three attempts
+  (`runs/power_attempts.rst`) brought the measured best to 68.4% on run 28, a
+  lean-bus variant that is not signed off. With the bus quiet, partial load
+  reads 21.6%, which is reported only.
+
 The RTL was frozen at commit `2acdcdb`, and the outline with it: a die of
 174.96 by 135.81 um (23,761 um2) around a core of 170.64 by 131.49 um
-(22,437 um2). Later RTL changes need a reason from a report, a review or a
+(22,437 um2). Later RTL changes have a reason from a report, a review or a
 failing test. Since the freeze, the visited filter clears its slices from a
 register (`9769514`, for run 11's worst setup path), assertions were added,
 which change no logic, and, for partial-load power, the filter slices are
-clocked on checks alone and the ingress copies a waiting descriptor once
-(`f6cd828`). After run 26, three more enables were narrowed for partial-load
-power (`71c8954`, `1e71fe4`, `b6c3401`, `runs/engine_gating.rst`): the filter
-result rows are clocked on their own bank's check, a step's clear no longer
-opens the state gate of a slice that is already stale, and each context's
-scan registers open on its own injection. Run 28 carried this RTL through
-the flow, where equivalence, gate simulation, bench, coverage and mutants
-passed, but it was built with the lean through bus and is not signed off
-(`runs/power_attempts.rst`). The figures below are run 26's, on the RTL of
-`f6cd828` and the flow of `7c1a36d`. Main's RTL is newer than the signed-off
-run, and so is global route's hold step, which now repairs setup again when
-the legalized layout misses it (`b96e1f7`).
+clocked on checks alone, the ingress copies a waiting descriptor once
+(`f6cd828`) and three more engine enables were narrowed (`71c8954`,
+`1e71fe4`, `b6c3401`, `runs/engine_gating.rst`). Run 30 is built from the
+last of these.
 
-Run 26 (`runs/run26.rst`) took 3 hours 5 minutes from an empty build
-folder: 8 minutes to placement, 11 in the clock tree, 12 in global route and
-its steps, 1 hour 28 minutes in detailed routing on 14 threads beside
-another flow run (zero markers after seven iterations), 15 in the ECOs and
-finish, 4 in the views, then 19 in the sign-off command and 47 in the own
-checks beside it. It is the first whole run with the grid of `cb3e560`,
-which adds an M5 pair over the rows east of the class map and M6 straps
-every 5.4 um: the VDD drop went from 2.725% on run 22 (`runs/run22.rst`) to
-1.72%.
-
-Run 22 was the run before, with every check but the VDD drop passing, and
-run 24 (`runs/run24.rst`) the first route with the finer grid. Runs 20 and
-21 (`runs/run20.rst`, `runs/run21.rst`) had the same drop at the same cell
-(2.71%) as run 22. Run 18 (`runs/run18.rst`) was the route before, with
-hold at FF, port skew, clock slew and slew open, and run 15
-(`runs/run15.rst`) the first clean route. The lean through-bus flow
-(`BUS_LEAN=1`, off by default) was taken to global route beside run 22
-(`runs/bus_lean.rst`) and routed and measured as run 28, for partial-load
-power (`runs/power_attempts.rst`).
+Run 30 took 3 hours 17 minutes from an empty build folder: 11 minutes to
+placement, 16 in the clock tree, 20 in global route and its steps, 1 hour 24
+minutes in detailed routing on 14 threads (zero markers after five
+iterations), 16 in the ECOs and finish, 3 in the views, then 18 in the
+sign-off command and 46 in the own checks beside it. The run before it, run 26
+(`runs/run26.rst`), also passed sign-off on the RTL of `f6cd828`; runs 22, 20
+and 18 are the routes before that, each with its open items in its record,
+and `runs/runs.rst` lists every run.
 
 ## Targets and results
 
-The physical and timing figures come from run 26 (`runs/run26.rst`), the
-sign-off command on `make signoff` from a clean checkout of `7c1a36d`, RTL of
-`f6cd828`, and the project's own checks ran on the same database. Power is
-measured at TT with the routed parasitics of the same database
-(`doc/power.rst`). Every figure that includes the SRAMs rests on the
-typical-only memory views and is an estimate.
+The physical and timing figures come from the sign-off command on run 30, and
+the project's own checks ran on the same database. Power is measured at TT
+with the routed parasitics of the same database (`doc/power.rst`). Every
+figure that includes the SRAMs rests on the typical-only memory views and is
+an estimate.
 
-| Target | Limit | Measured | Source (run 26 unless named) |
+| Target | Limit | Measured on run 30 | Source |
 |---|---|---|---|
-| core clock `clk` at SS | 1.0 ns | setup +5.3 ps at SS, +212.7 ps at TT, +260.2 ps at FF (run 22: +10.5 ps) | `signoff` slack |
-| setup and hold at SS, TT and FF, both modes | met with extracted parasitics | met: hold +19.3 ps SS, +13.9 ps TT, +6.1 ps FF (run 22: +6.4 ps at FF) | `signoff` slack |
+| core clock `clk` at SS | 1.0 ns | setup +9.4 ps at SS, +207.4 ps at TT, +253.7 ps at FF (run 26: +5.3 ps) | `signoff` slack |
+| setup and hold at SS, TT and FF, both modes | met with extracted parasitics | met: hold +16.3 ps SS, +10.2 ps TT, +2.6 ps FF (run 26: +6.1 ps at FF) | `signoff` slack |
 | throughput, 16 active nodes per step | at most 7.0 cycles per byte | 6.04 | bench `+test=workload` (`FIGURE cycles_per_byte`) |
 | throughput, loop-heavy graph | at most 7.0 cycles per byte | 6.42 | bench `+test=loops` |
-| cells | about 48,000 planned, 96,000 at most | 52,379 synthesized, 61,634 at the end | `signoff` size, `scripts/check_gating.tcl` |
-| utilization | 52% starting | 51.8% at placement (run 18, same floorplan); 8,511 um2 of cells and 3,974 um2 of macros at the end | `signoff` size, `runs/signoff.csv` (run 18) |
+| cells | about 48,000 planned, 96,000 at most | 52,556 synthesized, 61,767 at the end | `signoff` size, `scripts/check_gating.tcl` |
+| utilization | 52% starting | 51.8% at placement (run 18, same floorplan); 8,518 um2 of cells and 3,974 um2 of macros at the end | `signoff` size |
 | flops behind clock gates | at least 92% | 98.6% (7,889 of 8,000) | `scripts/check_gating.tcl` |
-| SLVT cells | at most 28% | 1.6% (995 of 61,634) | `scripts/check_gating.tcl` |
-| routing | no violation, signals on M1 to M7 | no marker, signals on M2 to M7; detailed routing took 1 hour 28 minutes on 14 threads beside another run (run 22: 1 hour 20 minutes, run 18: 3 hours on 12) | `signoff` routing |
-| DRC and LVS | no marker beyond the stock blocks' rules, no short | none beyond them (51 of 252 windows), no short | `signoff` drc, lvs |
-| line and branch coverage | at least 90% | 99.2% and 98.3% (RTL of `f6cd828`, run on its commit) | `signoff` coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `signoff` mutants |
-| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 43.3 ps at SS, 36.5 ps at TT, 34.9 ps at FF, none of 1,350 over (run 22: 37.0 ps, run 18: 54.8 ps) | `signoff` clocks, `scripts/check_port_skew.tcl` |
-| slew | 320 ps | none over, worst 270.7 ps at SS (run 18: 5 pins, 375 ps); clock slew 32.7 ps at TT against 60 ps (run 18: 104.0 ps at 11 pins) | `signoff` electrical, clocks |
+| SLVT cells | at most 28% | 1.6% (990 of 61,767) | `scripts/check_gating.tcl` |
+| routing | no violation, signals on M1 to M7 | no marker, signals on M2 to M7; detailed routing took 1 hour 24 minutes on 14 threads | `signoff` routing |
+| DRC and LVS | no marker beyond the stock blocks' rules, no short | none beyond them, no short | `signoff` drc, lvs |
+| line and branch coverage | at least 90% | 99.2% and 98.3% | `signoff` coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff` mutants |
+| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 29.0 ps at SS, 28.7 ps at TT, 31.7 ps at FF, none of 1,352 over (run 26: 43.3 ps) | `signoff` clocks, `scripts/check_port_skew.tcl` |
+| slew | 320 ps | none over, worst 301.8 ps at SS; clock slew 35.4 ps at TT against 60 ps | `signoff` electrical, clocks |
 | scan shift through every chain | every bit intact | 16 chains, 8,000 flops, pass | `scripts/check_scan_shift.sh` |
 | no unknown control output after reset | none | pass on the RTL and on the final netlist | `scripts/check_four_state.sh` |
-| idle standard-cell power | at most 15% of full load | 12.9% of 21.66 mW (run 22: 12.7%) | `scripts/power_runs.sh` |
-| partial-load standard-cell power, bus toggling | at most 45% of full load | 71.9% (21.6% with the bus quiet); after three attempts 68.4% on run 28, not signed off, and about 67.5% with the trunk sized (`runs/power_attempts.rst`) | `scripts/power_runs.sh` (open) |
-| static IR drop per rail | at most 2.4% at 1.25 times full load | 1.72% (12.1 mV) on VDD, 1.71% (12.0 mV) on VSS (run 22, before the finer grid: 2.725% and 2.075%) | `signoff` ir |
+| idle standard-cell power | at most 15% of full load | 13.3% of 21.45 mW | `scripts/power_runs.sh` |
+| partial-load standard-cell power, bus toggling | at most 45% of full load | 71.6% (21.6% with the bus quiet); best after three attempts 68.4% on run 28, not signed off (`runs/power_attempts.rst`) | `scripts/power_runs.sh` (open) |
+| static IR drop per rail | 3% at 1.25 times full load, 2.4% at the full-load workload | 1.78% (12.5 mV) on VDD, 1.89% (13.3 mV) on VSS | `signoff` ir |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; LEF and Liberty held to the floorplan and the budgets, 55 matches, no mismatch | `make views`, `scripts/check_views.py` |
 
 ## Known weaknesses
 
@@ -133,7 +131,8 @@ in the flow and sign-off runs, and are not fixed yet.
   bus. After three attempts (`runs/power_attempts.rst`) the lean bus still
   draws 8.58 mW, 44.1% of run 28's full load, in registers and crossing
   wires that toggle in every cycle, and the ungated clock trunk about 2.5 mW
-  in every window (`runs/power_partial.rst`, `doc/power.rst`).
+  in every window (`runs/power_partial.rst`, `doc/power.rst`). On run 30 the
+  bus draws 10.74 mW, 50.1% of full load.
 - The lean through bus (`BUS_LEAN=1`) failed run 28's sign-off on the IR drop
   along its bands at the core's north edge (2.56%), one crossing's slew
   (323.4 ps) and the missing port buffer on `credit_in_valid`. The last is
@@ -198,15 +197,22 @@ in the flow and sign-off runs, and are not fixed yet.
   setup at SS to +5.3 ps on run 26 against +10.5 ps.
 - The Liberty views carry no OCV derate, and the hand-off SDCs source the
   sign-off command's Tcl library for the mean clock arrival
-  (`doc/integration.rst`). On run 15 the views give the through bus 4.7 ps of
-  hold margin at FF where sign-off, with its 5% derate, reads -26.5 ps.
-- `make signoff` from a clean checkout took 3 hours 8 minutes on run 22 and
-  3 hours 5 minutes on run 26, and the router did not repeat exactly at its
-  pinned thread count: its first iteration left 15,089 markers where run
-  21's left 15,108 from the same global route.
-- Run 26's global route ended 8.2 ps short of setup after its hold step, and
-  the threshold-voltage ECO on the routed database closed it with 194 swaps
-  (+5.3 ps signed).
+  (`doc/integration.rst`). On run 15 the views gave the through bus 4.7 ps of
+  hold margin at FF where sign-off, with its 5% derate, read -26.5 ps; on
+  run 30 the fast view gives its inputs 49.7 ps.
+- `make signoff` from a clean checkout took 3 hours 8 minutes on run 22,
+  3 hours 5 minutes on run 26 and 3 hours 17 minutes on run 30, and the router did
+  not repeat exactly at its pinned thread count: its first iteration left
+  15,089 markers where run 21's left 15,108 from the same global route.
+- Hold at FF has 2.6 ps of margin on run 30, on a path from a filter result
+  row into a worklist entry, after the threshold-voltage ECO swapped 38 clock
+  cells above the registers that missed it on the routed database (-6.7 ps).
+- The specification keeps the reset synchronizers' flops out of the scan
+  chains. The scan swap makes them scan flops like every other flop, and the
+  stitching puts them in the chains of their clocks; only a synchronizer's
+  first stage is kept from ending a chain (`doc/spec.rst`, Resets).
+- A second detailed route beside the finish and the sign-off command ran
+  the machine out of memory (47 GB): the router alone peaks at about 27 GB.
 
 ## Building
 
