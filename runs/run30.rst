@@ -28,6 +28,18 @@ with status 2. The whole target took 3 hours 17 minutes of wall-clock time.
    PASS port_skew
    POWER FAIL: partial, bus toggling is 71.6% of full load, over 45%
 
+The release bars were then run on the same results with an output folder of
+their own, ``signoff run signoff/yadkin_nfa.toml -D results=... --release``,
+and gave the same verdict and figures:
+
+.. code-block:: none
+
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS yadkin_nfa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The partial-load budget is measured by the project's own power check, not
+by the sign-off command, so the release bars do not judge it.
+
 Stage times
 -----------
 

@@ -22,7 +22,8 @@ along the north and south edges.
 **Release 1.0** is commit `f50576e`. Run 30 (`runs/run30.rst`), one `make
 signoff` from a clean checkout of that commit on an empty build folder, gave
 SIGNOFF PASS at `yadkin_nfa` (29 checks passed), and the project's own checks
-passed except the partial-load power budget. Every figure below comes from
+passed except the partial-load power budget. The sign-off command's release
+bars (`--release`) passed on the same results. Every figure below comes from
 run 30 unless another run is named. The commits after the release commit
 change only records and documents.
 
