@@ -212,15 +212,17 @@ Three attempts were made at the partial-load budget
      - 68.4%
      - 24.4%
      - 14.9%
-   * - 29, as 28 with the trunk sized (estimate at global route)
-     - 18.89
-     - 67.5%
-     - 22.2%
-     - 12.3%
+   * - 29, as 28 with the trunk sized, routed, not signed off
+     - 20.74
+     - 70.3%
+     - 20.3%
+     - 11.3%
 
 The lean bus (run 28) saved 2.34 mW, the engine enables about 0.05 mW
-(run 30 against run 26, the same flow), and the trunk sizing an estimated
-0.57 mW in every window. Run 28 was not signed off (IR drop along the bus
+(run 30 against run 26, the same flow), and the trunk sizing 0.55 mW in
+every window of the engine (run 29, routed). On run 29 the bus's input hold
+cells grew from 1,255 (0.68 mW) to 3,283 (2.90 mW), so its partial load came
+out at 70.3%, above run 28's 68.4%. Run 28 was not signed off (IR drop along the bus
 bands, one crossing's slew, one port buffer), so the budget figures of this
 note are run 30's, and the budget stays in ``signoff/pending``.
 

@@ -204,7 +204,29 @@ to global route. The step sized 185 trunk buffers (21 ``BUFx12``, 43
 ``BUFx8``, 53 ``BUFx5``, 26 ``BUFx4f``, 19 ``BUFx4``, 12 ``BUFx3``, 11
 ``BUFx2``). As in run 27, setup missed after global route, by 30.2 ps, and
 the new setup repair in ``flow/grt_hold.tcl`` took it to +4.0 ps, with hold
-at +9.1 ps (116 endpoints). Its detailed route was not run.
+at +9.1 ps (116 endpoints).
+
+Run 29 was then routed (seven iterations, 17,044 to 0 markers, 1 hour 14
+minutes on 14 threads) and taken through ``make final``; the
+threshold-voltage ECO left setup at +3.7 ps and hold at +2.9 ps on its own
+reading. It was not signed off. ``scripts/power_runs.sh`` on its final
+netlist and parasitics:
+
+.. code-block:: none
+
+   full load               workload      32698   34898    10.961     9.668   0.1110  20.740  36.422  57.163 100.0%      -
+   idle                    idle           5253    7453     1.042     1.174   0.1307   2.347  36.388  38.735 100.0%  11.3%
+   partial, bus toggling   partial        5558    7758     7.008     7.455   0.1230  14.587  36.409  50.995 100.0%  70.3%
+   partial, bus quiet      partial       15872   18072     2.110     1.976   0.1256   4.212  36.409  40.621 100.0%  20.3%
+
+By kind of cell, the engine drew 4.19 mW at partial load against run 28's
+4.74 mW: the leaf buffers fell from 1.06 to 0.76 mW and the delay buffers
+from 0.62 to 0.38 mW, as the estimate at global route had put it. The bus,
+however, drew 10.40 mW against 8.58 mW, because its input hold cells grew
+from 1,255 (0.68 mW) to 3,283 (2.90 mW). The sized trunk changes the
+stage-one registers' clock arrival at FF, and global route's hold repair
+then buffered the bus inputs; the cause was not traced further. Partial load
+came out at 70.3%, above run 28's 68.4%, and idle at 11.3%.
 
 The trunk's power was estimated on both global-route databases in the same
 way: an OpenSTA session at TT with global-route parasitics, the clock
@@ -243,8 +265,8 @@ share is 24.4% (run 28), which is reported only.
 Not run
 -------
 
-Run 29 was not routed, so the trunk's saving is an estimate at global route,
-not a power run. The lean bus with ``81c7552`` was not run, and the IR drop
+Run 29 was routed and measured but not signed off, and the cause of its
+extra bus hold cells was not traced. The lean bus with ``81c7552`` was not run, and the IR drop
 along the bands and the crossing slew have no fix yet. Run 28's figures
 mix the first two attempts in one layout, and the split between them rests
 on the cells that each kind of cell covers. The SRAM figures are left out of

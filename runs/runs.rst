@@ -360,12 +360,12 @@ corners after its repair, from estimated wires. Cells are without taps.
      - `Power attempts <power_attempts.rst>`_
    * - 29
      - b6c3401
-     - run 28's placement with the trunk sized (``TRUNK_SIZING=1``), to global route
-     - -30.2 before the setup repair of global route's hold step, +4.0 after
+     - run 28's placement with the trunk sized (``TRUNK_SIZING=1``), routed to ``make final``; partial load 70.3%, not signed off
+     - -30.2 before the setup repair of global route's hold step, +4.0 after; +3.7 after the threshold-voltage ECO
      -
-     - 9.1 after global route
+     - 9.1 after global route; +2.9 after the ECO
      - none
-     -
+     - 0 after seven iterations (17,044, 1,899, 1,143, 21, 1, 1, 0), 1 hour 14 minutes on 14 threads; a first attempt beside run 30's sign-off ran out of memory
      -
      -
      - `Power attempts <power_attempts.rst>`_

@@ -144,7 +144,10 @@ in the flow and sign-off runs, and are not fixed yet.
 - The trunk sizing step (`TRUNK_SIZING=1`) matches arrivals on placement
   estimates only; on runs 27 and 29 setup missed by 18.6 and 30.2 ps after
   global route, and the setup repair of `flow/grt_hold.tcl` took run 29 to
-  +4.0 ps. It has not been routed.
+  +4.0 ps. Routed (run 29), it took 0.55 mW off the engine in every window,
+  but the bus's input hold cells grew from 1,255 to 3,283 (0.68 to 2.90 mW),
+  and partial load read 70.3% against run 28's 68.4%. The cause of the hold
+  growth was not traced.
 - In run 11, 216 of the 576 registers of each through-bus stage lie outside
   their band. The cause was not traced.
 - Detailed routing leaves 18,000 to 20,000 markers after its first iteration,
