@@ -70,9 +70,10 @@ route: grt
 # 2. the timing ECO (flow/eco.tcl) for what a flavour swap cannot mend, which
 #    adds cells and routes their nets again, then a second extraction and a
 #    second threshold-voltage ECO on the result;
-# 3. the grid ECO. Step 2 runs only with TIMING_ECO=1: its detailed route
-#    costs about an hour a row (runs/run19.rst), and the clock-tree and
-#    global-route steps now make its fixes before the route (runs/run20.rst).
+# 3. the grid ECO. Step 2 runs only when step 1 leaves work for it: its
+#    detailed route costs about an hour a row where markers are many
+#    (runs/run19.rst), and the clock-tree and global-route steps make most of
+#    its fixes before the route (runs/run20.rst).
 .PHONY: eco
 eco: route $(RESULTS)/5_5_grid.odb
 	cmp -s $(RESULTS)/5_5_grid.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_5_grid.odb $(RESULTS)/5_route.odb
@@ -101,8 +102,22 @@ $(RESULTS)/5_4_vt2.odb: $(RESULTS)/5_4_eco.spef flow/vt_eco.tcl flow/vt_swap.tcl
 	  VT_INPUT=5_4_eco.odb VT_SPEF=5_4_eco.spef VT_OUTPUT=5_4_vt2.odb
 	grep -q '^vt_eco: finished' $(BUILD)/logs/asap7/yadkin_nfa/$(VARIANT)/5_4_vt2.log
 
-TIMING_ECO ?= 0
-GRID_INPUT = $(if $(filter 1,$(TIMING_ECO)),5_4_vt2.odb,5_4_vt.odb)
+# The timing ECO runs when the threshold-voltage ECO leaves a pin over its
+# slew band or a port register outside its window (5_4_vt.left), or always
+# with TIMING_ECO=1, and never with TIMING_ECO=0. The second threshold-voltage
+# ECO must then leave neither, or the stage fails.
+TIMING_ECO ?= auto
+GRID_INPUT = 5_4_closed.odb
+
+$(RESULTS)/5_4_closed.odb: $(RESULTS)/5_4_vt.odb
+	if [ "$(TIMING_ECO)" = 1 ] || { [ "$(TIMING_ECO)" = auto ] && \
+	  ! { grep -qx 'slew 0' $(RESULTS)/5_4_vt.left && grep -qx 'port 0' $(RESULTS)/5_4_vt.left; }; }; then \
+	  $(MAKE) --no-print-directory $(RESULTS)/5_4_vt2.odb && \
+	  grep -qx 'slew 0' $(RESULTS)/5_4_vt2.left && grep -qx 'port 0' $(RESULTS)/5_4_vt2.left && \
+	  cp $(RESULTS)/5_4_vt2.odb $@; \
+	else \
+	  cp $(RESULTS)/5_4_vt.odb $@; \
+	fi
 
 $(RESULTS)/5_5_grid.odb: $(RESULTS)/$(GRID_INPUT) flow/grid_eco.tcl flow/pdn_upper.tcl
 	$(ORFS) NUM_CORES=$(FINAL_CORES) run RUN_SCRIPT=$(CURDIR)/flow/grid_eco.tcl RUN_LOG_NAME_STEM=5_5_grid GRID_INPUT=$(GRID_INPUT)
@@ -161,6 +176,12 @@ check-floorplan-bad:
 	  > $(BUILD)/check_floorplan_bad.log; test $$? -ne 0
 	grep -q "FAIL: settings: east bank column MY" $(BUILD)/check_floorplan_bad.log
 	grep -q "FAIL: gen_bank.*u_sram R0, pins face west" $(BUILD)/check_floorplan_bad.log
+
+# digests of every stage's DEF and netlist, to compare two builds
+.PHONY: digests
+digests:
+	sh scripts/stage_digests.sh $(RESULTS) $(BUILD)/digests > $(BUILD)/digests.txt
+	cat $(BUILD)/digests.txt
 
 IMAGE_STAGE ?= 6_final
 layout-image:

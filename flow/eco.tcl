@@ -137,6 +137,43 @@ foreach cell [port_registers] {
   incr count
 }
 puts "eco: $count early port registers buffered"
+
+# late port registers
+# one that the threshold-voltage ECO could not bring inside the band moves
+# onto the input net of the buffer that clocks it, one stage earlier
+set port_late [expr {$port_window - 6.0}]
+set count 0
+foreach cell [port_registers] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![string match "SDF*" [[$inst getMaster] getName]]} continue
+  set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+  if {![dict exists $arrivals clk slow]} continue
+  set arrival [sta::time_sta_ui [dict get $arrivals clk slow]]
+  if {$arrival <= $mean + $port_late} continue
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+    puts [format "eco: port register %s: %.1f ps against a mean of %.1f ps, no buffer above it" \
+      [$inst getName] $arrival $mean]
+    continue
+  }
+  set upper [[$driver findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $upper
+  dict set reconnected [$net getName] $net
+  dict set reconnected [$upper getName] $upper
+  puts [format "eco: port register %s: %.1f ps against a mean of %.1f ps, moved from %s to %s" \
+    [$inst getName] $arrival $mean [$net getName] [$upper getName]]
+  incr count
+}
+puts "eco: $count late port registers moved up"
 eco_report "after the port registers"
 
 # slew and capacitance

@@ -28,11 +28,20 @@ set near_distance 8.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# A port register keeps its place in the tree: a buffer of its own would
+# clock it one stage later than the registers that set the port window.
+source $::env(FLOW_DIR)/port_registers.tcl
+set ::port_cells [dict create]
+foreach cell [port_registers] {
+  dict set ::port_cells [[sta::sta_to_db_inst $cell] getName] 1
+}
+
 proc slow_clock_pins {limit} {
   set found {}
   foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {![string match "SDF*" [[$inst getMaster] getName]]} continue
+    if {[dict exists $::port_cells [$inst getName]]} continue
     set slew [get_property $pin slew_max]
     if {$slew > $limit} {
       lappend found [list $inst $slew]
@@ -97,6 +106,7 @@ dict for {net_name insts} $by_net {
       if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
       set load [$iterm getInst]
       if {[dict exists $assigned [$load getName]] || ![string match "SDF*" [[$load getMaster] getName]]} continue
+      if {[dict exists $::port_cells [$load getName]]} continue
       lassign [$load getLocation] x y
       foreach member $cluster {
         lassign [$member getLocation] member_x member_y

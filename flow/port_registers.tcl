@@ -15,5 +15,11 @@ proc port_registers {} {
       lappend registers $cell
     }
   }
-  return [lsort -unique $registers]
+  # A cell handle names its address, which moves from one process to the
+  # next, so the list is ordered by name for every stage to repeat.
+  set found [dict create]
+  foreach cell $registers {
+    dict set found [get_full_name $cell] $cell
+  }
+  return [lmap name [lsort [dict keys $found]] {dict get $found $name}]
 }

@@ -139,7 +139,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # drop the ties that are left without loads
-foreach net [lsort -unique $ties] {
+set tie_nets [dict create]
+foreach net $ties {
+  dict set tie_nets [$net getName] $net
+}
+foreach net [lmap name [lsort [dict keys $tie_nets]] {dict get $tie_nets $name}] {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
   foreach iterm [$net getITerms] {
     odb::dbInst_destroy [$iterm getInst]

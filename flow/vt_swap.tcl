@@ -85,6 +85,7 @@ proc vt_update {label} {
 set vt_swapped [dict create]
 set vt_frozen [dict create]
 set vt_clock_swaps [dict create]
+set vt_clock_kept [dict create]
 
 proc vt_swap {name twin} {
   global vt_swapped
@@ -292,7 +293,7 @@ proc vt_clock_path {inst} {
 # alone, and a scan input into that group missed hold by 12.4 ps at SS. A
 # round whose setup falls below the floor is undone and ends the repair.
 proc vt_repair_hold_clock {setup_margin hold_margin rounds} {
-  global vt_clock_swaps
+  global vt_clock_swaps vt_clock_kept
   lassign [vt_update "clock hold start"] setup hold
   set setup_floor [expr {min($setup_margin, $setup)}]
   set swapped 0
@@ -320,6 +321,7 @@ proc vt_repair_hold_clock {setup_margin hold_margin rounds} {
           }
         }
         if {[dict exists $vt_clock_swaps $cell_name] || [dict exists $round_swaps $cell_name]} continue
+        if {[dict exists $vt_clock_kept $cell_name]} continue
         set twin [vt_twin [[$cell getMaster] getName] SL]
         if {$twin eq ""} continue
         dict set round_swaps $cell_name [[$cell getMaster] getName]
@@ -329,6 +331,23 @@ proc vt_repair_hold_clock {setup_margin hold_margin rounds} {
     }
     if {[dict size $round_swaps] == 0} break
     lassign [vt_update "clock hold round $round, [dict size $round_swaps] cells swapped"] setup hold
+
+    # an SLVT clock cell moves every port register below it earlier
+    set undone 0
+    dict for {name off} [vt_port_misses $::vt_port_limit] {
+      if {$off > 0} continue
+      foreach cell [vt_clock_path [[ord::get_db_block] findInst $name]] {
+        set cell_name [$cell getName]
+        if {![dict exists $round_swaps $cell_name]} continue
+        replace_cell $cell_name [dict get $round_swaps $cell_name]
+        dict unset round_swaps $cell_name
+        dict set vt_clock_kept $cell_name 1
+        incr undone
+      }
+    }
+    if {$undone > 0} {
+      lassign [vt_update "clock hold round $round, $undone swaps undone for early port registers"] setup hold
+    }
     if {$setup < $setup_floor} {
       dict for {cell_name old} $round_swaps {
         replace_cell $cell_name $old
@@ -340,4 +359,100 @@ proc vt_repair_hold_clock {setup_margin hold_margin rounds} {
     incr swapped [dict size $round_swaps]
   }
   return $swapped
+}
+
+# Port registers' clock arrivals against the mean of every register, in ps,
+# the worst over the loaded corners, as sign-off takes the port window. The
+# list of port registers is set once by the caller (vt_port_cells).
+proc vt_port_offsets {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set offsets [dict create]
+  foreach cell $::vt_port_cells {
+    set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+    if {$pin eq "" || ![dict exists $pins $pin]} continue
+    set worst 0.0
+    dict for {corner time} [dict get $pins $pin] {
+      set off [expr {($time - [dict get $means $corner]) * 1e12}]
+      if {abs($off) > abs($worst)} {
+        set worst $off
+      }
+    }
+    dict set offsets [[sta::sta_to_db_inst $cell] getName] $worst
+  }
+  return $offsets
+}
+
+proc vt_port_misses {limit} {
+  set misses [dict create]
+  dict for {name off} [vt_port_offsets] {
+    if {abs($off) > $limit} {
+      dict set misses $name $off
+    }
+  }
+  return $misses
+}
+
+proc vt_port_report {label} {
+  set worst 0.0
+  set worst_name ""
+  dict for {name off} [vt_port_offsets] {
+    if {abs($off) > abs($worst)} {
+      set worst $off
+      set worst_name $name
+    }
+  }
+  puts [format "vt: %s, port registers within %.1f ps of the mean (worst %s)" $label [expr {abs($worst)}] $worst_name]
+  return [expr {abs($worst)}]
+}
+
+# Port registers outside the window less a guard band are moved back by
+# their clock cells alone: a late one gets SLVT clock cells, nearest first,
+# an early one loses the SLVT swaps made above it. A swap that takes another
+# port register out of the band is undone and not tried again.
+proc vt_repair_port_window {limit rounds} {
+  global vt_clock_swaps
+  set done 0
+  set tried [dict create]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set misses [vt_port_misses $limit]
+    puts "vt: port window round $round, [dict size $misses] port registers over $limit ps"
+    if {[dict size $misses] == 0} break
+    set changed 0
+    dict for {name off} $misses {
+      set inst [[ord::get_db_block] findInst $name]
+      foreach cell [vt_clock_path $inst] {
+        set cell_name [$cell getName]
+        if {[dict exists $tried $cell_name]} continue
+        if {[llength [vt_clock_sinks [vt_output_net $cell]]] > 80} break
+        set master [[$cell getMaster] getName]
+        if {$off > 0} {
+          set twin [vt_twin $master SL]
+        } elseif {[dict exists $vt_clock_swaps $cell_name]} {
+          set twin [dict get $vt_clock_swaps $cell_name]
+        } else {
+          set twin ""
+        }
+        if {$twin eq ""} continue
+        dict set tried $cell_name 1
+        replace_cell $cell_name $twin
+        vt_update "port window: $cell_name $master -> $twin for $name ([format %.1f $off] ps)"
+        set others [dict filter [vt_port_misses $limit] script {other value} {expr {![dict exists $misses $other]}}]
+        if {[dict size $others] > 0} {
+          replace_cell $cell_name $master
+          vt_update "port window: $cell_name back, [dict size $others] other port registers left the band"
+          continue
+        }
+        if {$off > 0} {
+          dict set vt_clock_swaps $cell_name $master
+        } else {
+          dict unset vt_clock_swaps $cell_name
+        }
+        incr changed
+        incr done
+        break
+      }
+    }
+    if {$changed == 0} break
+  }
+  return $done
 }
