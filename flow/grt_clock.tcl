@@ -73,6 +73,71 @@ proc net_driver {net} {
 }
 
 puts "grt_clock: worst register clock slew [worst_register_clock_slew] before"
+
+# Late port registers. The tree stage balances them on placement estimates,
+# where a trunk wire reads light: run 32 read the worklist's candidate group
+# 84 ps after the mean here, behind a trunk buffer at 128 ps (66 ps on run
+# 30), and run 31, the same build, 88 ps at sign-off. A gate whose port registers
+# are late moves onto the input net of the buffer that drives it, and a late
+# register without such a gate moves up the same way.
+proc clock_pin_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+    return ""
+  }
+  return $driver
+}
+
+proc gate_above {inst} {
+  set iterm [$inst findITerm CLK]
+  while {[set driver [net_driver [$iterm getNet]]] ne ""} {
+    if {[string match "ICG*" [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    if {![string match "BUF*" [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set iterm [$driver findITerm A]
+  }
+  return ""
+}
+
+set port_late [expr {0.05 * [sta::time_sta_ui [[sta::find_clock clk] period]] - 10.0}]
+set mean [mean_clock_arrival clk slow]
+set late_gates [dict create]
+set gate_ports [dict create]
+set late_registers {}
+foreach name [dict keys $::port_cells] {
+  set inst [$block findInst $name]
+  if {![string match "SDF*" [[$inst getMaster] getName]]} continue
+  set pin [get_pins -of_objects [get_cells [string map {\\ {}} $name]] -filter "name == CLK"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals clk slow]} continue
+  set arrival [sta::time_sta_ui [dict get $arrivals clk slow]]
+  set gate [gate_above $inst]
+  if {$gate ne ""} {
+    dict incr gate_ports [$gate getName]
+  }
+  if {$arrival <= $mean + $port_late} continue
+  puts [format "grt_clock: port register %s at %.1f ps, mean %.1f ps" $name $arrival $mean]
+  if {$gate ne ""} {
+    dict lappend late_gates [$gate getName] $inst
+  } else {
+    lappend late_registers $inst
+  }
+}
+set late_pins {}
+dict for {gate_name insts} $late_gates {
+  if {2 * [llength $insts] > [dict get $gate_ports $gate_name]} {
+    lappend late_pins [[$block findInst $gate_name] findITerm CLK]
+  } else {
+    lappend late_pins {*}[lmap inst $insts {$inst findITerm CLK}]
+  }
+}
 set slow [slow_clock_pins $slew_limit]
 set by_net [dict create]
 foreach entry $slow {
@@ -146,9 +211,34 @@ dict for {net_name insts} $by_net {
     incr moved [llength $group]
   }
 }
+set raised 0
+foreach iterm $late_pins {
+  set driver [clock_pin_driver $iterm]
+  if {$driver eq ""} continue
+  set old [$iterm getNet]
+  set parent [[$driver findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $parent
+  puts [format "grt_clock: %s moved from %s to %s" [[$iterm getInst] getName] [$old getName] [$parent getName]]
+  incr raised
+}
+
 detailed_placement
 global_route -end_incremental
-if {$split > 0} {
+if {$raised > 0} {
+  estimate_parasitics -global_routing
+  set mean [mean_clock_arrival clk slow]
+  set worst 0.0
+  foreach name [dict keys $::port_cells] {
+    if {![string match "SDF*" [[[$block findInst $name] getMaster] getName]]} continue
+    set pin [get_pins -of_objects [get_cells [string map {\\ {}} $name]] -filter "name == CLK"]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals clk slow]} continue
+    set worst [expr {max($worst, abs([sta::time_sta_ui [dict get $arrivals clk slow]] - $mean))}]
+  }
+  puts [format "grt_clock: %d clock pins moved up, port registers within %.1f ps of the mean %.1f ps" $raised $worst $mean]
+}
+if {$split > 0 || $raised > 0} {
   orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 }
