@@ -380,6 +380,28 @@ corners after its repair, from estimated wires. Cells are without taps.
      - 61,767 at the end
      - 8,518 at the end
      - `Run 30 <run30.rst>`_
+   * - 31
+     - b6c3401
+     - ``make signoff`` from a clean checkout of ``ff64dfc`` on a second machine, 2 hours 4 minutes; SIGNOFF FAIL (26 checks), slew 330 ps at four pins and port skew 88.2 ps
+     - -30.35 before global route's hold step, +12.99 after; +10.2 signed
+     -
+     - 6.63 after global route; +2.8 signed
+     - none
+     - 0 after eight iterations, 53 minutes
+     -
+     - 8,578 at the end
+     - `Rebuild <rebuild.rst>`_
+   * - 32
+     - b6c3401
+     - two clean builds of ``ff64dfc`` side by side to global route; identical digests at every stage, equal to run 30's through placement and to run 31's figures after
+     - -30.35 before global route's hold step, +12.99 after
+     -
+     - 6.63 after global route
+     - none
+     -
+     -
+     -
+     - `Rebuild <rebuild.rst>`_
 
 Runs 10 and 11 start from run 9's routed database, and run 17 from run 15's. Their slack is the
 sign-off command's or the flow's with extracted parasitics, as noted, as is run 18's signed figure.
