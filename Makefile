@@ -205,3 +205,9 @@ signoff: views sram-views
 	wait $$job || status=1; \
 	tail -n 80 build/checks/signoff.log; \
 	exit $$status
+
+# static drop of each power window: the sign-off command's ir check on the
+# window's activity and SRAM enable rates
+.PHONY: power-ir
+power-ir: sram-views
+	sh scripts/power_ir.sh $(RESULTS)
