@@ -156,6 +156,221 @@ to 96 leaves). Partial load went from 71.9% to 71.6%, with the bus at
 enables is about 0.05 mW. Run 30 also gave SIGNOFF PASS, so the narrowed
 enables cost no timing or layout check (``runs/run30.rst``).
 
+Routed runs
+-----------
+
+Each attempt was measured on a routed database with ``scripts/power_runs.sh``,
+beside the two signed-off runs on the base flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Full load (mW)
+     - Partial, bus toggling
+     - Partial, bus quiet
+     - Idle
+   * - 26, base flow, RTL of ``f6cd828``, signed off
+     - 21.66
+     - 71.9%
+     - 21.6%
+     - 12.9%
+   * - 30, base flow, narrowed engine enables, signed off
+     - 21.45
+     - 71.6%
+     - 21.6%
+     - 13.3%
+   * - 28, lean bus and engine enables, not signed off
+     - 19.46
+     - 68.4%
+     - 24.4%
+     - 14.9%
+   * - 29, as 28 with the trunk sized, routed, not signed off
+     - 20.74
+     - 70.3%
+     - 20.3%
+     - 11.3%
+
+The lean bus (run 28) saved 2.34 mW, the engine enables about 0.05 mW
+(run 30 against run 26, the same flow), and the trunk sizing 0.55 mW in
+every window of the engine (run 29, routed). On run 29 the bus's input hold
+cells grew from 1,255 (0.68 mW) to 3,283 (2.90 mW), so its partial load came
+out at 70.3%, above run 28's 68.4%. Run 28 was not signed off (IR drop
+along the bus bands, one crossing's slew, one port buffer), so the budget
+figures of ``doc/power.rst`` are run 30's, and the budget stays in
+``signoff/pending``.
+
+Run 30 by kind of cell
+----------------------
+
+On run 30, the release run, ``scripts/power_instances.tcl`` reads OpenSTA's
+power of every instance on the final netlist, with its parasitics and each
+window's activity, and ``scripts/power_branches.py`` splits it between the
+through bus and the engine and by kind of cell (mW at TT).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells (mW)
+     - Full load
+     - Partial, bus toggling
+     - Partial, bus quiet
+     - Idle
+   * - through bus: registers
+     - 3.52
+     - 3.52
+     - 0.01
+     - 0.01
+   * - through bus: repeaters
+     - 3.37
+     - 3.37
+     - 0.00
+     - 0.00
+   * - through bus: port buffers
+     - 1.35
+     - 1.35
+     - 0.00
+     - 0.00
+   * - through bus: gated clock branches
+     - 1.39
+     - 1.39
+     - 0.00
+     - 0.00
+   * - through bus: hold cells
+     - 0.67
+     - 0.67
+     - 0.00
+     - 0.00
+   * - through bus: logic and clock gates
+     - 0.45
+     - 0.45
+     - 0.01
+     - 0.01
+   * - through bus, total
+     - 10.74
+     - 10.74
+     - 0.02
+     - 0.02
+   * - engine: clock leaf buffers
+     - 1.08
+     - 1.08
+     - 1.08
+     - 1.08
+   * - engine: clock delay buffers
+     - 0.53
+     - 0.53
+     - 0.53
+     - 0.53
+   * - engine: other clock buffers and loads
+     - 0.71
+     - 0.71
+     - 0.71
+     - 0.71
+   * - engine: clock gates
+     - 0.26
+     - 0.17
+     - 0.17
+     - 0.14
+   * - engine: gated clock branches
+     - 2.34
+     - 0.48
+     - 0.49
+     - 0.01
+   * - engine: registers
+     - 2.26
+     - 0.55
+     - 0.55
+     - 0.17
+   * - engine: logic
+     - 2.61
+     - 0.73
+     - 0.74
+     - 0.07
+   * - engine: repeaters
+     - 0.87
+     - 0.34
+     - 0.34
+     - 0.01
+   * - engine: hold cells and port buffers
+     - 0.05
+     - 0.01
+     - 0.01
+     - 0.10
+   * - engine, total
+     - 10.70
+     - 4.61
+     - 4.62
+     - 2.83
+   * - total
+     - 21.45
+     - 15.35
+     - 4.63
+     - 2.85
+
+**Idle** is met. Of its 2.85 mW, 2.32 mW is the clock buffers ahead of the
+gates (leaf, delay and other clock buffers), which toggle in every cycle
+whatever the engine does.
+
+**Partial load with the bus toggling** is missed. The bus draws 10.74 mW in
+both windows that toggle it, 50.1% of full load: its 1,152 registers,
+the repeaters on the 576 wires that cross the block from the north edge to the
+south edge, the port buffers of its 1,154 ports, the gated clock branches of
+its registers, and the hold cells on its inputs. Since full load includes the
+same power, no engine saving at partial load would bring the ratio under
+50.1%. With the bus quiet the block draws 21.6%.
+
+IR drop of run 30's windows
+---------------------------
+
+The sign-off command's ``ir`` check judges the full-load window alone. To give
+idle and partial load their drop as well, ``scripts/power_ir.sh`` writes one
+configuration per window from ``signoff/yadkin_nfa.toml``, with the window's
+run, its start and end figures and its SRAM figures in ``[power]``, and runs
+the check on it. The SRAM figures come from the enable monitors of
+``scripts/sram_enable_rates.sh`` on the RTL over the same window. It ran on a
+copy of run 30's final database, with three threads, in 21 minutes:
+
+.. code-block:: none
+
+   sh scripts/power_ir.sh build/run30
+
+   window         rail    drop %       mV  worst at (um)                 power mW   SRAM mW
+   full_load      VDD      1.785     12.5  (62.802, 129.87)                 27.17      5.68
+   full_load      VSS      1.893     13.3  (126.198, 131.22)                27.17      5.68
+   idle           VDD      0.961     6.72  (61.722, 34.83)                   2.85      0.00
+   idle           VSS      0.933     6.53  (61.722, 34.56)                   2.85      0.00
+   partial        VDD      1.669     11.7  (62.802, 129.87)                 16.36      1.23
+   partial        VSS      1.700     11.9  (126.198, 131.22)                16.36      1.23
+
+The full-load configuration came out with the SRAM figures of
+``signoff/yadkin_nfa.toml`` (0.638, 0.160, 0.160 and 0.194 mW) and gave
+sign-off's own drop, places and 27.17 mW. In the first run the idle window
+failed, because no SRAM is enabled there and the command takes no
+``macro_mw`` of zero:
+
+.. code-block:: none
+
+   ERROR ir           0 of 1 items passed, 328 s
+           error run: power.macro_mw: fakeram7_128x64 must be a macro of the layout, with a power above zero
+
+The script now leaves such an SRAM out of ``[power]``, and the views that
+sign-off reads carry no power of their own, so it draws nothing. Partial load
+draws 1.23 mW in its SRAMs. Its class map and payload buffer are enabled
+more often than at full load (0.188 and 0.206 mW against 0.160 mW each), and
+each node bank less (0.093 mW).
+
+The idle worst point is ``sram_clock_buffer_12`` with
+``clkbuf_0_u_result_queue.queue_clock`` and ``delaybuf_35_clk`` beside it, at
+the east end of rows cut short by the result queue, below the payload buffer.
+These three draw 36 to 38 uW in every window, and the drop there reads 6.7,
+7.6 and 8.6 mV on VDD at idle, partial and full load, so it comes from those
+rows rather than from the block's load. The check fails when it cannot run, as it
+did at idle above. Given a results folder without a database, the script
+stops before the check (``POWER IR FAIL: tests/cases/6_final.odb missing``).
+The partial-load window with the bus quiet was not analysed, and the 0.22 mW
+by which sign-off's partial-load cell power falls below that of
+``scripts/power_runs.sh`` was not traced.
+
 Run 28 on its own
 -----------------
 
