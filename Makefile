@@ -115,10 +115,15 @@ final: eco
 # The constraints drive every input, the clocks too, but write_timing_model
 # counts a clock port's driving cell into every arc (about 25 ps), so the
 # timing views are written from a copy of the final constraints without it.
+# The hand-off SDCs are the constraints with each clock's reference register
+# resolved on the final database (scripts/views_sdc.tcl), so that a timer
+# reads them without the sign-off command's library.
 views: final
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
-	cp constraints/yadkin_nfa_func.sdc constraints/yadkin_nfa_shift.sdc $(VIEWS)/
+	$(ORFS) NUM_CORES=$(VIEWS_CORES) run RUN_SCRIPT=$(CURDIR)/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc \
+	  VIEWS_DIR=$(VIEWS)
+	grep -q '^views_sdc: finished' $(BUILD)/logs/asap7/yadkin_nfa/$(VARIANT)/views_sdc.log
 	ln -sfn 6_final.odb $(RESULTS)/6_views.odb
 	ln -sfn 6_final.spef $(RESULTS)/6_views.spef
 	grep -v '^set_driving_cell .*get_ports {\(clk\|ring_clk\)}' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
@@ -130,15 +135,24 @@ views: final
 	  CORNERS=fast VIEWS_DIR=$(VIEWS)
 	cp $(RESULTS)/yadkin_nfa.lef $(RESULTS)/yadkin_nfa_slow.lib $(RESULTS)/yadkin_nfa_fast.lib $(VIEWS)/
 
-# The views against the floorplan and the constraints' budgets, after a
-# sign-off run of the same GDS, whose report gives the mean clock arrival.
-# The check must fail on each damaged copy of the views.
+# The views against the floorplan and the constraints' budgets, and the
+# hand-off SDCs timed in OpenSTA against a sign-off report of the same GDS
+# (SIGNOFF_REPORT, build/signoff/yadkin_nfa by default). The check must fail
+# on each damaged copy of the views.
 .PHONY: check-views check-views-bad
 check-views:
-	python3 scripts/check_views.py --views $(VIEWS)
+	$(ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES > $(BUILD)/views_libraries.txt
+	python3 scripts/check_views.py --views $(VIEWS) --libraries $(BUILD)/views_libraries.txt \
+	  $(if $(SIGNOFF_REPORT),--signoff $(SIGNOFF_REPORT))
 
 check-views-bad:
-	sh tests/cases/views_wrong.sh $(VIEWS)
+	$(ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES > $(BUILD)/views_libraries.txt
+	SIGNOFF_REPORT=$(SIGNOFF_REPORT) LIBRARIES=$(BUILD)/views_libraries.txt sh tests/cases/views_wrong.sh $(VIEWS)
+
+# the views of the results in place, without remaking the flow stages
+.PHONY: views-on-results
+views-on-results:
+	$(MAKE) --no-print-directory views -o final
 
 # continuous integration: synthesis through global placement, then its checks
 ci-flow:

@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
 import hashlib
 import json
+import os
 import re
+import subprocess
 import sys
+import time
 from pathlib import Path
 
 DESIGN = "yadkin_nfa"
@@ -554,8 +558,8 @@ def read_sdc(path):
             inner = tcl_words(words[2][1:-1])
             if inner[0] == "get_ports":
                 variables[words[1]] = ("ports", port_list(words[2], variables))
-            elif inner[0] == "at_mean_arrival":
-                variables[words[1]] = ("arrival", inner[1])
+            elif inner[0] == "get_pins" and len(inner) == 2:
+                variables[words[1]] = ("pin", inner[1].strip("{}"))
         elif command == "create_clock":
             name = words[words.index("-name") + 1]
             period = float(words[words.index("-period") + 1])
@@ -571,15 +575,20 @@ def read_sdc(path):
         elif command == "set_multicycle_path" and "-from" in words:
             multicycles.append((port_list(words[words.index("-from") + 1], variables), line, condition))
         elif command in ("set_input_delay", "set_output_delay"):
-            expanded = []
-            for word in words[1:]:
-                if word.startswith("{*}$"):
-                    value = variables.get(word[4:])
-                    if not value or value[0] != "arrival":
-                        raise CannotRun("SDC: %s is not a clock reference" % word)
-                    expanded += ["-clock", value[1], "-mean_arrival"]
+            expanded = list(words[1:])
+            pin = None
+            if "-reference_pin" in expanded:
+                at = expanded.index("-reference_pin")
+                word = expanded[at + 1]
+                if word.startswith("$"):
+                    value = variables.get(word[1:])
                 else:
-                    expanded.append(word)
+                    inner = tcl_words(word[1:-1]) if word.startswith("[") else []
+                    value = ("pin", inner[1].strip("{}")) if len(inner) == 2 and inner[0] == "get_pins" else None
+                if not value or value[0] != "pin":
+                    raise CannotRun("SDC: %s is not a register clock pin" % word)
+                pin = value[1]
+                del expanded[at:at + 2]
             clock = expanded[expanded.index("-clock") + 1] if "-clock" in expanded else None
             side = "max" if "-max" in expanded else "min" if "-min" in expanded else "both"
             numbers = [word for word in expanded if re.fullmatch(r"-?[\d.]+", word)]
@@ -592,7 +601,7 @@ def read_sdc(path):
             group = next((g for g in groups if g["name"] == name and g["direction"] == direction), None)
             if group is None:
                 group = {"name": name, "direction": direction, "ports": ports, "clock": clock,
-                         "reference": "mean" if "-mean_arrival" in expanded else "source",
+                         "reference": "register" if pin else "source", "pin": pin,
                          "max": None, "min": None, "condition": condition}
                 groups.append(group)
             for key in ("max", "min") if side == "both" else (side,):
@@ -688,7 +697,7 @@ def check_timing(sdc, views, arrivals, mode, tied):
         print("%s %s (%s on %s, %s delay %s ps max and %s ps min from the %s)"
               % (group["direction"], group["name"], counted(len(port_names), "port"), clock, group["direction"],
                  fmt(group["max"]), fmt(group["min"]),
-                 "mean clock arrival" if group["reference"] == "mean" else "clock source"))
+                 "register nearest the mean clock arrival" if group["reference"] == "register" else "clock source"))
         if not port_names:
             result.mismatch("the group matches no port of the Liberty view")
             continue
@@ -712,7 +721,7 @@ def check_timing(sdc, views, arrivals, mode, tied):
             continue
         port = clock_port[clock]
         for corner, view in views.items():
-            arrival = reference[corner, clock] if group["reference"] == "mean" else 0.0
+            arrival = reference[corner, clock] if group["reference"] == "register" else 0.0
             scale = view["scale"]
             if group["direction"] == "input":
                 checks = []
@@ -784,6 +793,256 @@ def compare_group(result, corner, label, view, names, port, timing_type, tables,
         result.match(text + " (%s)" % counted(len(names) - len(without), "port"))
 
 
+# the hand-off SDCs timed in OpenSTA against sign-off
+
+SESSIONS = ["func:SS", "func:FF", "shift:SS", "shift:FF"]
+LIBRARY_LISTS = {"SS": "SLOW_LIB_FILES", "FF": "FAST_LIB_FILES"}
+# a few ps, the spread that a reference register chosen for both corners at once leaves
+SLACK_TOLERANCE = 3.0
+SESSION_SECONDS = 1800
+
+
+def read_library_lists(path, sram_dir):
+    text = read_text(path, "library lists")
+    srams = {entry.name for entry in Path(sram_dir).glob("*.lib")}
+    if not srams:
+        raise CannotRun("%s holds no SRAM views (make sram-views)" % sram_dir)
+    lists = {}
+    for corner, key in LIBRARY_LISTS.items():
+        found = re.search(r"^%s:\s*(.*)$" % key, text, re.M)
+        if not found or not found.group(1).split():
+            raise CannotRun("%s: no %s" % (path, key))
+        files = [str(Path(sram_dir) / Path(name).name) if Path(name).name in srams else name
+                 for name in found.group(1).split()]
+        replaced = [name for name in files if name.startswith(str(sram_dir))]
+        if len(replaced) != len(srams):
+            raise CannotRun("%s: %d of the %d SRAM views replaced" % (key, len(replaced), len(srams)))
+        lists[corner] = files
+    return lists
+
+
+def liberty_groups(text, header, start=0, end=None):
+    end = len(text) if end is None else end
+    for found in re.compile(header).finditer(text, start, end):
+        depth, index = 1, found.end()
+        while depth:
+            if index >= end:
+                raise CannotRun("unbalanced Liberty group at %r" % found.group(0))
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            index += 1
+        yield found.end(), index
+
+
+# In shift, scan_en and test_mode hold every clock gate open. The kit's gate
+# views give GCLK an unconditioned rising arc and a falling arc conditioned on
+# the gate being open, and OpenSTA drops the unconditioned arc once that
+# condition is known to hold, so no rising edge leaves the gate. The shift
+# sessions read copies of the sequential views without that condition.
+OPEN_GATE = re.compile(r'\n[ \t]*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;')
+
+
+def open_gate_views(files, out_dir):
+    out_dir.mkdir(parents=True, exist_ok=True)
+    copied = []
+    for name in files:
+        if "_SEQ_" not in Path(name).name:
+            copied.append(name)
+            continue
+        opener = gzip.open if name.endswith(".gz") else open
+        with opener(name, "rt") as handle:
+            text = handle.read()
+        gates = len(re.findall(r"clock_gating_integrated_cell\s*:", text))
+        pieces, position, changed = [], 0, 0
+        for start, end in liberty_groups(text, r"pin\s*\(\s*\"?GCLK\"?\s*\)\s*\{"):
+            for arc_start, arc_end in liberty_groups(text, r"timing\s*\(\s*\)\s*\{", start, end):
+                arc = text[arc_start:arc_end]
+                if re.search(r"timing_type\s*:\s*combinational_fall", arc) and OPEN_GATE.search(arc):
+                    pieces.append(text[position:arc_start])
+                    pieces.append(OPEN_GATE.sub("", arc, count=1))
+                    position = arc_end
+                    changed += 1
+        pieces.append(text[position:])
+        if not gates or changed != gates:
+            raise CannotRun("%s: %d clock gates, %d open-gate arcs found" % (name, gates, changed))
+        target = out_dir / Path(name).name.replace(".gz", "")
+        target.write_text("".join(pieces))
+        copied.append(str(target))
+    return copied
+
+
+def read_slacks(path, scale):
+    text = read_text(path, "slack listing")
+    endpoints, worst, references = {}, {}, {}
+    unclocked, ended = None, False
+    for line in text.splitlines():
+        fields = line.split("\t")
+        if fields[0] == "slack" and len(fields) >= 7:
+            endpoints[fields[1], fields[5]] = {"slack": float(fields[4]) * scale, "port": fields[3] == "1",
+                                               "start": fields[6]}
+        elif fields[0] == "worst" and len(fields) == 3:
+            worst[fields[1]] = float(fields[2]) * scale
+        elif fields[0] == "reference" and len(fields) == 4:
+            references[fields[1]] = (fields[2], float(fields[3]) * scale)
+        elif fields[0] == "unclocked":
+            unclocked = int(fields[1])
+        elif fields[0] == "end":
+            ended = True
+    if not ended or not endpoints or set(worst) != {"max", "min"}:
+        raise CannotRun("%s: listing incomplete" % path)
+    return {"endpoints": endpoints, "worst": worst, "references": references, "unclocked": unclocked}
+
+
+def run_sessions(jobs, out_dir, concurrent=2):
+    script = Path(__file__).resolve().parent / "views_timing.tcl"
+    waiting, running = list(jobs), []
+    while waiting or running:
+        while waiting and len(running) < concurrent:
+            job = waiting.pop(0)
+            env = dict(os.environ, VIEWS_LIBRARIES=" ".join(job["libraries"]), VIEWS_NETLIST=str(job["netlist"]),
+                       VIEWS_SPEF=str(job["spef"]), VIEWS_SDC=str(job["sdc"]), VIEWS_SLACKS=str(job["slacks"]))
+            log = open(job["log"], "w")
+            try:
+                process = subprocess.Popen(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)],
+                                           stdout=log, stderr=subprocess.STDOUT, env=env)
+            except OSError as error:
+                raise CannotRun("sta: %s" % error)
+            running.append((job, process, log, time.time()))
+        time.sleep(2)
+        for entry in list(running):
+            job, process, log, started = entry
+            if process.poll() is None and time.time() - started < SESSION_SECONDS:
+                continue
+            if process.poll() is None:
+                process.kill()
+                process.wait()
+            log.close()
+            running.remove(entry)
+            if process.returncode != 0 or "views_timing: finished" not in read_text(job["log"], "sta log"):
+                for other, other_process, other_log, _ in running:
+                    other_process.kill()
+                    other_process.wait()
+                    other_log.close()
+                raise CannotRun("sta %s %s failed, see %s" % (job["mode"], job["corner"], job["log"]))
+
+
+def group_ends(group, endpoints):
+    chosen = []
+    for key, end in endpoints.items():
+        name = end["start"] if group["direction"] == "input" else key[1]
+        if group["direction"] == "output" and not end["port"]:
+            continue
+        if any(pattern_regex(pattern).match(name) for pattern in group["ports"]):
+            chosen.append(key)
+    return chosen
+
+
+def worst_of(keys, endpoints, side):
+    found = [(endpoints[key]["slack"], key[1]) for key in keys if key[0] == side]
+    return min(found) if found else None
+
+
+def compare_session(mode, corner, sdc, ours, theirs, result):
+    label = "%s %s" % (mode, corner)
+    print("%s: OpenSTA with the hand-off SDC against sign-off (ps)" % label)
+    for side, check in (("max", "setup"), ("min", "hold")):
+        mine, signed = ours["worst"][side], theirs["worst"][side]
+        text = "%s block %s: OpenSTA %.1f, sign-off %.1f, difference %+.1f" % (label, check, mine, signed, mine - signed)
+        (result.match if abs(mine - signed) <= SLACK_TOLERANCE else result.mismatch)(text)
+    if ours["unclocked"]:
+        result.mismatch("%s: %d register clock pins without a clock edge" % (label, ours["unclocked"]))
+    for clock, (pin, arrival) in sorted(ours["references"].items()):
+        other = theirs["references"].get(clock)
+        result.note("%s %s reference %s at %.1f%s" % (label, clock, pin, arrival, "" if other is None else
+                    ", sign-off's %s at %.1f" % (other[0], other[1])))
+
+    mine, signed = ours["endpoints"], theirs["endpoints"]
+    missing = sorted(key[1] for key in set(signed) - set(mine))
+    extra = sorted(key[1] for key in set(mine) - set(signed))
+    if missing or extra:
+        result.mismatch("%s: %d endpoints timed only by sign-off (%s), %d only by OpenSTA (%s)"
+                        % (label, len(missing), listed(missing, 3), len(extra), listed(extra, 3)))
+    common = set(mine) & set(signed)
+    differences = sorted((abs(mine[key]["slack"] - signed[key]["slack"]), key) for key in common)
+    if differences:
+        largest, key = differences[-1]
+        over = sum(1 for difference, _ in differences if difference > SLACK_TOLERANCE)
+        text = ("%s: %d endpoints in both, largest difference %.1f at %s %s"
+                % (label, len(common), largest, "setup" if key[0] == "max" else "hold", key[1]))
+        if over:
+            result.mismatch(text + ", %d over %.0f" % (over, SLACK_TOLERANCE))
+        else:
+            result.match(text)
+
+    for group in sdc["groups"]:
+        compare_group_slack(label, "%s %s" % ("from" if group["direction"] == "input" else "to", group["name"]),
+                            group_ends(group, mine), group_ends(group, signed), mine, signed, result)
+    compare_group_slack(label, "at ports without a budget", ungrouped(sdc["groups"], mine), ungrouped(sdc["groups"], signed),
+                        mine, signed, result)
+
+
+# port paths that no delay group covers, such as the resets' bounds
+def ungrouped(groups, endpoints):
+    grouped = {key for group in groups for key in group_ends(group, endpoints)}
+    return [key for key, end in endpoints.items()
+            if key not in grouped and (end["port"] or "/" not in end["start"])]
+
+
+def compare_group_slack(label, name, keys_mine, keys_signed, mine, signed, result):
+    for side, check in (("max", "setup"), ("min", "hold")):
+        worst_mine, worst_signed = worst_of(keys_mine, mine, side), worst_of(keys_signed, signed, side)
+        if worst_mine is None and worst_signed is None:
+            continue
+        text = "%s %s %s: OpenSTA %s, sign-off %s" % (
+            label, check, name,
+            "none" if worst_mine is None else "%.1f at %s" % worst_mine,
+            "none" if worst_signed is None else "%.1f at %s" % worst_signed)
+        if worst_mine is None or worst_signed is None:
+            result.mismatch(text)
+            continue
+        difference = worst_mine[0] - worst_signed[0]
+        text += ", difference %+.1f" % difference
+        (result.match if abs(difference) <= SLACK_TOLERANCE else result.mismatch)(text)
+
+
+def check_against_signoff(sessions, views_dir, sdc_paths, options):
+    result = Result()
+    signoff = Path(options.signoff)
+    report = signoff / "report.json"
+    try:
+        inputs = json.loads(report.read_text()).get("inputs", {})
+    except (OSError, ValueError) as error:
+        raise CannotRun("sign-off report: %s" % error)
+    gds = Path(options.gds) if options.gds else views_dir / "6_final.gds"
+    try:
+        digest = hashlib.sha256(gds.read_bytes()).hexdigest()
+    except OSError as error:
+        raise CannotRun("GDS view: %s" % error)
+    timed = [value for key, value in inputs.items() if key.endswith("6_final.gds")]
+    if timed != [digest]:
+        raise CannotRun("%s was not made on %s" % (report, gds))
+    lists = read_library_lists(options.libraries, options.sram_views)
+    out_dir = Path(options.out)
+    out_dir.mkdir(parents=True, exist_ok=True)
+    jobs = []
+    for session in sessions:
+        mode, corner = session.split(":")
+        libraries = lists[corner]
+        if mode == "shift":
+            libraries = open_gate_views(libraries, out_dir / "liberty")
+        jobs.append({"mode": mode, "corner": corner, "libraries": libraries, "sdc": sdc_paths[mode],
+                     "netlist": Path(options.netlist) if options.netlist else views_dir / "6_final.v",
+                     "spef": Path(options.spef) if options.spef else views_dir / "6_final.spef",
+                     "slacks": out_dir / ("%s_%s.tsv" % (mode, corner)),
+                     "log": out_dir / ("%s_%s.log" % (mode, corner))})
+    print("timing against %s: %s in sta, up to two at a time" % (signoff, ", ".join(sessions)))
+    run_sessions(jobs, out_dir)
+    for job in jobs:
+        ours = read_slacks(job["slacks"], 1.0)
+        theirs = read_slacks(signoff / "timing" / job["mode"] / job["corner"] / "sta.tsv", 1000.0)
+        compare_session(job["mode"], job["corner"], read_sdc(job["sdc"]), ours, theirs, result)
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds the hand-off views to the floorplan and the port budgets.")
     parser.add_argument("--views", default="build/flow/views", help="folder of the hand-off views")
@@ -798,7 +1057,20 @@ def main():
     parser.add_argument("--floorplan", default="flow/floorplan.tcl")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--mode", default="func")
+    parser.add_argument("--shift-sdc", help="shift SDC; by default the one in --views")
+    parser.add_argument("--spef", help="parasitics; by default the SPEF in --views")
+    parser.add_argument("--signoff", default="build/signoff/%s" % DESIGN,
+                        help="sign-off output of the same GDS, with report.json and timing/MODE/CORNER/sta.tsv")
+    parser.add_argument("--libraries", default="build/flow/views_libraries.txt",
+                        help="the flow's SLOW_LIB_FILES and FAST_LIB_FILES, as ORFS prints them")
+    parser.add_argument("--sram-views", default="build/sram_views", help="the SRAM views that sign-off reads")
+    parser.add_argument("--timing", default=",".join(SESSIONS),
+                        help="MODE:CORNER sessions compared with sign-off, or none")
+    parser.add_argument("--out", default="build/check_views", help="folder for the sessions' logs and listings")
     options = parser.parse_args()
+    sessions = [] if options.timing == "none" else options.timing.split(",")
+    if any(session not in SESSIONS for session in sessions):
+        parser.error("--timing takes some of %s, or none" % ",".join(SESSIONS))
 
     views_dir = Path(options.views)
     lef_path = options.lef or views_dir / ("%s.lef" % DESIGN)
@@ -828,6 +1100,10 @@ def main():
         if any(ports != port_sets[0] for ports in port_sets):
             raise CannotRun("the Liberty views list different ports")
         results = [check_lef(lef, plan, outline, port_sets[0]), check_timing(sdc, views, arrivals, options.mode, tied)]
+        if sessions:
+            sdc_paths = {"func": Path(options.sdc) if options.sdc else views_dir / ("%s_func.sdc" % DESIGN),
+                         "shift": Path(options.shift_sdc) if options.shift_sdc else views_dir / ("%s_shift.sdc" % DESIGN)}
+            results.append(check_against_signoff(sessions, views_dir, sdc_paths, options))
     except CannotRun as error:
         print("FAIL: check_views can't run: %s" % error)
         return 2
