@@ -86,7 +86,9 @@ Every interface is specified in the Yadkin-NFA interface (``doc/interface.rst``)
 with its fields, the outcome where requests meet, and the resets. The budgets
 below are those of the functional SDC (``constraints/yadkin_nfa_func.sdc``).
 Each external delay counts from the mean clock arrival at the block's
-registers, and the minimum external delay of every port is 0.
+registers, and the minimum external delay of every port is 0. In the hand-off
+SDCs each delay counts from a named register whose clock arrives at that mean
+(see Port timing in the views).
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +129,47 @@ The ring master must keep at most one access outstanding on the whole ring.
 
 Port timing in the views
 ~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off SDCs, ``yadkin_nfa_func.sdc`` and ``yadkin_nfa_shift.sdc``, are
+the two constraint files with each clock's reference resolved, and a timer
+reads them as they are. ``scripts/views_sdc.tcl`` loads the final database
+with its routed parasitics at SS and FF together, applies the functional
+constraints, and takes for each clock the register whose clock arrival lies
+nearest the mean arrival of that clock's registers at both corners. Every port
+delay of that clock names the register as ``-reference_pin``, in both modes,
+and a comment above it gives the mean arrival at each corner. The same
+register serves shift, whose tree and mean arrival are those of the functional
+mode. The views written from run 30's database name these registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference register
+     - Its arrival SS (ps)
+     - Mean SS (ps)
+     - Its arrival FF (ps)
+     - Mean FF (ps)
+   * - ``clk``
+     - ``u_worklist.gen_context[1].gen_half[0].gen_entry[20].entry_node[6]$_DFF_P_/CLK``
+     - 396.0
+     - 396.4
+     - 222.2
+     - 221.8
+   * - ``ring_clk``
+     - ``u_ring_node.ring_out_data[10]$_DFF_P_/CLK``
+     - 175.0
+     - 175.0
+     - 96.9
+     - 96.8
+
+Sign-off times each corner in a session of its own and takes there the
+register nearest that corner's mean, for ``clk`` a step-control register at
+SS (396.4 ps) and a worker register at FF (221.8 ps). One register for both
+corners moves the port paths of ``clk`` by up to 1.8 ps at SS and 1.0 ps at FF
+against sign-off. With sign-off's SS register in the functional view, the
+35,606 endpoints of a session at SS read the same slack as sign-off's to
+0.001 ps.
 
 The Liberty views give setup and hold constraints and clock-to-output delays
 from the block's clock pins, with the clock tree inside them. The sign-off
@@ -239,9 +282,8 @@ budget in both views. The worst port of each interface is given below.
 
 The views need care in four places:
 
-- They carry no derate. Sign-off applies 5% OCV on top of the same arcs, and
-  with it run 30 meets hold by 2.6 ps at FF over the whole block. The top
-  must apply its own derates.
+- They carry no derate, so their margins above leave out the block's own
+  on-chip variation (see the next section).
 - They carry only the late clock-to-output delay. Hold against the block's
   outputs is held to the 0 ps minimum output delay by the block's own sign-off,
   not by the views.
@@ -254,6 +296,188 @@ The port budgets rely on the port registers sitting near the mean arrival.
 Sign-off holds every port register of ``clk`` within 5% of the period (50 ps)
 of the mean, and run 30 reads 29.0 ps at SS, 28.7 ps at TT and
 31.7 ps at FF.
+
+Port margins with the block's derate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times the block with derates of 5% early and late on cell and net
+delays and 10% on the SRAM cells, whose views are typical only. The hand-off
+SDCs carry the same derates, but the Liberty views do not, and the derate is
+not written into their arcs. A top that times the block through its Liberty
+views must apply the same derates (0.95 early and 1.05 late on its own cells
+and nets) and budget each interface against the margins after the block's
+derate below, not against the views' own figures. Part of each difference
+between the two also comes from the clock port's driver, which the views
+leave out and the SDCs keep.
+
+The margins after the derate come from OpenSTA (``sta``) in a fresh session
+of its own for each mode and corner. It reads run 30's final netlist
+(``6_final.v``) and SPEF (``6_final.spef``), the kit's Liberty files as
+``SLOW_LIB_FILES`` and ``FAST_LIB_FILES`` of ``flow/config.mk`` name them with
+the SRAM views that sign-off reads (``make sram-views``), and the hand-off SDC
+(``scripts/views_timing.tcl``). The session times on-chip variation with
+recovery, removal and gated-clock checks, as sign-off does. The block's worst
+slacks in these sessions agree with sign-off's run 30 report to 0.2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, OpenSTA (ps)
+     - Setup, sign-off (ps)
+     - Hold, OpenSTA (ps)
+     - Hold, sign-off (ps)
+     - Endpoints
+   * - ``func`` SS
+     - 9.4
+     - 9.4
+     - 16.3
+     - 16.3
+     - 35,606
+   * - ``func`` FF
+     - 253.8
+     - 253.6
+     - 2.6
+     - 2.6
+     - 35,606
+   * - ``shift`` SS
+     - 307.4
+     - 307.4
+     - 16.3
+     - 16.3
+     - 35,578
+   * - ``shift`` FF
+     - 505.1
+     - 505.1
+     - 2.6
+     - 2.6
+     - 35,578
+
+Each session times the same endpoints as sign-off's, and no endpoint's slack
+differs from sign-off's by more than 1.8 ps at SS or 1.0 ps at FF, the shift of the
+reference register above. The margins at the interfaces in ``func`` are these,
+setup at SS and hold at FF, where each is least. The Liberty view column is
+the margin of the previous section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Check
+     - Liberty view, no derate (ps)
+     - OpenSTA, with the derate (ps)
+     - Sign-off (ps)
+   * - payload stream in
+     - setup, SS
+     - 201.8
+     - 142.5
+     - 140.8
+   * - payload stream in
+     - hold, FF
+     - 41.9
+     - 14.0
+     - 13.0
+   * - ``s_axis_tready``
+     - setup, SS
+     - 381.3
+     - 369.4
+     - 371.1
+   * - ``s_axis_tready``
+     - hold, FF
+     - not in the view
+     - 77.5
+     - 78.5
+   * - result stream out
+     - setup, SS
+     - 346.0
+     - 331.3
+     - 333.1
+   * - result stream out
+     - hold, FF
+     - not in the view
+     - 49.3
+     - 50.3
+   * - ``m_axis_tready``
+     - setup, SS
+     - 280.1
+     - 225.8
+     - 224.1
+   * - ``m_axis_tready``
+     - hold, FF
+     - 60.3
+     - 29.0
+     - 28.0
+   * - through bus in
+     - setup, SS
+     - 165.4
+     - 116.9
+     - 115.2
+   * - through bus in
+     - hold, FF
+     - 49.7
+     - 20.4
+     - 19.4
+   * - through bus out
+     - setup, SS
+     - 181.1
+     - 170.3
+     - 172.1
+   * - through bus out
+     - hold, FF
+     - not in the view
+     - 25.0
+     - 26.0
+   * - ring in
+     - setup, SS
+     - 5,477.6
+     - 5,434.6
+     - 5,434.7
+   * - ring in
+     - hold, FF
+     - 21.8
+     - 8.1
+     - 8.1
+   * - ring out
+     - setup, SS
+     - 5,723.1
+     - 5,711.8
+     - 5,711.7
+   * - ring out
+     - hold, FF
+     - not in the view
+     - 57.5
+     - 57.5
+   * - test in on ``clk``
+     - setup, SS
+     - 325.5
+     - 267.6
+     - 265.9
+   * - test in on ``clk``
+     - hold, FF
+     - 41.0
+     - 12.9
+     - 11.9
+   * - test out on ``clk``
+     - setup, SS
+     - 324.1
+     - 315.5
+     - 317.3
+   * - test out on ``clk``
+     - hold, FF
+     - not in the view
+     - 27.1
+     - 28.0
+
+In ``shift``, ``scan_en`` and ``test_mode`` hold every clock gate open. The
+kit's clock-gate views give ``GCLK`` an unconditioned rising arc beside a
+falling arc conditioned on the gate being open, and OpenSTA drops the
+unconditioned arc once that condition is known to hold, so no rising edge
+leaves a gate. With the kit's files as they stand, a shift session clocks 111
+of the 8,000 flops, and the reference register of ``clk`` has no clock. The
+shift sessions above read copies of the kit's sequential views in which that
+falling arc carries no condition, as the views that sign-off reads do, and a
+top that times shift in OpenSTA needs the same. The functional sessions read
+the kit's files unchanged.
 
 Through bus
 -----------
@@ -436,9 +660,9 @@ Views
 LEF abstract ``yadkin_nfa.lef``, the Liberty views ``yadkin_nfa_slow.lib`` (SS,
 0.63 V, 100 C) and ``yadkin_nfa_fast.lib`` (FF, 0.77 V, 0 C), each written in
 a session with its own corner alone, the final netlist, the SPEF and both SDC
-files. The SDC files take their reference register from ``at_mean_arrival``,
-which the sign-off command's Tcl library provides, so a tool without that
-library needs the reference replaced by the mean arrivals above.
+files with their reference registers resolved (see Port timing in the views).
+No view names a path of the machine that wrote it. ``make views-on-results``
+writes the views from the results in place without remaking the flow stages.
 
 ``python3 scripts/check_views.py`` holds the views to the floorplan, the frozen
 outline and the port budgets. It reads the LEF back and compares every pin's
@@ -447,10 +671,24 @@ and the outline with the floorplan script and the frozen outline, and it
 checks that the LEF and the Liberty views list the same ports. It takes the
 mean clock arrivals from the two files that ``make views`` writes, each of
 which names the GDS it was measured on. On run 30's views it reports 55
-matches and no mismatch. It does not compare the minimum clock-to-output
-delay, which the views lack, the 18 tied outputs, or ``scan_en`` and
-``test_mode``, which the functional SDC holds constant, and it does not read
-the GDS. ``sh tests/cases/views_wrong.sh`` damages one copy of a view in each
-of four ways (a through-bus pin moved to the south edge, a west pin on M5, a
-wider outline and a late input) and requires the check to fail on each. On
-run 30's views all four failed as required.
+matches and no mismatch from these comparisons. It does not compare the
+minimum clock-to-output delay, which the views lack, the 18 tied outputs, or
+``scan_en`` and ``test_mode``, which the functional SDC holds constant, and
+it reads the GDS only for its digest.
+
+The check then times both SDCs in OpenSTA at SS and FF, four sessions two at
+a time, as in Port margins with the block's derate, and compares them with
+the sign-off report of the same GDS (``make check-views SIGNOFF_REPORT=DIR``,
+``build/signoff/yadkin_nfa`` by default). It requires the same endpoints in
+both, the block's worst setup and hold, every endpoint's slack and the worst
+setup and hold of every port group of the SDC within 3 ps of sign-off's, and a
+clock edge at every register. On the views written from run 30's database,
+against run 30's sign-off report, it reports 167 matches and no mismatch in all, in about two minutes.
+
+``sh tests/cases/views_wrong.sh`` damages one copy of a view in each of five
+ways (a through-bus pin moved to the south edge, a west pin on M5, a wider
+outline, a late input, and the functional SDC's ``clk`` reference moved to
+``u_worklist.replay``, which is clocked about 160 ps after the mean at SS)
+and requires the check to fail on each. On these views all five failed as
+required. The last read the worst setup from the through bus 163.7 ps below
+sign-off's.
