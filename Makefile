@@ -187,9 +187,16 @@ ci: sram-views
 # the README's picture and a larger one for the run records, scaled down from
 # the final database's
 .PHONY: readme-image
-readme-image: layout-image
+readme-image: layout-image readme-place-image
 	convert $(BUILD)/$(IMAGE_STAGE).png -resize 480x -colors 32 doc/layout.png
 	convert $(BUILD)/$(IMAGE_STAGE).png -resize 900x -colors 64 doc/layout_large.png
+
+# the README's placement picture: the final database without signal routing,
+# the macros outlined and named and the bus and engine registers coloured
+.PHONY: readme-place-image
+readme-place-image:
+	IMAGE_RESULTS=$(RESULTS) IMAGE_FILE=doc/layout_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 2 -gui -exit scripts/save_place_image.tcl
 
 # the whole sign-off from a clean checkout: every stage to GDS and the
 # hand-off views, then the sign-off command and the project's own checks side

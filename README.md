@@ -19,6 +19,12 @@ larger copy): the eight node banks in two facing columns, the class map,
 payload buffer and result queue in the west zone, and the through-bus pins
 along the north and south edges.
 
+![Placement of run 30](doc/layout_place.png)
+
+Run 30's final database without signal routing (`make readme-place-image`):
+the 11 macros named, the through-bus registers against their dashed bands and
+the engine registers around the crossbar channel.
+
 **Release 1.0** is commit `f50576e`. Run 30 (`runs/run30.rst`), one `make
 signoff` from a clean checkout of that commit on an empty build folder, gave
 SIGNOFF PASS at `yadkin_nfa` (29 checks passed), and the project's own checks
