@@ -82,7 +82,7 @@ an estimate.
 | throughput, 16 active nodes per step | at most 7.0 cycles per byte | 6.04 | bench `+test=workload` (`FIGURE cycles_per_byte`) |
 | throughput, loop-heavy graph | at most 7.0 cycles per byte | 6.42 | bench `+test=loops` |
 | cells | about 48,000 planned, 96,000 at most | 52,556 synthesized, 61,767 at the end | `signoff` size, `scripts/check_gating.tcl` |
-| utilization | 52% starting | 51.8% at placement (run 18, same floorplan); 8,518 um2 of cells and 3,974 um2 of macros at the end | `signoff` size |
+| utilization | 52% starting | 50.8% at the floorplan, 51.4% at placement (run 30); 8,518 um2 of cells and 3,974 um2 of macros at the end | `scripts/check_port_skew.tcl`, `signoff` size |
 | flops behind clock gates | at least 92% | 98.6% (7,889 of 8,000) | `scripts/check_gating.tcl` |
 | SLVT cells | at most 28% | 1.6% (990 of 61,767) | `scripts/check_gating.tcl` |
 | routing | no violation, signals on M1 to M7 | no marker, signals on M2 to M7; detailed routing took 1 hour 24 minutes on 14 threads | `signoff` routing |
