@@ -304,6 +304,16 @@ extracted wires, with the flow's copy of the constraints:
 16 pins stayed over the slew limit at SS (worst 375 ps at ``_85822_/B2``),
 which this version of the stage did not look at.
 
+The ECO was first tried on this run's global-route database (estimated wires,
+margins of 25 ps for setup and 10 ps for hold). After ``replace_cell`` this
+OpenSTA keeps stale delays and worst slacks, and it re-estimates the
+parasitics of the replaced cell's nets: one round read -1,300 ps of setup and
+a hold miss of -24.8 ps, where a full update with the parasitics loaded again
+read +4.4 ps and +4.9 ps. Since ``76d227e`` each round of the stage therefore
+loads the parasitics again and recomputes every delay
+(``flow/vt_swap.tcl``). On that trial 350 swaps took setup from -9.6 to
++4.4 ps with hold unchanged, in 9 minutes.
+
 Sign-off of variant ``h``
 -------------------------
 

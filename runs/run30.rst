@@ -47,7 +47,8 @@ The run had the machine to itself until detailed routing ended. A second
 detailed route (variant ``trunk``, ``runs/power_attempts.rst``) then started
 beside the finish and the sign-off command, at a lower priority, and was
 killed for lack of memory 31 minutes later. Sign-off and the own checks ran
-their full course.
+their full course. The machine has 47 GB, and this run's router alone peaked
+at 27.3 GB.
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +208,65 @@ the engine's gated branches and registers from 1.13 to 1.03 mW at partial
 load, while its clock leaf buffers rose from 1.01 to 1.08 mW. The macro
 column rests on the typical-only SRAM views and is an estimate.
 
+Placement figures read after the release
+----------------------------------------
+
+These were read on copies of the run's databases and parasitics, not on the
+release folder itself. Utilization comes from the project's port-skew
+script, which reports the floorplan's and the placement's databases of the
+variant that it checks, and repeats the port skew of the own checks:
+
+.. code-block:: none
+
+   PORT_SKEW_DB=<copy>/6_final.odb PORT_SKEW_SPEF=<copy>/6_final.spef \
+     openroad -no_init -no_splash -threads 2 -exit scripts/check_port_skew.tcl
+
+   utilization: 2_floorplan 50.8%
+   utilization: 3_place 51.4%
+   PASS: port skew 29.0 ps from the mean arrival 396.4 ps (1352 port registers, worst u_credit_pipe.credit_out_data[481]$_DFF_P_/CLK), at most 50 ps
+
+An OpenROAD session on the final database (its query was not kept) counted
+the through-bus registers against the two exclusive regions of
+``flow/floorplan.tcl``, the north band at y = 130.41 to 133.65 um and the
+south band at y = 2.16 to 5.40 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Outside their band
+     - Where they lie (y, um)
+   * - stage one, bits 0 to 287
+     - 137 of 288
+     - 122.58 to 133.38
+   * - stage one, bits 288 to 575
+     - 39 of 288
+     - 129.33 to 133.38
+   * - stage two, bits 0 to 287 (groups 0 to 3)
+     - 288 of 288
+     - 108.27 to 131.49
+   * - stage two, bits 288 to 575 (groups 4 to 7)
+     - 72 of 288
+     - 2.43 to 7.29
+
+Stage two's groups 0 to 3 lie in the north of the block, although every one
+of their registers belongs to the south band's region, and their output
+pins lie at the same x on the south edge, so the crossing of those 288 bits
+lies on the output path. Global placement (``3_3_place_gp.odb``) already
+put them there, and the later stages kept them. Why the placer left the
+region was not traced. ``doc/layout_place.png`` shows it.
+
+An OpenSTA session at SS with the run's SPEF and the functional constraints
+read the slew at the SRAM clock pins and at the inputs of the buffers that
+drive them. The four west banks' and the class map's buffers hang on
+``clkbuf_regs_0_clk`` and see 154 to 181 ps and 123 ps at their inputs; the
+east banks' hang on ``delaybuf_51_clk`` and see 83 to 92 ps. The SRAM clock
+pins see 37 to 40 ps. The clock tree's and global route's hold repairs did
+not spin on this run, and their logs hold no RSZ-0064 line.
+
 Open
 ----
 
 - Partial-load power with the bus toggling, 71.6% against 45%.
 - Hold at FF has 2.6 ps of margin.
+- Stage two's groups 0 to 3 lie outside their band, in the north of the block.

@@ -393,5 +393,44 @@ these records were written, and its result is not in them.
 Runs 3, 4 and 6 synthesized the RTL while the last changes of 2acdcdb were
 being made. Run 5 repeats their placement on the committed RTL.
 
-DRC counts belong to detailed routing, which no run has finished yet: the
-router's own markers, or for run 11 the sign-off command's.
+DRC counts belong to detailed routing: the router's own markers, or for
+run 11 the sign-off command's.
+
+Earlier findings of the flow
+----------------------------
+
+These findings of the runs no longer describe the flow as it stands, and
+each is described in the records named beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Record
+   * - 18,000 to 20,000 router markers after the first iteration, most of
+       them M2 end-of-line keep-out inside four complex AND-OR masters, now
+       barred
+     - `Detailed-route markers and time <routing_cause.rst>`_
+   * - markers and route times of runs 15 to 19 (18,073 on run 15, 15,491 on
+       run 18 with the masters barred, 3 hours 32 minutes and 3 hours)
+     - `Run 15 <run15.rst>`_, `Run 18 <run18.rst>`_
+   * - the timing ECO's detailed route, about an hour a router row with
+       4,300 markers, so its fixes moved ahead of the route
+     - `Run 19 <run19.rst>`_, `Run 20 <run20.rst>`_
+   * - stale delays in OpenSTA after ``replace_cell``, so the
+       threshold-voltage ECO loads the parasitics again each round
+     - `Run 18 <run18.rst>`_
+   * - hold repair spinning on a scan input it cannot mend, about 3,000
+       iterations in the clock tree and 40 minutes in global route
+     - `Run 18 <run18.rst>`_, `Run 20 <run20.rst>`_
+   * - the VDD drop where rows begin at a macro's halo, 2.725% on run 22,
+       mended by the finer grid
+     - `Run 22 <run22.rst>`_, `Run 24 <run24.rst>`_, `Run 26 <run26.rst>`_
+   * - the narrowed engine enables, 0.08 mW more at partial load on run 28
+     - `Power attempts <power_attempts.rst>`_
+   * - ``make signoff`` from a clean checkout, 3 hours 8 minutes on run 22,
+       3 hours 5 minutes on run 26 and 3 hours 17 minutes on run 30
+     - `Run 22 <run22.rst>`_, `Run 26 <run26.rst>`_, `Run 30 <run30.rst>`_
+   * - a second detailed route beside run 30's finish and sign-off, killed
+       for lack of memory on the 47 GB machine
+     - `Run 30 <run30.rst>`_
