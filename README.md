@@ -101,7 +101,8 @@ an estimate.
 ## Known weaknesses
 
 These were found by reading the RTL, by the mutant runs, by the testbench or
-in the flow and sign-off runs, and are not fixed yet.
+in the flow and sign-off runs, and are not fixed yet. The flow's earlier
+problems and how they were mended are in the run records (`runs/runs.rst`).
 
 - Four surviving mutants show no difference at the ports. The crossbar's
   round-robin pointer (two mutants) never decides a grant, because all
@@ -135,85 +136,55 @@ in the flow and sign-off runs, and are not fixed yet.
   rotating order. E4 takes at most two successors per bank and cycle. The
   workload still runs at 6.04 cycles per byte against the limit of 7.0.
 - Partial load with the through bus toggling cannot meet its budget with this
-  bus. After three attempts (`runs/power_attempts.rst`) the lean bus still
-  draws 8.58 mW, 44.1% of run 28's full load, in registers and crossing
-  wires that toggle in every cycle, and the ungated clock trunk about 2.5 mW
-  in every window (`runs/power_partial.rst`, `doc/power.rst`). On run 30 the
-  bus draws 10.74 mW, 50.1% of full load.
-- The lean through bus (`BUS_LEAN=1`) failed run 28's sign-off on the IR drop
-  along its bands at the core's north edge (2.56%), one crossing's slew
-  (323.4 ps) and the missing port buffer on `credit_in_valid`. The last is
-  fixed in the flow (`81c7552`) but not run; the first two have no fix yet.
-- The narrowed engine enables saved about 0.1 mW in their branches on run 28
-  and their 16 new gates took four more leaf buffers, so the engine drew
-  0.08 mW more at partial load than on run 26.
+  bus. On run 30 its registers, crossings and port buffers, which toggle in
+  every cycle, draw 10.74 mW, 50.1% of full load, and the ungated clock trunk
+  draws about 2.5 mW in every window (`runs/power_partial.rst`,
+  `doc/power.rst`). The best of three attempts read 68.4% on run 28, which is
+  not signed off (`runs/power_attempts.rst`).
+- The lean through bus (`BUS_LEAN=1`) is not signed off. On run 28 it missed
+  the IR drop along its bands at the north edge (2.56%) and one crossing's
+  slew (323.4 ps), which have no fix yet. Its missing port buffer on
+  `credit_in_valid` is fixed in the flow (`81c7552`) but has not been run.
 - The trunk sizing step (`TRUNK_SIZING=1`) matches arrivals on placement
-  estimates only; on runs 27 and 29 setup missed by 18.6 and 30.2 ps after
-  global route, and the setup repair of `flow/grt_hold.tcl` took run 29 to
-  +4.0 ps. Routed (run 29), it took 0.55 mW off the engine in every window,
-  but the bus's input hold cells grew from 1,255 to 3,283 (0.68 to 2.90 mW),
-  and partial load read 70.3% against run 28's 68.4%. The cause of the hold
-  growth was not traced.
-- In run 11, 216 of the 576 registers of each through-bus stage lie outside
-  their band. The cause was not traced.
-- Detailed routing leaves 18,000 to 20,000 markers after its first iteration,
-  most of them M2 end-of-line keep-out, and each iteration takes 38 to 80
-  minutes on 12 to 14 threads. Four complex AND-OR masters (AO221x1, AO222x2,
-  OA222x2, AO32x1) lie under 68% of the M2 keep-out markers, inside the cell
-  between their own closely spaced inputs (`runs/routing_cause.rst`). Barring
-  them costs 2.3% of cell area at placement, and the flow now bars them
-  (`flow/barred_cells.mk`), but run 18's first iteration still left 15,491
-  markers (3,801 of them M2 end-of-line keep-out) in 46 to 55 minutes on 12
-  threads: 14% fewer than run 15's, not most of them. Its second iteration
-  took 80 minutes, as long as run 15's, and the whole route 3 hours.
-- The VDD drop sat where rows begin at a macro's halo and the core's M5
-  straps, cut by that halo and by the macro beside it, stand several
-  micrometres away: on run 22, three rows above node bank 3 fed over 7.8 um
-  of M1 and M2 rail. `flow/pdn.tcl` adds one M5 pair there by the class
-  map's position alone; other such corners of a changed floorplan would need
-  the same.
+  estimates only, so setup missed after global route on runs 27 and 29. On
+  run 29 it also grew the bus's input hold cells from 1,255 to 3,283, for a
+  cause that was not traced (`runs/power_attempts.rst`).
+- Placement does not hold the through-bus registers in their bands. On
+  run 30, 176 of the 576 stage-one registers lie up to 8 um below the north
+  band, and stage two's groups 0 to 3 (bits 0 to 287) lie in the north of
+  the block, 103 to 126 um above the south band that holds them as an
+  exclusive region, so their crossing lies on the output path. Global
+  placement already puts them there. The cause was not traced, and sign-off
+  passes with it (`doc/layout_place.png`).
+- Detailed routing peaks at about 27 GB of memory (run 30), which any other
+  run on the same machine must leave room for. Its first iteration still
+  leaves about 15,000 markers, half of them on M2, with the four complex
+  AND-OR masters barred that drew most of the M2 end-of-line keep-out
+  markers before (`runs/routing_cause.rst`).
+- The VDD drop follows the placement as well as the grid, and the grid's
+  straps move the placement and the port skew in turn (`runs/run22.rst` to
+  `runs/run26.rst`), so a change of either is judged only on a routed run.
+  `flow/pdn.tcl` adds one M5 pair where rows begin at the class map's halo
+  far from the core straps, placed from that macro's position alone; other
+  such corners of a changed floorplan would need the same.
 - The clock tree's leaf split groups a leaf's far registers by distance
-  alone, so on run 20 two of its buffers took registers on opposite sides of
-  their driver; `flow/grt_clock.tcl` mends such pins after global route
-  (147.3 ps to 44.7 ps at SS on its parasitics), rather than the split
-  itself clustering by direction.
-- The threshold-voltage ECO can only speed a cell up from LVT or slow it down
-  from SLVT. An early port register under LVT clock cells (run 18's port skew,
-  54.8 ps), a hold path of one LVT port buffer, and a slew pin whose slew did
-  not change with an SLVT driver (`_85822_/B2`, 375 ps) are out of its reach;
-  they need delay cells or buffers, which change wires.
-- In this OpenSTA, `replace_cell` leaves stale delays and worst slacks and
-  re-estimates the parasitics of the replaced cell's nets, so the ECO loads
-  the parasitics again and recomputes every delay after each round.
-- The eight bank SRAMs' clock buffers hang on one delay buffer near the
-  root, which sees 126 to 192 ps of slew at their inputs at SS on run 18's
-  estimates; the SRAM clock pins themselves are driven sharply from the
-  buffers beside them.
-- Hold repair spins on a scan input that it cannot mend: about 3,000
-  iterations in the clock tree and 40 minutes in global route on run 18. The
-  tree's leftover (-52.8 ps) got two delay cells from `flow/hold_leftover.tcl`;
-  global route's repair met hold in the end.
-- The timing ECO's detailed route visits the whole die in every row while
-  markers are many. On run 19 its first pass left about 4,300 markers from
-  374 new or moved cells and took 54 to 56 minutes on 12 threads, and the
-  first marker-driven row would have taken about an hour (`runs/run19.rst`),
-  so the ECO is off by default (`TIMING_ECO=0`) and its fixes are made before
-  the route.
-- The VDD drop moves with the placement, not only with the grid: 2.26% on
-  run 15, 2.20% on run 18 and 2.71% to 2.725% on runs 20 and 22 with the
-  same mesh. The finer grid also moves the placement, since global placement
-  reads the routing resources that its straps take: port skew came to
-  40.5 ps at SS on run 24 and 43.3 ps on run 26, against run 22's 37.0, and
-  setup at SS to +5.3 ps on run 26 against +10.5 ps.
+  alone, so one split buffer can take registers on opposite sides of its
+  driver. `flow/grt_clock.tcl` mends such pins after global route
+  (`runs/run20.rst`), rather than the split clustering by direction.
+- The west bank SRAMs' and the class map's clock buffers hang on one
+  register-tree buffer and see 123 to 181 ps of slew at their inputs at SS on
+  run 30, against 83 to 92 ps in the east column. The SRAM clock pins
+  themselves see 37 to 40 ps.
+- The threshold-voltage ECO can only speed a cell up from LVT or slow it
+  down from SLVT. An early port register under LVT clock cells, a hold path
+  through one LVT port buffer and a slew pin that an SLVT driver does not
+  mend are out of its reach and need delay cells or buffers, which change
+  wires (`runs/run18.rst`, `runs/run19.rst`).
 - The Liberty views carry no OCV derate, and the hand-off SDCs source the
   sign-off command's Tcl library for the mean clock arrival
   (`doc/integration.rst`). On run 15 the views gave the through bus 4.7 ps of
   hold margin at FF where sign-off, with its 5% derate, read -26.5 ps; on
   run 30 the fast view gives its inputs 49.7 ps.
-- `make signoff` from a clean checkout took 3 hours 8 minutes on run 22,
-  3 hours 5 minutes on run 26 and 3 hours 17 minutes on run 30, and the router did
-  not repeat exactly at its pinned thread count: its first iteration left
-  15,089 markers where run 21's left 15,108 from the same global route.
 - Hold at FF has 2.6 ps of margin on run 30, on a path from a filter result
   row into a worklist entry, after the threshold-voltage ECO swapped 38 clock
   cells above the registers that missed it on the routed database (-6.7 ps).
@@ -221,8 +192,9 @@ in the flow and sign-off runs, and are not fixed yet.
   chains. The scan swap makes them scan flops like every other flop, and the
   stitching puts them in the chains of their clocks; only a synchronizer's
   first stage is kept from ending a chain (`doc/spec.rst`, Resets).
-- A second detailed route beside the finish and the sign-off command ran
-  the machine out of memory (47 GB): the router alone peaks at about 27 GB.
+- The detailed router does not repeat exactly at its pinned thread count
+  (`runs/run22.rst`), so a rebuild from a clean checkout can differ a little
+  from run 30's figures.
 
 ## Building
 
