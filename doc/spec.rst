@@ -114,59 +114,83 @@ one cycle.
    * - Stage
      - Work
    * - E0
-     - Up to ``NUM_WORKERS`` nodes of one context are taken from its current list, in distinct banks. A bank that the ring will take in the next cycle is skipped. A staging-FIFO entry is reserved for each node.
+     - Up to ``NUM_WORKERS`` nodes of one context are taken from its current list, in distinct banks. A bank that the ring will take in the next cycle is skipped. Staging-FIFO entries are reserved for the group.
    * - E1
      - Each worker requests its bank, the crossbar grants it, and the row address reaches the SRAM pins.
    * - E2
      - The SRAM is read (about 240 ps at SS with derate), and the word passes the read-return multiplexer into the worker's node register.
    * - E3
-     - The node's class bit is selected from the context's class word. A match record enters the staging FIFO, and the successors are unpacked. A node without a match record frees its staging entry here, and a node that does not fire also leaves the in-flight count.
+     - The node's class bit is selected from the context's class word. A match record enters the staging FIFO, and the successors are unpacked. Equal successor IDs of the group are merged. A node without a match record frees its staging entry here, and a node that does not fire also leaves the in-flight count.
    * - E4
-     - The successor network merges equal IDs of one context and cycle and writes each successor into the 4-entry queue of its bank and context.
+     - The successor network writes up to two successors per cycle into the 4-entry queue of each bank and context.
    * - E5
      - Each slice takes one successor from its queue and checks and sets its visited bit.
    * - E6
      - Up to 8 new nodes per context are appended to the context's next list.
 
-E0 takes the oldest entry of every bank that has one and serves up to
-``NUM_WORKERS`` banks in rotating order. A group never holds two nodes of one
-bank, and all workers advance together, so the crossbar sees at most one worker
-request per bank in a cycle. A ring access to a node bank takes the bank in the
-cycle after it is presented. E0 skips that bank in the cycle in which the access
-is presented, so no worker requests it in the cycle the ring takes it.
+E0 takes the oldest entry of every bank that has one. The lowest
+``NUM_WORKERS`` of these banks are served in fixed ascending order, the lowest
+bank going to worker 0. The entries come from registers that hold the first
+and second entry of each bank, loaded from a scan of the list in the cycle
+before, so one bank can issue in consecutive cycles. A group never holds two
+nodes of one bank, and all workers advance together, so the crossbar sees at
+most one worker request per bank in a cycle. A ring access to a node bank takes
+the bank in the cycle after it is presented. E0 skips that bank in the cycle in
+which the access is presented, so no newly popped node requests it in the cycle
+the ring takes it.
 
-No successor or match is dropped. When a queue cannot take all the successors
-that arrive for it, the worker keeps the rest and E0 to E3 stall until E4 has
-placed every one of them. Holding E0 alone is too late, because up to three
-groups are already past it. The queues drain by one entry per cycle, so the
-stall always ends.
+The fixed order decides only the cycle in which a node issues within its step,
+never the step. Every cycle in which E0 issues takes the entry of the lowest
+bank that has one, and a step cannot end before its current list is empty, so
+every node issues in its own step. With *N* nodes and at most *m* of them in one
+bank, the issue of a step takes at most floor(*N* / ``NUM_WORKERS``) + *m*
+cycles, leaving aside cycles lost to a ring access, where the best order needs
+max(ceil(*N* / ``NUM_WORKERS``), *m*). How much a rotating order would gain on
+the loop-heavy graph has not been measured.
 
-The reservation covers the staging FIFO alone. An entry is reserved at E0 for
-every node and for every close record. It is freed at E3 when the node does not
-match, or when its record moves to the result queue, which happens one record
-per cycle while the queue has room. E0 issues a group only when the FIFO has a
-free entry for each of its nodes, so neither the FIFO nor the result queue can
-overflow. The FIFO holds 4 × ``NUM_WORKERS`` + 2 entries (18 at four workers),
-enough for three groups in flight, the group at E0 and both close records, so
-the reservation does not slow issue while nodes do not match. The close record
-passes through the same FIFO and therefore follows the job's last match.
+No successor or match is dropped. Successors that arrive for one queue in one
+cycle enter it in order of worker and successor index, with the start-table
+entries last, at most two per cycle and only while the queue has room. A
+worker keeps the successors that were not taken and offers them again in the
+next cycle, and E0 to E3 stall while the group behind it has successors of its
+own. Holding E0 alone is too late, because up to three groups are already past
+it. The queues drain by one entry per cycle, so the stall always ends. The
+limit of two per cycle delays no check. A slice checks one successor per cycle
+while its queue takes two, so a successor that waits for a write port still
+enters the queue before its turn to be checked. The only cost is the stall
+behind it.
+
+The reservation covers the staging FIFO alone. E0 reserves ``NUM_WORKERS``
+entries for a group and gives back those of empty workers one cycle later, and
+a close record reserves one entry. An entry is freed at E3 when the node does
+not match, or when its record moves to the result queue, which happens one
+record per cycle while the queue has room. E0 issues a group only when
+``NUM_WORKERS`` entries are free. A close record needs one free entry and keeps
+E0 from issuing in its cycle. Neither the FIFO nor the result queue can
+therefore overflow. The FIFO holds 4 × ``NUM_WORKERS`` entries (16 at four
+workers), enough for three groups in flight and the group at E0, so the
+reservation does not slow issue while nodes do not match. A staged record with
+three groups in flight holds E0 until it moves on. The close record passes
+through the same FIFO and therefore follows the job's last match.
 
 A full next list drops further nodes and sets the job's overflow status. A
 context's step ends when its issue is done and no node, queued successor,
 staged record or start-table entry of the step is in flight. On that edge the
 lists swap by pointer, the context's own eight visited slices clear, and the
 prefetched byte and class word take effect. The context's next step can issue
-in the following cycle.
+two or three cycles later (see Throughput).
 
 E0 serves one context's step until its issue is done and then turns to the
-other context if that one is ready. A context is ready when its last step has
-ended and its next byte lies in a complete segment. The issue of one context
-therefore overlaps the tail of the other.
+other context if that one is ready, with one cycle without issue between them.
+A context is ready when its last step has ended and its next byte lies in a
+complete segment. The issue of one context therefore overlaps the tail of the
+other.
 
 A job's first step uses the start table as its current list. For an unanchored
 job step control also feeds the start table into the successor network as one
-more source, four entries per cycle, from the cycle in which the step's first
-group reaches E4. These entries are held like a worker's successors when a
+more source, four entries per cycle, from the cycle after the step's class word
+is requested, or after the swap when the word was requested during the step
+before. These entries are held like a worker's successors when a
 queue is full and are counted in flight, so every first position is in every
 next list exactly once.
 
@@ -183,6 +207,46 @@ A node issued at E0 in cycle *t* has its successors appended at the end of cycle
 This holds while no bank has more than *I* of the step's nodes and the last
 group contains a firing node. A step whose last group has no firing node ends
 three cycles earlier.
+
+As built, a step takes one to three cycles more than this. A step still ends on
+the edge of its last append, at the end of cycle *t* + 6 for a node issued in
+cycle *t*, but the next step issues two cycles after that edge at the earliest,
+in cycle *t* + 8. E0 issues from registers loaded from a scan of the list, and
+the scan of the new list is made in the cycle after the swap. Each of the
+following adds one more cycle:
+
+- The worklist's scan is on the context in its swap cycle. The context has
+  nothing to issue in that cycle, so the scan moves to the other context and
+  returns one cycle later. With both contexts busy on the workload run this
+  happens in every step, because the other context's last pop brings the scan
+  to the context in its swap cycle.
+- The next class word is requested only after the swap. For an anchored job
+  the word is read during the step only once the next list holds a node, so a
+  step whose next list fills only with its last append, such as a step of one
+  node, reads it after the swap. The first step of every segment also reads its
+  byte and class word after the swap.
+- The class word read during the step is still pending in the cycle in which
+  the step would end, which holds the step barrier one cycle.
+
+With both contexts busy at 16 active nodes, each context's step takes *I* + 8
+cycles where the formula gives *I* + 6, and the workload run (``+test=workload``)
+measures 6.04 cycles per byte against the formula's 5. An anchored job on one
+context with one to five nodes in one bank, each its own successor, takes 9, 9,
+11, 11 and 12 cycles per step against 7 to 11. The cycle model issues a step in the cycle after the last one ends, as
+the formula does. The sizing record (``runs/sizing.rst``) compares the two step
+by step.
+
+The partial-load run (``+test=partial``, figure ``sparse_cycles_per_byte``) scans
+one unanchored job of 1,280 bytes in 256-byte segments on context 0, with
+context 1 idle. Its graph has nodes 0 and 1, which match every byte, with
+successors 2 and 3, which have none, and its start table holds nodes 0 and 1.
+After the first byte every step has the four nodes 0 to 3, one in each of banks
+0 to 3, so *I* = ceil(4 / 4) = 1 and the one group holds the firing nodes 0 and
+1. With one context busy a byte takes one step of *I* + 6 cycles, so the formula
+gives 7.0 cycles per byte. As built a step takes *I* + 7 = 8 cycles, and the
+first step of each later segment waits for its byte and class word and takes
+14. From the job's first descriptor to its close record this gives about 8.05
+cycles per byte (10,310 cycles in the sizing record's probe run).
 
 The cycle model (``python3 model/cycle_model.py``) runs this pipeline on two
 interleaved 1,500-byte jobs in 256-byte segments. The rated workload has 16
