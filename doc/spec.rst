@@ -336,12 +336,33 @@ domain's port handshakes inactive, so assertion and release are both timed, and
 the reset acts on the second clock edge after the pin changes. Flops that hold
 an SRAM address, SRAM write data or port data have no reset. Only valid and
 enable bits are reset, so reset skew can drop an access but never corrupt one.
-In test mode the synchronizers are bypassed and the pins act directly. The
-synchronizer flops were to stay out of the scan chains, but the scan swap
-(``flow/scan_swap.tcl``) makes them scan flops like every other flop, and the
-stitching (``flow/scan_stitch.tcl``) puts them in the chains of their clocks.
-Only a synchronizer's first stage is kept from ending a chain, because its
-output would then reach a scan port.
+
+The synchronizer flops are plain flops like every other, so the scan swap
+(``flow/scan_swap.tcl``) makes them scan flops and the stitching
+(``flow/scan_stitch.tcl``) puts them in the chains of their clocks. On run 30
+the core synchronizer is in chain 6 and the ring synchronizer in chain 15. The
+plan kept them out of the chains because they were then the only flops with an
+asynchronous reset, which no ASAP7 scan flop has. Since review case R16 they
+have none.
+
+Their place in the chains is safe because test mode bypasses them. With
+``test_mode`` high, a multiplexer in ``nfa_reset_sync`` passes the pin straight
+to the synchronizer's output, so in shift and in capture the resets of the core
+and ring domains follow ``rst_n`` and ``ring_rst_n`` directly, and the scan data
+that passes through the synchronizer flops reaches no reset. During shift
+``scan_en`` selects every flop's scan input, so the reset pins change no flop.
+In a capture cycle a pin held high leaves the
+logic free, and a pin driven low tests the reset of its domain. The first stage
+captures its pin and the second stage the first stage, so both are tested like
+other flops, but the path from the second stage through the multiplexer into
+the resets is used only with ``test_mode`` low and is not covered by scan.
+
+A chain must not end on a synchronizer's first stage, because in functional use
+that flop can still be settling from the asynchronous pin and would drive a scan
+port. The stitching moves the last other flop of the chain to its end. This
+also covers the first stages of the bridge's synchronizers. When test mode
+ends, the synchronizers hold scan data, so each reset pin must be held low for
+at least two cycles of its clock before the block is used.
 
 What a reset of either domain alone does at the ports is given in the Resets
 section of the Yadkin-NFA interface. The through bus has no reset.
