@@ -153,6 +153,155 @@ bench's workload run. Four workers are the fewest that meet 7, so
 ``NUM_WORKERS`` is 4, and the RTL at four workers measures 6.04 on the
 workload run and 6.42 on the loops run.
 
+Model against the RTL
+---------------------
+
+The cycle model gives 5.03 cycles per byte at four workers on its rated
+workload, and the RTL measures 6.04 on the bench's workload run
+(``+test=workload``). The two workloads differ, so the model was also run on
+the bench's own job, and the RTL run was repeated with a probe that prints
+every issue, swap and class-word read.
+
+::
+
+   signoff run signoff/yadkin_nfa.toml --only bench --out build/so_bench
+   python3 model/bench_steps.py
+   python3 tests/cases/step_probe.py PROBE_LOG 2
+
+``model/bench_steps.py`` builds the bench's workload graph (16 sources that
+match every byte, each feeding two of 16 leaves, start table of sources 0 to 7,
+unanchored) and draws the payload as the bench does at seed 1. The probe
+(``tests/cases/step_probe.sv``) is bound into the bench and compiled beside it
+with the bench's build command (``build/so_bench/bench/build.log.cmd``, with
+the probe added to the sources and the sign-off command's own probe file left
+out). ``PROBE_LOG`` is the output of that build run with ``+test=workload``.
+The probe is not part of the bench, and the bench passed with it. The payload
+that the model draws matched the class-word addresses that the probe printed
+for all 1,500 bytes of each job.
+
+::
+
+   cycle model on the bench's workload job, seed 1: 14318 cycles for 3000 bytes, 4.773 cycles per byte
+   context 0: 1500 steps, step end to next issue [(1, 1499)], step [(9, 750), (10, 749)]
+
+   first descriptor 12177, last close 30295: 18118 cycles for 3000 bytes, 6.039 cycles per byte
+   cycles with E0 held by the reservation or a close 0, hold 0, refused grant 0
+   context 0: 1500 steps, last issue to swap [(5, 6), (6, 1494)], swap to next issue [(2, 8), (3, 1481), (4, 5), (7, 5)], step [(9, 1), (11, 7), (12, 1481), (15, 5), (18, 5)], class word after the swap 6
+
+Cycles count from the first descriptor. The model's step ends on the cycle of
+its last append, as the RTL's swap does.
+
+.. list-table:: Steps of the workload job
+   :header-rows: 1
+
+   * - Context, byte
+     - Model first issue
+     - Model step end
+     - RTL first issue
+     - RTL swap
+   * - 0, 0
+     - 35
+     - 43
+     - 43
+     - 50
+   * - 0, 1
+     - 44
+     - 53
+     - 52
+     - 61
+   * - 0, 2
+     - 54
+     - 62
+     - 63
+     - 72
+   * - 0, 100
+     - 985
+     - 993
+     - 1,238
+     - 1,247
+   * - 0, 101
+     - 994
+     - 1,003
+     - 1,250
+     - 1,259
+   * - 1, 1
+     - 77
+     - 86
+     - 91
+     - 100
+   * - 1, 100
+     - 1,018
+     - 1,026
+     - 1,279
+     - 1,288
+
+.. list-table:: One context's step, both contexts busy
+   :header-rows: 1
+
+   * - Part
+     - Model (cycles)
+     - RTL (cycles)
+   * - issue of 16 nodes
+     - 4
+     - 4
+   * - last issue to step end
+     - 5 or 6
+     - 6
+   * - step end to next issue
+     - 1
+     - 3
+   * - step
+     - 9 or 10
+     - 12
+   * - job of 3,000 bytes, per byte
+     - 4.77
+     - 6.04
+
+Both issue a step in four cycles and end it six cycles after its last issue,
+but the RTL issues the next step three cycles after the swap where the model,
+like the specification's formula, issues it in the following cycle. This is the
+step latency given in the specification (Throughput). One cycle comes from
+E0's candidate registers, which are loaded from a scan of the new list in the
+cycle after the swap. The other comes from the worklist's scan, which the other
+context's last pop moves to this context in its swap cycle. The context has
+nothing to issue in that cycle, so the scan moves on and returns a cycle later.
+The class word is not the cause in this run: it was read during the step before
+in every step but the first of each segment (six per context), which take 15 or
+18 cycles. The reservation, the hold and the ring held E0 in no cycle.
+
+The model's steps alternate between 9 and 10 cycles because its rotating bank
+order leaves only leaves, which have no successors, in the last group of every
+other step. With the RTL's ascending order 1,494 of 1,500 steps end six cycles
+after their last issue. Of the RTL's 18,118 cycles, 18,000 are 1,500 steps of
+12, and the rest are the job start (first issue 43 cycles after the first
+descriptor, 35 in the model) and the segment starts.
+
+Short steps
+~~~~~~~~~~~
+
+The partial-load run (``+test=partial``, one unanchored job of 1,280 bytes on
+one context, four nodes in banks 0 to 3 per step) was probed the same way. The
+formula gives 7 cycles per step, and 1,275 of 1,280 steps took 8. The first
+step of each of the four later segments took 14, with its class word read after
+the swap. The job took 10,310 cycles from its first descriptor to its close
+record, 8.05 cycles per byte.
+
+::
+
+   first descriptor 5057, last close 15367: 10310 cycles for 1280 bytes, 8.055 cycles per byte
+   context 0: 1280 steps, last issue to swap [(6, 1280)], swap to next issue [(2, 1275), (8, 4)], step [(8, 1275), (14, 4)], class word after the swap 5
+
+A copy of the bench with one more test ran single jobs of 200 bytes on context
+0, with one to five nodes in bank 0 that match every byte. Anchored, with each
+node its own successor, the steps took 9, 9, 11, 11 and 12 cycles against the
+formula's 7 to 11. With one node the class word was read after the swap in every
+step, because the anchored job's next list fills only with its last append.
+With three nodes the class word read during the step was still pending when
+the step would have ended, which held the barrier one cycle. Unanchored, with
+no successors, the nodes come back from the start table in every step and the
+steps took *n* + 5 cycles, since a firing node without successors leaves at
+E3.
+
 Not checked
 -----------
 
@@ -160,3 +309,10 @@ Not checked
   reservation and result back-pressure, none of which the model contains.
 - Payload prefetch is a fixed two cycles after a segment completes, and the
   result stream is always ready.
+- The model issues a context's next step in the cycle after its last one ends,
+  which the RTL does two or three cycles after the swap (see Model against the
+  RTL).
+- The probe ran on Verilator at seed 1 only, and the copy of the bench with the
+  one-bank test was not kept.
+- Whether a rotating bank order at E0 would change the RTL's loop-heavy figure
+  was not measured.
