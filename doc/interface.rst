@@ -474,41 +474,70 @@ job that runs during a write reads either the old or the new word.
 Shared resources
 ----------------
 
-Where two requests can meet on one resource, the outcome is as below.
+Where two requests can meet on one resource, the outcome is as below. A cycle
+count is in ``clk`` cycles.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 24 60
 
    * - Resource
      - Requests that meet
      - Outcome
    * - node bank
-     - a ring access and workers
-     - the ring access takes the bank in the cycle after it is presented, and no worker is granted that bank in that cycle
+     - a ring access and a worker
+     - The ring access takes the bank for one cycle, the cycle after the access is presented. E0 gives no newly popped node that bank in the presentation cycle. A worker request that still meets the ring there (a group that stood still at E1, or a read repeated after a stall) is refused. The nodes at E1 request again in the next cycle, E0 waits with them, and nodes already read move on. As built, a repeated read that is refused is dropped in every worker that repeats one, so those nodes are lost and their staging entries stay reserved until a core reset. This is an open fault.
    * - node bank
      - several workers
-     - one worker is granted per cycle, in round-robin order, and the others retry
+     - Does not occur. A group holds nodes of distinct banks and all workers advance together, so one worker at most requests a bank in a cycle.
+   * - E0
+     - the issue of both contexts
+     - E0 serves one context's step until every node of its current list has issued, then turns to the other context if it is ready. The turn takes one cycle without issue. A context is never served within the issue of the other.
+   * - E0
+     - nodes of one step in more than ``NUM_WORKERS`` banks
+     - The lowest ``NUM_WORKERS`` banks with a node go first, each with its oldest node. The others wait for a later cycle of the same step.
+   * - E0
+     - a group and a close record
+     - The close record goes first and E0 waits that cycle. When both contexts have a close record, context 0's goes first and context 1's follows in a later cycle.
    * - class map
-     - a ring access and the byte-class prefetch
-     - the ring access goes first and the prefetch follows in a later cycle
-   * - start table
-     - a ring write and a job's first step or merge
-     - the job reads either the old or the new entry
+     - a ring access and the class prefetch
+     - The ring access goes first, in the cycle after it is presented, and the prefetch waits that one cycle.
+   * - class map
+     - the class prefetch of both contexts
+     - Context 0 goes first, and context 1 follows in the next cycle that the ring does not take.
+   * - payload buffer read port
+     - the byte fetch of both contexts
+     - The context that was not served last goes first, and the other follows in the next cycle.
    * - payload buffer
      - the ingress write and the scan read
-     - they never meet on one word, because a word is read only once its segment is complete and written only while free
-   * - visited filter bank
-     - successors of several workers for one bank in one cycle
-     - equal node IDs are merged, the rest queue and are checked one per cycle, in any order
+     - They never meet on one word, because a word is read only once its segment is complete and written only while free. The two use separate ports.
+   * - start table and ``START_COUNT``
+     - a ring write and a job's first step or merge
+     - Each entry and the count are read either old or new, so a job may see some entries of each.
+   * - filter queue
+     - successors of one cycle for one bank and context
+     - Equal IDs of one group are merged. At most two successors enter the queue in a cycle, in order of worker and successor index with the start-table entries last. The first enters while the queue held fewer than four entries at the start of the cycle, and the second while it held two or fewer. The rest stay in their worker, or in the start-table lanes, and are offered again in the next cycle. E0 to E3 stand still while the group behind has successors of its own. None is lost.
+   * - filter network
+     - successors of one context and start-table entries of the other
+     - Each cycle carries one context. Worker successors go first, and the other context's start-table entries wait for a cycle without them. When both contexts need the start table, context 0 is fed first and context 1 after it.
+   * - visited slice
+     - successors of one bank and context
+     - One is checked in a cycle, in queue order. A later equal ID is dropped at its check.
    * - next list
      - new nodes of one cycle
-     - all are appended, in any order, until the list holds 32
-   * - result queue write port
+     - Up to 8 per context and cycle are appended, in ascending bank order. When the list reaches 32 the nodes of the higher banks in that cycle are lost and the overflow status bit is set.
+   * - staging FIFO
      - matches of several workers and a close record in one cycle
-     - all are staged and written one per cycle; matches at one offset leave in any order, and a close record follows every match of its job
+     - All are staged, and they move to the result queue one per cycle. The order of matches at one offset is free, and a close record follows every match of its job.
+   * - result queue
+     - the staging FIFO and a full queue
+     - Records wait in the staging FIFO while the queue holds 32. E0 issues a group only while ``NUM_WORKERS`` staging entries are free, and a step does not end while a record of it is staged, so a stalled result stream stops the scan and loses nothing.
+   * - result queue
+     - the write from the staging FIFO and the read for the result stream
+     - They never meet on one entry, because an entry is read only after the cycle of its write and written only while the queue holds fewer than 32.
    * - through bus
-     - a transfer and a core reset
-     - the transfer passes unchanged, two cycles later
+     - a transfer and either reset
+     - The transfer passes unchanged, two cycles later. The bus shares no register or wire with the engine.
 
 Through bus
 -----------
@@ -550,4 +579,6 @@ With ``test_mode`` high, both reset synchronizers are bypassed, every clock gate
 is enabled through its test input while ``scan_en`` is high, and every SRAM
 enable is held low. Scan is inserted after synthesis, and ``scan_in`` and
 ``scan_out`` are stitched then. Functional use holds ``scan_en`` and
-``test_mode`` low.
+``test_mode`` low. The reset synchronizers' flops are in the scan chains, so
+after test mode each reset pin must be held low for at least two cycles of its
+clock before the block is used.
