@@ -138,6 +138,9 @@ most one worker request per bank in a cycle. A ring access to a node bank takes
 the bank in the cycle after it is presented. E0 skips that bank in the cycle in
 which the access is presented, so no newly popped node requests it in the cycle
 the ring takes it.
+What happens to a worker request that still meets the ring, including an open
+fault in which a refused repeated read loses its node, is given in the Shared
+resources section of the Yadkin-NFA interface.
 
 The fixed order decides only the cycle in which a node issues within its step,
 never the step. Every cycle in which E0 issues takes the entry of the lowest
