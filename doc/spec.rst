@@ -623,8 +623,8 @@ frozen.
 The frozen outline is a core of 170.64 by 131.49 um (22,437 um2) inside a die
 of 174.96 by 135.81 um (23,761 um2). ``CORE_WIDTH`` and ``CORE_HEIGHT`` in
 ``flow/config.mk`` fix it in place of the computed outline, so a later
-synthesis does not move it. Placement on it reached 51.1% utilization (runs 5
-and 8). The RTL of runs 20 to 26 synthesizes to 52,379 cells with 8,000 flops
+synthesis does not move it. Run 30 placed 50.8% of it at the floorplan and 51.4% at placement
+(``scripts/check_port_skew.tcl``). The RTL of runs 20 to 26 synthesizes to 52,379 cells with 8,000 flops
 (``runs/run20.rst``). Run 26 (``runs/run26.rst``) ended with 61,634 cells of
 8,510.6 um2 beside 3,974.5 um2 of macros, which is 55.6% of the core.
 
@@ -674,14 +674,16 @@ on the north edge and ``credit_out_*`` on the south edge, at a pitch of
 so the bit runs straight across the block. ``credit_in_valid`` and
 ``credit_out_valid`` are at the middle of their edges.
 
-Stage-one registers are placed in the north band and stage-two registers in the
-south band, so the crossing lies in the stage-to-stage path and both port paths
-stay short. ``flow/floorplan.tcl`` makes each band an exclusive region of 12
+Stage-one registers are meant for the north band and stage-two registers for
+the south band, so that the crossing lies in the stage-to-stage path and both
+port paths stay short. ``flow/floorplan.tcl`` makes each band an exclusive region of 12
 rows (3.24 um) along the core edge, sized so that its stage's flops fill about
 40% of it. ``flow/place.tcl`` adds the through-bus port buffers to the band of
 the registers that they serve. Placement does not keep every register in its
-band. In run 11, 216 of the 576 registers of each stage lay outside it, and the
-cause was not traced.
+band. On run 30, 176 of the 576 stage-one registers lie up to 8 um below the
+north band, and stage two's groups 0 to 3 (bits 0 to 287) lie in the north,
+at y = 108 to 131 um, from global placement on, so their crossing is on the
+output path. The cause was not traced. Sign-off passes with it.
 
 Layers
 ~~~~~~
