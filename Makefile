@@ -162,6 +162,16 @@ check-floorplan-bad:
 	grep -q "FAIL: settings: east bank column MY" $(BUILD)/check_floorplan_bad.log
 	grep -q "FAIL: gen_bank.*u_sram R0, pins face west" $(BUILD)/check_floorplan_bad.log
 
+# the expansion bound must fail on a copy of the RTL with four register stages
+# added before the append, which makes an expansion 11 cycles long
+.PHONY: check-bound-bad bench-extra
+check-bound-bad:
+	sh tests/cases/expansion_bound_slowed.sh 4 build/expansion_bound_slowed
+
+# the extra bench, the bench with the checks that look inside the engine
+bench-extra:
+	sh tests/cases/bench_extra.sh rtl build/bench_extra
+
 IMAGE_STAGE ?= 6_final
 layout-image:
 	IMAGE_RESULTS=$(RESULTS) IMAGE_STAGE=$(IMAGE_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/save_image.tcl

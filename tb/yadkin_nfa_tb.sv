@@ -1,3 +1,21 @@
+// counts that the checks of the extra bench report, printed at the end of a run
+package bench_probe;
+  int expansion_probes = 0;
+  int expansions = 0;
+  int expansion_excused = 0;
+  int expansion_untraced = 0;
+  int expansion_longest = 0;
+  int expansion_longest_total = 0;
+  int issue_probes = 0;
+  int issue_groups = 0;
+  int issue_groups_full = 0;
+  int intake_probes = 0;
+  int intake_two = 0;
+  int intake_over_two = 0;
+  int sram_probes = 0;
+  int sram_test_cycles = 0;
+endpackage
+
 module yadkin_nfa_tb;
   import nfa_ref_model::*;
 
@@ -2453,6 +2471,19 @@ module yadkin_nfa_tb;
              test_name, records_seen, matches_seen, closes_seen, credits_checked, ring_accesses, core_resets);
     $display("note %s: s_axis_tready checked against buffer space in %0d cycles, %0d of them low", test_name,
              space_checks, space_low_checks);
+    if (bench_probe::expansion_probes > 0)
+      $display("note expansion bound: %0d appends traced, %0d with bank conflicts, longest %0d cycles without them (%0d in all), %0d start-table appends",
+               bench_probe::expansions, bench_probe::expansion_excused, bench_probe::expansion_longest,
+               bench_probe::expansion_longest_total, bench_probe::expansion_untraced);
+    if (bench_probe::issue_probes > 0)
+      $display("note issue order: %0d groups, %0d with more banks waiting than workers", bench_probe::issue_groups,
+               bench_probe::issue_groups_full);
+    if (bench_probe::intake_probes > 0)
+      $display("note filter intake: %0d bank cycles took two successors, %0d had more than two offered",
+               bench_probe::intake_two, bench_probe::intake_over_two);
+    if (bench_probe::sram_probes > 0)
+      $display("note sram test mode: %0d SRAMs watched, %0d SRAM cycles in test mode", bench_probe::sram_probes,
+               bench_probe::sram_test_cycles);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, error_count);
     $finish;
