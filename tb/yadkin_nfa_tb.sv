@@ -503,6 +503,10 @@ module yadkin_nfa_tb;
   logic [63:0] result_held_data = '0;
   logic result_held_last = 1'b0;
   int records_seen = 0;
+  int wrapped_matches = 0;
+  bit order_capture = 1'b0;
+  int order_offsets[$];
+  int order_rules[$];
   int matches_seen = 0;
   int closes_seen = 0;
   int closes_since_reset = 0;
@@ -681,6 +685,34 @@ module yadkin_nfa_tb;
     end
   endfunction
 
+  // The record carries the byte offset modulo 65,536, and the model counts it
+  // unwrapped. A match of a job past 65,535 bytes is taken here when it is the
+  // next one owed at an offset with those low 16 bits.
+  function automatic bit take_wrapped_match(logic [45:0] record);
+    bit was_cleared;
+    int owed = -1;
+    nfa_job found = model.find_job(int'(record[44]), record[15:0], was_cleared);
+    if (record[45] || found == null || found.length < 65536) return 1'b0;
+    foreach (found.hits[i]) begin
+      if (found.hits[i].certain && !found.hits[i].received) begin
+        owed = found.hits[i].offset;
+        break;
+      end
+    end
+    if (owed < 65536 || owed[15:0] != record[31:16]) return 1'b0;
+    foreach (found.hits[i]) begin
+      if (found.hits[i].offset == owed && found.hits[i].rule == int'(record[43:32]) && !found.hits[i].received) begin
+        found.hits[i].received = 1'b1;
+        found.last_offset = owed;
+        found.records++;
+        model.last_job = found;
+        wrapped_matches++;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void take_record(logic [63:0] data, logic last);
     string reason;
     records_seen++;
@@ -688,7 +720,7 @@ module yadkin_nfa_tb;
                           data[15:0], data[31:16], data[43:32]);
     if (data[63:46] != '0) fail($sformatf("result beat 0x%016h has bits 63:46 set", data));
     if (last !== data[45]) fail($sformatf("m_axis_tlast %0b on a record of kind %0b", last, data[45]));
-    reason = model.check_record(data[45:0]);
+    reason = take_wrapped_match(data[45:0]) ? "" : model.check_record(data[45:0]);
     if (reason != "") begin
       fail(reason);
       return;
@@ -702,6 +734,10 @@ module yadkin_nfa_tb;
     end else begin
       matches_seen++;
       if (timing_capture) match_cycle[{data[43:32], data[31:16]}] = cycle;
+      if (order_capture) begin
+        order_offsets.push_back(int'(data[31:16]));
+        order_rules.push_back(int'(data[43:32]));
+      end
     end
   endfunction
 
@@ -709,6 +745,14 @@ module yadkin_nfa_tb;
     bit taken;
     stream_beat beat;
     cycle++;
+
+    // in test mode the reset pin acts directly
+    if (test_mode && !rst_n && !core_reset_enforced) begin
+      core_reset_enforced = 1'b1;
+      core_reset_active = 1'b1;
+      core_reset_acted();
+    end
+    if (test_mode && rst_n) core_reset_enforced = 1'b0;
 
     // payload stream
     taken = 1'b0;
@@ -1418,6 +1462,14 @@ module yadkin_nfa_tb;
       if (running.closed) fail("bench: the partial-load job closed inside the power window");
       wait_idle("partial load");
       if (running.max_active > 4) fail($sformatf("bench: partial-load job reaches %0d active nodes", running.max_active));
+
+      // throughput of one context at no more than four active nodes
+      if (i == 0) begin
+        real per_byte = real'(last_close_cycle - first_descriptor_cycle) / 1280.0;
+        $display("FIGURE sparse_cycles_per_byte %0.3f", per_byte);
+        $display("note sparse throughput: %0d cycles for 1280 bytes of one context, %0d active nodes at most",
+                 last_close_cycle - first_descriptor_cycle, running.max_active);
+      end
     end
     bus_mode = BUS_QUIET;
   endtask
@@ -1426,6 +1478,8 @@ module yadkin_nfa_tb;
   task automatic test_loops();
     int_queue successors;
     longint spans[2];
+    longint intake_spans[3];
+    int intake_nodes[5] = '{5, 13, 21, 4, 3};
     bit [15:0] tag0 = source.new_tag();
     bit [15:0] tag1 = source.new_tag();
     longint cycles;
@@ -1504,6 +1558,36 @@ module yadkin_nfa_tb;
       step_span($sformatf("successor order %0d", order), order, 12'h037, spans[order]);
     end
     $display("note successor order: %0d and %0d cycles for 32 steps", spans[0], spans[1]);
+
+    // E4 takes two successors of one bank in one cycle but not a third. The
+    // third waits a cycle, which holds the group behind it, so 32 steps take
+    // longer than when it goes to another bank. Two of one bank take no
+    // longer than two of different banks.
+    for (int variant = 0; variant < 3; variant++) begin
+      int_queue none;
+      graph.clear();
+      graph.use_letters(SHORT_LETTERS);
+      case (variant)
+        0: successors = '{5, 13, 21};
+        1: successors = '{5, 13, 4};
+        default: successors = '{5, 3, 4};
+      endcase
+      graph.set_node(0, ANY_BYTE, 1'b1, 12'h038, successors);
+      successors = '{6, 14};
+      graph.set_node(8, ANY_BYTE, 1'b0, 0, successors);
+      foreach (successors[i]) graph.set_node(successors[i], graph.chars("q"), 1'b0, 0, none);
+      foreach (intake_nodes[i]) graph.set_node(intake_nodes[i], graph.chars("q"), 1'b0, 0, none);
+      graph.start = '{0, 8};
+      step_span($sformatf("successors of one bank, variant %0d", variant), variant % 2, 12'h038, intake_spans[variant]);
+    end
+    $display("note filter intake: %0d, %0d and %0d cycles for 32 steps with three, two and one successors in one bank",
+             intake_spans[0], intake_spans[1], intake_spans[2]);
+    if (intake_spans[0] <= intake_spans[1])
+      fail($sformatf("three successors of one bank made 32 steps take %0d cycles, no more than two did (%0d)",
+                     intake_spans[0], intake_spans[1]));
+    if (intake_spans[1] != intake_spans[2])
+      fail($sformatf("two successors of one bank made 32 steps take %0d cycles, not %0d as in different banks",
+                     intake_spans[1], intake_spans[2]));
     if (spans[0] != spans[1])
       fail($sformatf("moving two successors of one bank to other word slots made 32 steps take %0d cycles, not %0d",
                      spans[0], spans[1]));
@@ -1597,6 +1681,35 @@ module yadkin_nfa_tb;
     wait_idle("sixteen matches per step, slow sink");
     sink_ready_percent = 100;
     source_gap_percent = 0;
+
+    // E0 serves the banks in fixed ascending order, so with one node in each of
+    // the eight banks the group of banks 0 to 3 passes E3 ahead of the group of
+    // banks 4 to 7, and the staging FIFO keeps that order at every offset.
+    graph.clear();
+    graph.use_letters(MATCH_LETTERS);
+    graph.start.delete();
+    successors.delete();
+    for (int bank = 0; bank < 8; bank++) begin
+      graph.set_node(128 + bank, ANY_BYTE, 1'b1, 12'h400 + bank, successors);
+      graph.start.push_back(128 + bank);
+    end
+    load_graph();
+    tags[0] = source.new_tag();
+    order_offsets.delete();
+    order_rules.delete();
+    order_capture = 1'b1;
+    source.job(0, tags[0], stimulus.text(24, MATCH_LETTERS), 24);
+    wait_idle("one node in each bank");
+    order_capture = 1'b0;
+    expect_matches(tags[0], 8 * 24);
+    if (order_rules.size() != 8 * 24) fail($sformatf("bench: %0d records of the bank order job", order_rules.size()));
+    for (int i = 0; i + 1 < order_rules.size(); i++) begin
+      if (order_offsets[i] == order_offsets[i + 1] && order_rules[i] >= 12'h404 && order_rules[i + 1] < 12'h404) begin
+        fail($sformatf("at offset %0d the node of bank %0d matched ahead of the node of bank %0d, so E0 did not serve the banks in ascending order",
+                       order_offsets[i], order_rules[i] - 12'h400, order_rules[i + 1] - 12'h400));
+        break;
+      end
+    end
   endtask
 
   task automatic test_anchored();
@@ -2285,7 +2398,12 @@ module yadkin_nfa_tb;
     end
     check_engine_status();
 
+    counter_limits();
+    check_engine_status();
+
     test_mode_writes(stimulus.below(2), graph.start[1]);
+    check_engine_status();
+    test_mode_resets();
     check_engine_status();
   endtask
 
@@ -2324,6 +2442,64 @@ module yadkin_nfa_tb;
     config_check(ADDRESS_CLASS + "e");
   endtask
 
+  // In test mode the reset synchronizers are bypassed, so a falling reset pin
+  // turns its domain's handshakes off before the next clock edge. Each
+  // handshake is high when its pin falls.
+  task automatic test_mode_resets();
+    bit [15:0] tag = source.new_tag();
+    int waited = 0;
+
+    // a match waiting on a stalled result stream, and a segment in mid-payload
+    sink_ready_percent = 0;
+    source.segment(0, tag, 1'b1, 1'b1, 1'b0, stimulus.text_of("abc"));
+    wait_idle_stream();
+    while (m_axis_tvalid !== 1'b1 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    test_mode = 1'b1;
+    source.segment(1, source.new_tag(), 1'b1, 1'b1, 1'b0, stimulus.text(400, SHORT_LETTERS));
+    waited = 0;
+    while (!(ingress_in_segment && s_axis_tready === 1'b1) && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (s_axis_tready !== 1'b1 || m_axis_tvalid !== 1'b1)
+      fail($sformatf("bench: s_axis_tready %b and m_axis_tvalid %b before the core reset in test mode", s_axis_tready,
+                     m_axis_tvalid));
+    #(0.2 * period_ns);
+    rst_n = 1'b0;
+    #(0.05 * period_ns);
+    if (s_axis_tready !== 1'b0) fail("s_axis_tready is still high after rst_n fell in test mode");
+    if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid is still high after rst_n fell in test mode");
+    wait_cycles(4);
+    rst_n = 1'b1;
+    sink_ready_percent = 100;
+    while (core_reset_active) @(negedge clk);
+
+    // a response frame on its way out
+    @(negedge ring_clk);
+    ring_send('{request_header(1'b0, 0), 16'h0010});
+    waited = 0;
+    while (ring_out_valid !== 1'b1 && waited < 100) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (ring_out_valid !== 1'b1) fail("bench: no response frame before the ring reset in test mode");
+    #1.3;
+    ring_rst_n = 1'b0;
+    #0.2;
+    if (ring_out_valid !== 1'b0) fail("ring_out_valid is still high after ring_rst_n fell in test mode");
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    while (ring_reset_active) @(negedge ring_clk);
+    test_mode = 1'b0;
+    repeat (20) @(negedge ring_clk);
+    ring_frames.delete();
+    read_ring_status(2'b00);
+    config_check(16'h0010);
+  endtask
+
   // The head segment fills the result queue with matches behind a stalled sink,
   // so its scan stops and no word of the half is released until the sink resumes.
   task automatic nearly_full_half(int context_index, int spare, bit overrun);
@@ -2360,6 +2536,93 @@ module yadkin_nfa_tb;
     sink_ready_percent = 100;
     wait_idle($sformatf("half with %0d free words", spare));
     expect_status(tag, overrun ? STATUS_PAYLOAD_ERROR : 12'h000);
+  endtask
+
+  // The dropped-beat count saturates at 65,535. An anchored job whose list
+  // empties skips the rest of its bytes, so its byte count passes 65,535 at
+  // stream speed, and its close record carries the count modulo 65,536.
+  task automatic counter_limits();
+    logic [63:0] data;
+    bit [15:0] tag;
+    byte_queue text;
+    source.raw_beats(65540);
+    tag = source.new_tag();
+    source.segment(1, tag, 1'b1, 1'b1, 1'b0, stimulus.text(40, SHORT_LETTERS));
+    wait_idle("job after 65,540 dropped beats", 200000);
+    expect_status(tag, STATUS_DROPPED_BEATS);
+    config_read(ADDRESS_ENGINE_STATUS, data);
+    if (ingress_dropped_count < 65536) fail($sformatf("bench: only %0d beats dropped", ingress_dropped_count));
+    if (data[15:0] != 16'hFFFF)
+      fail($sformatf("ENGINE_STATUS dropped beats reads %0d after %0d dropped, not 65535", data[15:0],
+                     ingress_dropped_count));
+    $display("note counter limits: %0d beats dropped, ENGINE_STATUS reads %0d", ingress_dropped_count, data[15:0]);
+
+    tag = source.new_tag();
+    text = stimulus.text(65536 + 24, SHORT_LETTERS);
+    source.job(0, tag, text, 512, 1'b1);
+    wait_idle("anchored job of 65,560 bytes", 200000);
+    if (job(tag).length != 65560) fail("bench: the anchored job is not 65,560 bytes long");
+    $display("note counter limits: anchored job of %0d bytes closed at offset %0d", job(tag).length,
+             job(tag).length % 65536);
+  endtask
+
+  // The count of closed jobs and the byte offset of a match wrap at 65,536.
+  // These take about a million cycles, so they run in the extra bench alone.
+  task automatic test_counters();
+    int_queue successors;
+    logic [63:0] data;
+    bit [15:0] tags[2];
+    byte_queue payloads[2];
+    int ends[2] = '{65536 + 5, 65536 + 9};
+    int jobs_closed;
+    watchdog_ns = 3000000.0;
+    graph.clear();
+    graph.use_letters("abcdez");
+    successors = '{0, 9};
+    graph.set_node(0, ANY_BYTE, 1'b0, 0, successors);
+    successors.delete();
+    graph.set_node(9, graph.chars("z"), 1'b1, 12'h0A0, successors);
+    graph.start = '{0};
+    load_graph();
+    bus_mode = BUS_QUIET;
+
+    // jobs closed, in batches so that the model's list stays short
+    for (int batch = 0; batch < 65; batch++) begin
+      int size = (batch < 64) ? 1024 : 8;
+      nfa_job open_jobs[$];
+      for (int i = 0; i < size; i++) begin
+        bit [15:0] tag = 16'(batch * 1024 + i) ^ 16'h5A5A;
+        source.segment(i % 2, tag, 1'b1, 1'b1, 1'b0, no_payload);
+      end
+      wait_idle("empty jobs", 20000);
+      foreach (model.jobs[j]) if (!model.jobs[j].closed) open_jobs.push_back(model.jobs[j]);
+      model.jobs = open_jobs;
+    end
+    jobs_closed = closes_since_reset;
+    config_read(ADDRESS_ENGINE_STATUS, data);
+    if (jobs_closed < 65536) fail($sformatf("bench: only %0d jobs closed", jobs_closed));
+    if (data[31:16] != 16'(jobs_closed))
+      fail($sformatf("ENGINE_STATUS jobs closed reads %0d after %0d close records, not %0d", data[31:16], jobs_closed,
+                     jobs_closed % 65536));
+    $display("note counters: %0d jobs closed, ENGINE_STATUS reads %0d", jobs_closed, data[31:16]);
+
+    // byte offsets, one long job per context with a match before and after the wrap
+    foreach (payloads[k]) begin
+      tags[k] = source.new_tag();
+      payloads[k] = stimulus.text(65536 + 24, "abcde");
+      payloads[k][3] = "z";
+      payloads[k][ends[k]] = "z";
+    end
+    source.pair(tags[0], payloads[0], tags[1], payloads[1], 512);
+    wait_idle("jobs past 65,535 bytes", 2000000);
+    foreach (tags[k]) begin
+      expect_match(tags[k], 3, 12'h0A0);
+      expect_match(tags[k], ends[k], 12'h0A0);
+      expect_matches(tags[k], 2);
+    end
+    if (wrapped_matches != 2) fail($sformatf("%0d matches past offset 65,535 were taken, not 2", wrapped_matches));
+    $display("note counters: %0d matches past offset 65,535, close offsets %0d and %0d", wrapped_matches,
+             job(tags[0]).length % 65536, job(tags[1]).length % 65536);
   endtask
 
   task automatic test_random();
@@ -2509,6 +2772,7 @@ module yadkin_nfa_tb;
       "backpressure": test_backpressure();
       "segments": test_segments();
       "random": test_random();
+      "counters": test_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
