@@ -145,6 +145,16 @@ to = ["u_ring_reset_sync.first_stage"]
 modes = ["func"]
 reason = "ring reset pin into its two-flop synchronizer"
 
+# The bench with the checks that look inside the engine (expansion bound, E0
+# bank order, E4 intake, SRAM enables in test mode), which the bench itself may
+# not, and the counter wraps, which take about a million cycles. In mutant
+# runs on the flattened netlist only the SRAM checks find their modules.
+[[extra_bench]]
+top = "yadkin_nfa_tb"
+files = ["model/nfa_ref_model.sv", "tb/yadkin_nfa_tb.sv", "tb/yadkin_nfa_probes.sv"]
+plusargs = ["+test=counters", "+test=workload", "+test=loops", "+test=matches", "+test=contexts", "+test=ring",
+  "+test=segments", "+test=random +seed=2"]
+
 # full-load window of the workload run; the SRAMs at 1.5 mW times their
 # enable rate there (scripts/sram_enable_rates.sh), in place of the kit
 # views' placeholder power (scripts/sram_views.py), and the bump landings
