@@ -120,21 +120,37 @@ problems and how they were mended are in the run records (`runs/runs.rst`).
   and an anchored job whose list turns out empty drops that byte unread (7 of
   98 payload-buffer reads in `+test=anchored`). Each such read is a granted
   access, so the SRAM-enable assertion holds.
-- The RTL assertion on the expansion bound covers E0 to E3, not the whole
-  10-cycle bound from worklist read to append.
+- A worker's repeated read after a filter stall is lost when a ring access
+  takes the same bank in that cycle: the node is not expanded and its staging
+  entries stay reserved until a core reset. It was seen only with the ring's
+  bank signals forced in a copy of the bench (`doc/interface.rst`), no bench
+  run reaches it, and the bench has no check for it yet.
+- The checks that look inside the engine (the whole expansion bound from E0
+  to the E6 append, E0's bank order, E4's two successors per bank, every SRAM
+  enable low in test mode) and the closed-job and match-offset wraps are in
+  an extra bench (`tb/yadkin_nfa_probes.sv`, `+test=counters`,
+  `make bench-extra`), since the sign-off command's bench may not reach
+  inside the design and the wraps take about a million cycles. The extra
+  bench counts for coverage and mutants but not at a release, and in mutant
+  runs on the flattened netlist only its SRAM checks find their modules.
+  `make check-bound-bad` sees the bound fail at 11 cycles on a copy of the RTL
+  with four stages before the append; one more stage gives 8 cycles, inside
+  the bound.
 - A step waits until its match records have moved from the staging FIFO into
   the result queue, so a long stall on the result stream stalls scanning.
-- The testbench does not reach the byte-offset wrap at 65,536, the saturation
-  of the dropped-beat count or the wrap of the closed-job count. In test mode
-  it only checks that payload beats and ring writes leave the memories
-  unchanged.
-- The RTL differs from the specification in three places, found with a probe
-  testbench that reads inside the design. A step of one to five nodes in one
-  bank takes 8 to 12 cycles, two to three more than the specification's
-  throughput formula, because the next class word is in some graphs requested
-  only after the swap. E0 serves banks in fixed ascending order, not in
-  rotating order. E4 takes at most two successors per bank and cycle. The
-  workload still runs at 6.04 cycles per byte against the limit of 7.0.
+- In test mode the bench checks that payload beats and ring writes leave the
+  memories unchanged and that each reset pin drops its domain's handshakes at
+  once. No document asks the handshakes to be inactive while `test_mode` is
+  high, and the payload check relies on beats being taken then.
+- A context's next step issues two or three cycles after its swap, where the
+  throughput formula counts one, because E0's candidate registers are loaded
+  from a scan of the new list only after the swap (`doc/spec.rst`). The
+  partial-load run reads `FIGURE sparse_cycles_per_byte` 8.055 against the
+  formula's 7.0, and on the bench's own workload job the cycle model gives
+  4.77 cycles per byte against the RTL's 6.04 (`runs/sizing.rst`), still
+  inside the limit of 7.0. The fix is a later change of the RTL.
+- The staging FIFO holds 16 entries, where the fix of review finding R14
+  gives four per worker and two more (18).
 - Partial load with the through bus toggling cannot meet its budget with this
   bus. On run 30 its registers, crossings and port buffers, which toggle in
   every cycle, draw 10.74 mW, 50.1% of full load, and the ungated clock trunk
@@ -180,21 +196,23 @@ problems and how they were mended are in the run records (`runs/runs.rst`).
   through one LVT port buffer and a slew pin that an SLVT driver does not
   mend are out of its reach and need delay cells or buffers, which change
   wires (`runs/run18.rst`, `runs/run19.rst`).
-- The Liberty views carry no OCV derate, and the hand-off SDCs source the
-  sign-off command's Tcl library for the mean clock arrival
-  (`doc/integration.rst`). On run 15 the views gave the through bus 4.7 ps of
-  hold margin at FF where sign-off, with its 5% derate, read -26.5 ps; on
-  run 30 the fast view gives its inputs 49.7 ps.
+- The Liberty views carry no OCV derate, so the top must apply the block's
+  own (`doc/integration.rst` gives it, with each interface's margin after
+  it: the through bus's hold at FF is 49.7 ps in the fast view and 20.4 ps
+  after the derate on run 30). The hand-off SDCs stand alone, but timing the
+  `shift` mode in OpenSTA needs copies of the kit's clock-gate views without
+  one arc condition, as the sign-off command's own copies have.
 - Hold at FF has 2.6 ps of margin on run 30, on a path from a filter result
   row into a worklist entry, after the threshold-voltage ECO swapped 38 clock
   cells above the registers that missed it on the routed database (-6.7 ps).
-- The specification keeps the reset synchronizers' flops out of the scan
-  chains. The scan swap makes them scan flops like every other flop, and the
-  stitching puts them in the chains of their clocks; only a synchronizer's
-  first stage is kept from ending a chain (`doc/spec.rst`, Resets).
-- The detailed router does not repeat exactly at its pinned thread count
-  (`runs/run22.rst`), so a rebuild from a clean checkout can differ a little
-  from run 30's figures.
+- The reset synchronizers' flops are in the scan chains, as the
+  specification now states (Resets). Test mode passes each reset pin straight
+  to its domain, so scan does not cover the path from a synchronizer's second
+  stage into the resets.
+- The detailed router did not repeat exactly at its pinned thread count on
+  run 21 against run 22 (`runs/run22.rst`). Release 1.0 did not rebuild to a
+  pass: run 31, a clean rebuild of its content, failed on port skew and slew,
+  because the clock-tree stage followed cell addresses (`runs/rebuild.rst`).
 
 ## Building
 
