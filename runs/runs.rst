@@ -402,6 +402,28 @@ corners after its repair, from estimated wires. Cells are without taps.
      -
      -
      - `Rebuild <rebuild.rst>`_
+   * - 33
+     - b6c3401
+     - ``make signoff`` from a clean checkout of ``2485c4c``, release 1.0.1, 3 hours 28 minutes; SIGNOFF PASS (28 checks, lock passed apart), own checks passing but the partial-load budget (71.6%)
+     - +4.73 after global route; -9.88 routed, +9.5 signed after the threshold-voltage ECO
+     -
+     - 10.01 after global route; +6.1 signed at FF
+     - none
+     - 0 after seven iterations (14,791, 1,430, 766, 7, 4, 4, 0), 1 hour 25 minutes on 14 threads; VDD drop 1.785%, VSS 1.886%; port skew 25.2 ps
+     - 61,458 at the end
+     - 8,493 at the end
+     - `Run 33 <run33.rst>`_
+   * - 34
+     - b6c3401
+     - second clean build of ``2485c4c``; digests equal to run 33's at every stage to global route, the router's first two iterations equal; router killed for memory in its third iteration
+     - +4.73 after global route
+     -
+     - 10.01 after global route
+     - none
+     - 14,791 and 1,430 after two iterations, then killed
+     -
+     -
+     - `Run 33 <run33.rst>`_
 
 Runs 10 and 11 start from run 9's routed database, and run 17 from run 15's. Their slack is the
 sign-off command's or the flow's with extracted parasitics, as noted, as is run 18's signed figure.

@@ -25,13 +25,29 @@ Run 30's final database without signal routing (`make readme-place-image`):
 the 11 macros named, the through-bus registers against their dashed bands and
 the engine registers around the crossbar channel.
 
-**Release 1.0** is commit `f50576e`. Run 30 (`runs/run30.rst`), one `make
+**Release 1.0.1** is commit `2485c4c`. Run 33 (`runs/run33.rst`), one `make
 signoff` from a clean checkout of that commit on an empty build folder, gave
-SIGNOFF PASS at `yadkin_nfa` (29 checks passed), and the project's own checks
-passed except the partial-load power budget. The sign-off command's release
-bars (`--release`) passed on the same results. Every figure below comes from
-run 30 unless another run is named. The commits after the release commit
-change only records and documents.
+SIGNOFF PASS at `yadkin_nfa` (28 checks passed; the lock check, which needs
+the limits beside the checkout, passed on its own), and the project's own
+checks passed except the partial-load power budget. Every figure below comes
+from run 33 unless another run is named. The commits after the release
+commit change no stage's database: they add the stand-alone hand-off SDCs
+(`scripts/views_sdc.tcl`, made and checked on run 33's database), the extra
+bench and the bench checks, the per-window IR script, and records and
+documents. The sign-off command's release bars (`--release`) were not run on
+run 33.
+
+Release 1.0 (commit `f50576e`, run 30) passed sign-off once, but did not
+rebuild to a pass: run 31, a clean rebuild of the same content on a second
+machine, failed on port skew (88.2 ps) and slew (330 ps). The clock-tree stage
+ordered the port registers by cell address, so two builds could part there,
+and no stage after the tree held the port window (`runs/rebuild.rst`).
+Release 1.0.1 orders them by name and holds the window and a slew band at
+global route and in the ECOs. Its second build, run 34, gave the same
+database as run 33 at every stage through global route and the same marker
+counts through two router iterations, and was then killed for lack of
+memory. A second whole build of the release commit has not been run yet, so
+the repeat of the routed stages is not shown.
 
 The block is signed off on every target that the sign-off command judges. It
 is not complete against the specification, which also asks for both power
@@ -39,13 +55,13 @@ budgets to be met on the final routed database. One item is open
 (`signoff/pending`):
 
 - Partial load with the through bus toggling draws 71.6% of full load's
-  standard-cell power against 45%. The bus toggles every data bit in every
-  cycle, and its 1,152 registers, 576 crossings and port buffers draw
-  10.74 mW of the 21.45 mW full load in both windows, so the ratio
-  cannot fall below 50.1% whatever the engine draws. Three attempts
-  (`runs/power_attempts.rst`) brought the measured best to 68.4% on run 28, a
-  lean-bus variant that is not signed off. With the bus quiet, partial load
-  reads 21.6%, which is reported only.
+  standard-cell power against 45% (run 33, as run 30). The bus toggles every
+  data bit in every cycle, and on run 30 its 1,152 registers, 576 crossings
+  and port buffers draw 10.74 mW of the 21.45 mW full load in both windows,
+  so the ratio cannot fall below 50.1% whatever the engine draws. Three
+  attempts (`runs/power_attempts.rst`) brought the measured best to 68.4% on
+  run 28, a lean-bus variant that is not signed off. With the bus quiet,
+  partial load reads 21.4%, which is reported only.
 
 The RTL was frozen at commit `2acdcdb`, and the outline with it: a die of
 174.96 by 135.81 um (23,761 um2) around a core of 170.64 by 131.49 um
@@ -55,48 +71,47 @@ register (`9769514`, for run 11's worst setup path), assertions were added,
 which change no logic, and, for partial-load power, the filter slices are
 clocked on checks alone, the ingress copies a waiting descriptor once
 (`f6cd828`) and three more engine enables were narrowed (`71c8954`,
-`1e71fe4`, `b6c3401`, `runs/engine_gating.rst`). Run 30 is built from the
-last of these.
+`1e71fe4`, `b6c3401`, `runs/engine_gating.rst`). Runs 30 and 33 are built from the last of these.
 
-Run 30 took 3 hours 17 minutes from an empty build folder: 11 minutes to
-placement, 16 in the clock tree, 20 in global route and its steps, 1 hour 24
-minutes in detailed routing on 14 threads (zero markers after five
-iterations), 16 in the ECOs and finish, 3 in the views, then 18 in the
-sign-off command and 46 in the own checks beside it. The run before it, run 26
+Run 33 took 3 hours 28 minutes from an empty build folder, with run 34
+beside it to global route: 10 minutes to placement, 14 in the clock tree, 14
+in global route and its steps, 1 hour 25 minutes in detailed routing on 14
+threads (zero markers after seven iterations), 21 in the ECOs, finish and
+views, then 20 in the sign-off command and 63 in the own checks beside it. The run before it, run 26
 (`runs/run26.rst`), also passed sign-off on the RTL of `f6cd828`; runs 22, 20
 and 18 are the routes before that, each with its open items in its record,
 and `runs/runs.rst` lists every run.
 
 ## Targets and results
 
-The physical and timing figures come from the sign-off command on run 30, and
+The physical and timing figures come from the sign-off command on run 33, and
 the project's own checks ran on the same database. Power is measured at TT
 with the routed parasitics of the same database (`doc/power.rst`). Every
 figure that includes the SRAMs rests on the typical-only memory views and is
 an estimate.
 
-| Target | Limit | Measured on run 30 | Source |
+| Target | Limit | Measured on run 33 | Source |
 |---|---|---|---|
-| core clock `clk` at SS | 1.0 ns | setup +9.4 ps at SS, +207.4 ps at TT, +253.7 ps at FF (run 26: +5.3 ps) | `signoff` slack |
-| setup and hold at SS, TT and FF, both modes | met with extracted parasitics | met: hold +16.3 ps SS, +10.2 ps TT, +2.6 ps FF (run 26: +6.1 ps at FF) | `signoff` slack |
+| core clock `clk` at SS | 1.0 ns | setup +9.5 ps at SS, +208.4 ps at TT, +254.8 ps at FF (run 30: +9.4 ps) | `signoff` slack |
+| setup and hold at SS, TT and FF, both modes | met with extracted parasitics | met: hold +16.0 ps SS, +10.2 ps TT, +6.1 ps FF (run 30: +2.6 ps at FF) | `signoff` slack |
 | throughput, 16 active nodes per step | at most 7.0 cycles per byte | 6.04 | bench `+test=workload` (`FIGURE cycles_per_byte`) |
 | throughput, loop-heavy graph | at most 7.0 cycles per byte | 6.42 | bench `+test=loops` |
-| cells | about 48,000 planned, 96,000 at most | 52,556 synthesized, 61,767 at the end | `signoff` size, `scripts/check_gating.tcl` |
-| utilization | 52% starting | 50.8% at the floorplan, 51.4% at placement (run 30); 8,518 um2 of cells and 3,974 um2 of macros at the end | `scripts/check_port_skew.tcl`, `signoff` size |
+| cells | about 48,000 planned, 96,000 at most | 52,556 synthesized, 61,458 at the end | `signoff` size, `scripts/check_gating.tcl` |
+| utilization | 52% starting | 50.8% at the floorplan, 51.4% at placement (run 30, whose placement run 33 repeats); 8,493 um2 of cells and 3,974 um2 of macros at the end | `scripts/check_port_skew.tcl`, `signoff` size |
 | flops behind clock gates | at least 92% | 98.6% (7,889 of 8,000) | `scripts/check_gating.tcl` |
-| SLVT cells | at most 28% | 1.6% (990 of 61,767) | `scripts/check_gating.tcl` |
-| routing | no violation, signals on M1 to M7 | no marker, signals on M2 to M7; detailed routing took 1 hour 24 minutes on 14 threads | `signoff` routing |
+| SLVT cells | at most 28% | 1.5% (932 of 61,458) | `scripts/check_gating.tcl` |
+| routing | no violation, signals on M1 to M7 | no marker, signals on M2 to M7; detailed routing took 1 hour 25 minutes on 14 threads | `signoff` routing |
 | DRC and LVS | no marker beyond the stock blocks' rules, no short | none beyond them, no short | `signoff` drc, lvs |
-| line and branch coverage | at least 90% | 99.2% and 98.3% | `signoff` coverage |
+| line and branch coverage | at least 90% | 99.22% and 98.27% | `signoff` coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff` mutants |
-| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 29.0 ps at SS, 28.7 ps at TT, 31.7 ps at FF, none of 1,352 over (run 26: 43.3 ps) | `signoff` clocks, `scripts/check_port_skew.tcl` |
-| slew | 320 ps | none over, worst 301.8 ps at SS; clock slew 35.4 ps at TT against 60 ps | `signoff` electrical, clocks |
+| skew at the port registers | 5% of the period (50 ps) from the mean arrival | 25.2 ps at SS, 21.7 ps at TT, 21.8 ps at FF, none of 1,352 over (run 31: 88.2 ps) | `signoff` clocks, `scripts/check_port_skew.tcl` |
+| slew | 320 ps | none over, worst 301.8 ps at SS; clock slew 34.6 ps at TT against 60 ps | `signoff` electrical, clocks |
 | scan shift through every chain | every bit intact | 16 chains, 8,000 flops, pass | `scripts/check_scan_shift.sh` |
 | no unknown control output after reset | none | pass on the RTL and on the final netlist | `scripts/check_four_state.sh` |
-| idle standard-cell power | at most 15% of full load | 13.3% of 21.45 mW | `scripts/power_runs.sh` |
-| partial-load standard-cell power, bus toggling | at most 45% of full load | 71.6% (21.6% with the bus quiet); best after three attempts 68.4% on run 28, not signed off (`runs/power_attempts.rst`) | `scripts/power_runs.sh` (open) |
-| static IR drop per rail | 3% at 1.25 times full load, 2.4% at the full-load workload | 1.78% (12.5 mV) on VDD, 1.89% (13.3 mV) on VSS | `signoff` ir |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; LEF and Liberty held to the floorplan and the budgets, 55 matches, no mismatch | `make views`, `scripts/check_views.py` |
+| idle standard-cell power | at most 15% of full load | 13.1% of 21.40 mW | `scripts/power_runs.sh` |
+| partial-load standard-cell power, bus toggling | at most 45% of full load | 71.6% (21.4% with the bus quiet); best after three attempts 68.4% on run 28, not signed off (`runs/power_attempts.rst`) | `scripts/power_runs.sh` (open) |
+| static IR drop per rail | 3% at 1.25 times full load, 2.4% at the full-load workload | 1.785% (12.5 mV) on VDD, 1.886% (13.2 mV) on VSS; run 30's partial-load and idle windows in `doc/power.rst` | `signoff` ir |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; SDCs load in OpenSTA alone and agree with sign-off within 1.0 ps at every endpoint; 167 matches, no mismatch | `make views`, `scripts/check_views.py` |
 
 ## Known weaknesses
 
@@ -172,8 +187,9 @@ problems and how they were mended are in the run records (`runs/runs.rst`).
   exclusive region, so their crossing lies on the output path. Global
   placement already puts them there. The cause was not traced, and sign-off
   passes with it (`doc/layout_place.png`).
-- Detailed routing peaks at about 27 GB of memory (run 30), which any other
-  run on the same machine must leave room for. Its first iteration still
+- Detailed routing peaks at about 28 GB of memory (runs 30 and 33), which
+  any other run on the same machine must leave room for: run 34's router was
+  killed beside run 33's power runs and a continuous-integration run. Its first iteration still
   leaves about 15,000 markers, half of them on M2, with the four complex
   AND-OR masters barred that drew most of the M2 end-of-line keep-out
   markers before (`runs/routing_cause.rst`).
@@ -202,9 +218,12 @@ problems and how they were mended are in the run records (`runs/runs.rst`).
   after the derate on run 30). The hand-off SDCs stand alone, but timing the
   `shift` mode in OpenSTA needs copies of the kit's clock-gate views without
   one arc condition, as the sign-off command's own copies have.
-- Hold at FF has 2.6 ps of margin on run 30, on a path from a filter result
-  row into a worklist entry, after the threshold-voltage ECO swapped 38 clock
-  cells above the registers that missed it on the routed database (-6.7 ps).
+- Hold at FF has 6.1 ps of margin on run 33 (2.6 ps on run 30), on the
+  ring input `ring_in_data[4]` into the ring node's access address.
+- Setup at SS read -9.88 ps on run 33's routed database and +4.73 ps at
+  global route; the threshold-voltage ECO met it with 54 swaps (+9.5 ps
+  signed). Global route's setup repair runs only below zero, so it leaves the
+  routed stage a few picoseconds.
 - The reset synchronizers' flops are in the scan chains, as the
   specification now states (Resets). Test mode passes each reset pin straight
   to its domain, so scan does not cover the path from a synchronizer's second
@@ -260,13 +279,19 @@ Between `route` and `final`, `make eco` runs the ECOs on the routed database:
 a threshold-voltage ECO (`flow/vt_eco.tcl`: LVT drivers of slew misses, clock
 cells above hold misses and cells on setup misses to SLVT, SLVT cells on hold
 misses back to LVT; the twins share one abstract, so no wire changes) and a
-grid ECO that rebuilds the M8 and M9 mesh (`flow/grid_eco.tcl`). With
-`TIMING_ECO=1` a timing ECO for what a swap cannot reach runs between them
-(`flow/eco.tcl`: clock buffers on long leaves and early port registers,
+grid ECO that rebuilds the M8 and M9 mesh (`flow/grid_eco.tcl`). The
+threshold-voltage ECO also holds the port registers within the window less
+6 ps and every pin below 310 ps, and writes what it cannot reach to
+`5_4_vt.left`. A timing ECO for that (`flow/eco.tcl`: clock buffers on long
+leaves, early port registers buffered and late ones raised a level,
 repeaters on slew misses and delay buffers at hold misses, then a detailed
 route of the touched nets), followed by a second extraction and
-threshold-voltage ECO. It is off by default, since its route took about an
-hour a row on run 19 (`runs/run19.rst`).
+threshold-voltage ECO, runs only then (`TIMING_ECO=auto`, or always with
+`TIMING_ECO=1` and never with `0`), and the stage fails if the second pass
+still leaves a pin or a register. Its route took about an hour a row on
+run 19 (`runs/run19.rst`), and run 33 did not need it.
+`make digests` writes the MD5 digests of every stage's DEF and netlist
+(`scripts/stage_digests.sh`), to compare two builds.
 `build/` is a work area and holds nothing that the repository
 needs.
 
