@@ -40,7 +40,14 @@ run 30 to within 0.2 points.
 The clone stood outside the project's working folder, where the limits that
 the lock compares against are not at hand, so the lock check had nothing to
 compare. ``signoff run signoff/yadkin_nfa.toml --only lock`` on a clone of
-the same commit in the working folder passed (2 of 2 items).
+the same commit in the working folder passed (2 of 2 items). The release
+bars, ``signoff run signoff/yadkin_nfa.toml -D results=... -j 8 --release``
+from that clone on run 33's results with an output folder of their own, then
+passed every check, the lock included:
+
+.. code-block:: none
+
+   SIGNOFF PASS yadkin_nfa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Stage times
 -----------

@@ -34,8 +34,9 @@ from run 33 unless another run is named. The commits after the release
 commit change no stage's database: they add the stand-alone hand-off SDCs
 (`scripts/views_sdc.tcl`, made and checked on run 33's database), the extra
 bench and the bench checks, the per-window IR script, and records and
-documents. The sign-off command's release bars (`--release`) were not run on
-run 33.
+documents. The sign-off command's release bars (`--release`) passed on run
+33's results from a clone of the release commit beside the limits (29 checks,
+the lock included).
 
 Release 1.0 (commit `f50576e`, run 30) passed sign-off once, but did not
 rebuild to a pass: run 31, a clean rebuild of the same content on a second
