@@ -201,6 +201,11 @@ check-bound-bad:
 bench-extra:
 	sh tests/cases/bench_extra.sh rtl build/bench_extra
 
+# the workload's rated figures with six workers against four
+.PHONY: bench-six
+bench-six:
+	sh tests/cases/workers_six.sh build/workers_six
+
 # digests of every stage's DEF and netlist, to compare two builds
 .PHONY: digests
 digests:

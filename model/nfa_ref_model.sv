@@ -39,6 +39,7 @@ package nfa_ref_model;
     int min_active;
     int steps;
     int records;
+    int missed;
 
     function new(int serial, int context_index, bit [15:0] tag, bit anchored);
       this.serial = serial;
@@ -61,6 +62,7 @@ package nfa_ref_model;
       min_active = NODE_COUNT + 1;
       steps = 0;
       records = 0;
+      missed = 0;
     endfunction
 
     function string name();
@@ -102,6 +104,7 @@ package nfa_ref_model;
     bit pending_dropped;
     int serial;
     nfa_job last_job;
+    bit record_taken;
 
     function new();
       foreach (node_word[i]) node_word[i] = '0;
@@ -301,41 +304,63 @@ package nfa_ref_model;
       bit was_cleared;
       nfa_job job = find_job(context_index, tag, was_cleared);
       string kind = close ? "close" : "match";
+      string owed = "";
       string field = close ? "status" : "rule";
       string text = $sformatf("record %s context %0d tag 0x%04h offset %0d %s 0x%03h", kind, context_index, tag, offset,
                               field, rule);
+
+      record_taken = 1'b0;
 
       if (job == null) return was_cleared ? {text, ": job was cleared by a core reset"} : {text, ": no such open job"};
       job.records++;
       last_job = job;
 
+      // a missing match is reported once, and the job closes so that later jobs are still checked
       if (close) begin
         if (!job.complete) return {text, ": ", job.name(), " has not received its last segment"};
         foreach (job.hits[i]) begin
-          if (job.hits[i].certain && !job.hits[i].received)
-            return $sformatf("%s: %s closed with match offset %0d rule 0x%03h missing", text, job.name(),
-                             job.hits[i].offset, job.hits[i].rule);
+          if (job.hits[i].certain && !job.hits[i].received) begin
+            if (owed == "")
+              owed = $sformatf("%s: %s closed with match offset %0d rule 0x%03h missing", text, job.name(),
+                               job.hits[i].offset, job.hits[i].rule);
+            job.hits[i].received = 1'b1;
+            job.missed++;
+          end
+        end
+        if (owed != "") begin
+          job.closed = 1'b1;
+          record_taken = 1'b1;
+          return owed;
         end
         if (offset != (job.length & 16'hFFFF))
           return $sformatf("%s: %s expects close offset %0d", text, job.name(), job.length & 16'hFFFF);
         if ((rule & ~int'(job.status_free)) != (int'(job.status) & ~int'(job.status_free)))
           return $sformatf("%s: %s expects status 0x%03h (free bits 0x%03h)", text, job.name(), job.status, job.status_free);
         job.closed = 1'b1;
+        record_taken = 1'b1;
         return "";
       end
 
       if (offset < job.last_offset)
         return $sformatf("%s: %s already sent offset %0d", text, job.name(), job.last_offset);
-      while (job.head < job.hits.size() && (job.hits[job.head].received || !job.hits[job.head].certain)) job.head++;
-      if (job.head < job.hits.size() && job.hits[job.head].offset < offset)
-        return $sformatf("%s: %s still owes match offset %0d rule 0x%03h", text, job.name(),
-                         job.hits[job.head].offset, job.hits[job.head].rule);
+      while (job.head < job.hits.size() && (job.hits[job.head].received || !job.hits[job.head].certain ||
+                                            job.hits[job.head].offset < offset)) begin
+        if (job.hits[job.head].certain && !job.hits[job.head].received) begin
+          if (owed == "")
+            owed = $sformatf("%s: %s still owes match offset %0d rule 0x%03h", text, job.name(),
+                             job.hits[job.head].offset, job.hits[job.head].rule);
+          job.hits[job.head].received = 1'b1;
+          job.missed++;
+        end
+        job.head++;
+      end
       for (int i = job.head; i < job.hits.size(); i++) begin
         if (job.hits[i].offset > offset) break;
         if (job.hits[i].offset == offset && job.hits[i].rule == rule && !job.hits[i].received) begin
           job.hits[i].received = 1'b1;
           job.last_offset = offset;
-          return "";
+          record_taken = 1'b1;
+          return owed;
         end
       end
       // after an overflow the engine keeps some subset of the active nodes
@@ -344,10 +369,11 @@ package nfa_ref_model;
         if (job.hits[i].offset == offset && job.hits[i].rule == rule) begin
           job.hits[i].received = 1'b1;
           job.last_offset = offset;
-          return "";
+          record_taken = 1'b1;
+          return owed;
         end
       end
-      return {text, ": ", job.name(), " expects no such match"};
+      return (owed != "") ? owed : {text, ": ", job.name(), " expects no such match"};
     endfunction
 
     function nfa_job job_of(bit [15:0] tag);

@@ -405,3 +405,116 @@ bind fakeregfile_32x46 sram_test_mode_check u_test_mode_check (
   .enable    (wen_in | ren_in),
   .test_mode (yadkin_nfa.test_mode)
 );
+
+// The ring half captures the response registers on a ring_clk edge of its own
+// choosing once it has seen the ack, so they must hold from the rise of
+// core_ack until request falls, through a core reset too. They are sampled on
+// the core clock's falling edge, away from the edges that load them.
+module bridge_response_check (
+  input logic        clk,
+  input logic        request,
+  input logic        core_ack,
+  input logic [63:0] response_data,
+  input logic        response_unmapped
+);
+
+  bit          open_window = 1'b0;
+  logic [63:0] held_data;
+  logic        held_unmapped;
+
+  initial bench_probe::bridge_probes++;
+
+  always @(negedge clk) begin
+    if (request !== 1'b1) begin
+      open_window = 1'b0;
+    end else if (open_window) begin
+      if (response_data !== held_data || response_unmapped !== held_unmapped)
+        $error("bridge response: %m changed from 0x%016h (unmapped %b) to 0x%016h (unmapped %b) after core_ack rose, with request high",
+               held_data, held_unmapped, response_data, response_unmapped);
+      held_data = response_data;
+      held_unmapped = response_unmapped;
+    end else if (core_ack === 1'b1) begin
+      open_window = 1'b1;
+      held_data = response_data;
+      held_unmapped = response_unmapped;
+      bench_probe::bridge_acks++;
+    end
+  end
+
+endmodule
+
+// A node bank is enabled only in a cycle in which a worker's valid request
+// names a node of that bank or the ring takes the bank, and never in test mode.
+// The requests and the ring access are taken as the workers and step control
+// drive them and the enables at the SRAM pins, not from the arbiter's grants.
+// When the ring refuses one worker of a pop group, the banks of the others are
+// still read, and each such read counts as an access.
+module bank_enable_check #(
+  parameter int NUM_WORKERS = 4,
+  parameter int BANKS       = 8
+) (
+  input logic                             clk,
+  input logic                             rst_n,
+  input logic                             test_mode,
+  input logic [NUM_WORKERS-1:0]           request_valid,
+  input logic [NUM_WORKERS-1:0][9:0]      request_node,
+  input logic                             ring_valid,
+  input logic [9:0]                       ring_node,
+  input logic [BANKS-1:0]                 enable
+);
+
+  bit reset_seen = 1'b0;
+
+  initial bench_probe::bank_probes += BANKS;
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b0) reset_seen = 1'b1;
+    if (reset_seen) begin
+      automatic bit refused = 1'b0;
+      for (int w = 0; w < NUM_WORKERS; w++) begin
+        if (ring_valid === 1'b1 && request_valid[w] === 1'b1 && request_node[w][2:0] == ring_node[2:0]) refused = 1'b1;
+      end
+      if (test_mode === 1'b1) bench_probe::bank_test_cycles++;
+      for (int b = 0; b < BANKS; b++) begin
+        automatic bit requested = 1'b0;
+        automatic bit ring_taken = ring_valid === 1'b1 && ring_node[2:0] == 3'(b);
+        for (int w = 0; w < NUM_WORKERS; w++) begin
+          if (request_valid[w] === 1'b1 && request_node[w][2:0] == 3'(b)) requested = 1'b1;
+        end
+        if (enable[b] === 1'b0) continue;
+        bank_with_access: assert ((requested || ring_taken) && test_mode === 1'b0)
+          else $error("bank enable: node bank %0d enabled %s", b,
+                      test_mode !== 1'b0 ? "in test mode" : "with no request naming it and no ring access");
+        bench_probe::bank_enables++;
+        if (ring_taken) bench_probe::bank_ring_enables++;
+        else if (refused) bench_probe::bank_refused_enables++;
+      end
+    end
+  end
+
+endmodule
+
+bind nfa_config_bridge bridge_response_check u_bridge_response_check (
+  .clk               (clk),
+  .request           (request),
+  .core_ack          (core_ack),
+  .response_data     (response_data),
+  .response_unmapped (response_unmapped)
+);
+
+bind nfa_crossbar bank_enable_check #(
+  .NUM_WORKERS (NUM_WORKERS),
+  .BANKS       (nfa_pkg::BANKS)
+) u_bank_enable_check (
+  .clk           (clk),
+  .rst_n         (rst_n),
+  .test_mode     (yadkin_nfa.test_mode),
+  .request_valid (yadkin_nfa.request_valid),
+  .request_node  (yadkin_nfa.request_node),
+  .ring_valid    (yadkin_nfa.ring_valid),
+  .ring_node     (yadkin_nfa.ring_node),
+  .enable        ({yadkin_nfa.gen_bank[7].u_node_bank.u_sram.ce_in, yadkin_nfa.gen_bank[6].u_node_bank.u_sram.ce_in,
+                   yadkin_nfa.gen_bank[5].u_node_bank.u_sram.ce_in, yadkin_nfa.gen_bank[4].u_node_bank.u_sram.ce_in,
+                   yadkin_nfa.gen_bank[3].u_node_bank.u_sram.ce_in, yadkin_nfa.gen_bank[2].u_node_bank.u_sram.ce_in,
+                   yadkin_nfa.gen_bank[1].u_node_bank.u_sram.ce_in, yadkin_nfa.gen_bank[0].u_node_bank.u_sram.ce_in})
+);

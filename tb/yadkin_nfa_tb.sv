@@ -14,6 +14,13 @@ package bench_probe;
   int intake_over_two = 0;
   int sram_probes = 0;
   int sram_test_cycles = 0;
+  int bridge_probes = 0;
+  int bridge_acks = 0;
+  int bank_probes = 0;
+  int bank_enables = 0;
+  int bank_ring_enables = 0;
+  int bank_refused_enables = 0;
+  int bank_test_cycles = 0;
 endpackage
 
 module yadkin_nfa_tb;
@@ -514,6 +521,7 @@ module yadkin_nfa_tb;
   longint last_close_cycle = 0;
   bit timing_capture = 1'b0;
   longint match_cycle [int];
+  longint close_cycle [bit [15:0]];
 
   // payload words that test mode leaves unwritten still hold this byte
   bit payload_fill_known = 1'b0;
@@ -723,13 +731,14 @@ module yadkin_nfa_tb;
     reason = take_wrapped_match(data[45:0]) ? "" : model.check_record(data[45:0]);
     if (reason != "") begin
       fail(reason);
-      return;
+      if (!model.record_taken) return;
     end
     if (data[45]) begin
       closes_seen++;
       closes_since_reset++;
       if (model.last_job.discarded) discarded_closes_since_reset++;
       last_close_cycle = cycle;
+      close_cycle[data[15:0]] = cycle;
       space_close(int'(data[44]), data[15:0]);
     end else begin
       matches_seen++;
@@ -1378,6 +1387,7 @@ module yadkin_nfa_tb;
     bit [15:0] tag1 = source.new_tag();
     longint cycles;
     real per_byte;
+    real worst;
     nfa_job job0;
     nfa_job job1;
 
@@ -1394,7 +1404,8 @@ module yadkin_nfa_tb;
     wait_idle("workload throughput");
     cycles = last_close_cycle - first_descriptor_cycle;
     per_byte = real'(cycles) / 3000.0;
-    $display("FIGURE cycles_per_byte %0.3f", per_byte);
+    worst = per_byte;
+    $display("FIGURE rated_workload_cycles_per_byte %0.3f", per_byte);
     if (per_byte > 7.0) fail($sformatf("%0.3f cycles per byte with both contexts busy, over 7.0", per_byte));
     $display("note throughput: %0d cycles for 3000 bytes, %0d records", cycles, records_seen);
     job0 = job(tag0);
@@ -1422,6 +1433,62 @@ module yadkin_nfa_tb;
     if (job0.max_active != 32 || job1.max_active != 32)
       fail($sformatf("bench: full-load jobs reach %0d and %0d active nodes, not 32", job0.max_active, job1.max_active));
     bus_mode = BUS_QUIET;
+
+    // 16 active nodes with four successors each
+    for (int graph_index = 0; graph_index < 3; graph_index++) begin
+      rated_graph(graph_index, per_byte);
+      if (per_byte > worst) worst = per_byte;
+    end
+    $display("FIGURE cycles_per_byte %0.3f", worst);
+  endtask
+
+  // Every node fires at every byte and lists itself and three others of the 16,
+  // all in distinct banks: graph A puts two nodes in each bank, graph B four in
+  // each of banks 0 to 3 and graph C the 16 in rows 0 and 1.
+  function automatic int rated_node(int graph_index, int i);
+    case (graph_index)
+      0: return 100 + i;
+      1: return 8 * (1 + i / 4) + i % 4;
+      default: return i;
+    endcase
+  endfunction
+
+  task automatic rated_graph(int graph_index, output real per_byte);
+    string name = graph_index == 0 ? "a" : graph_index == 1 ? "b" : "c";
+    int_queue successors;
+    bit [15:0] tag0 = source.new_tag();
+    bit [15:0] tag1 = source.new_tag();
+    longint cycles;
+
+    graph.clear();
+    graph.use_letters(WORKLOAD_LETTERS);
+    for (int i = 0; i < 16; i++) begin
+      successors.delete();
+      for (int s = 0; s < 4; s++) begin
+        int other = (graph_index == 0) ? (i + 5 * s) % 16 : (i + s) % 16;
+        successors.push_back(rated_node(graph_index, other));
+      end
+      graph.set_node(rated_node(graph_index, i), ANY_BYTE, i == 0, 12'h200 + graph_index, successors);
+      graph.start.push_back(rated_node(graph_index, i));
+    end
+    if (!graph.follows_loader_rule()) fail($sformatf("bench: rated graph %s breaks the loader rule", name));
+    load_graph();
+
+    first_descriptor_cycle = -1;
+    source.pair(tag0, stimulus.text(1500, WORKLOAD_LETTERS), tag1, stimulus.text(1500, WORKLOAD_LETTERS), 256, 256,
+                1'b1);
+    wait_idle($sformatf("rated graph %s", name));
+    cycles = last_close_cycle - first_descriptor_cycle;
+    per_byte = real'(cycles) / 3000.0;
+    $display("FIGURE rated_%s_cycles_per_byte %0.3f", name, per_byte);
+    // The sign-off goal holds the worst rated figure to 7.0, so a slow graph is
+    // reported here and the run goes on to measure the others.
+    if (per_byte > 7.0)
+      $display("note throughput: %0.3f cycles per byte on rated graph %s with both contexts busy, over 7.0", per_byte,
+               name);
+    if (job(tag0).min_active != 16 || job(tag0).max_active != 16 || job(tag1).min_active != 16 ||
+        job(tag1).max_active != 16)
+      fail($sformatf("bench: rated graph %s does not keep 16 nodes active", name));
   endtask
 
   task automatic test_idle();
@@ -1856,7 +1923,7 @@ module yadkin_nfa_tb;
   endtask
 
   task automatic test_core_reset();
-    bit [15:0] tags[6];
+    bit [15:0] tags[8];
     bit ring_done = 1'b0;
     realtime response_time = 0;
     logic [63:0] data;
@@ -1934,6 +2001,17 @@ module yadkin_nfa_tb;
     wait_idle("job after dropped beats");
     if (ingress_dropped_count == 0) fail("bench: no beats were dropped after the reset");
     expect_status(tags[4], STATUS_DROPPED_BEATS);
+    check_engine_status();
+
+    // the cut job's next segment arrives ahead of the next job
+    source.job(0, tags[6], stimulus.text(480, WORKLOAD_LETTERS), 160);
+    source.job(1, tags[7], stimulus.text(200, WORKLOAD_LETTERS), 100);
+    wait_payload(200);
+    wait_mid_segment();
+    core_reset_pulse(4, 1'b0, 0, '0, no_payload);
+    wait_idle("job after a cut job's next segment");
+    expect_status(tags[6], STATUS_PAYLOAD_ERROR);
+    expect_status(tags[7], STATUS_DROPPED_BEATS);
     check_engine_status();
 
     // reset while the result stream is stalled
@@ -2186,6 +2264,159 @@ module yadkin_nfa_tb;
     start_entries_apart();
     ring_reset_slow_core();
     check_engine_status();
+    status_read_core_reset();
+    ring_meets_repeated_reads();
+    check_engine_status();
+  endtask
+
+  // rst_n low for exactly the given number of clock edges, so the synchronized reset lasts as many cycles
+  task automatic core_reset_cycles(int length);
+    @(negedge clk);
+    #(0.237 * period_ns);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #(0.31 * period_ns);
+    rst_n = 1'b1;
+    while (core_reset_active) @(negedge clk);
+  endtask
+
+  // A core reset that meets a read of ENGINE_STATUS leaves the response either
+  // the status before the reset or the cleared one. Resets of 4 to 8 cycles
+  // start 30 to 52 cycles after the request's last word reaches the ring input,
+  // which puts them before the core half's ack, between the ack and the ring
+  // half's capture, and after the capture. Zero-delay simulation always shows
+  // one whole value here, and the extra bench checks the response registers.
+  task automatic status_read_core_reset();
+    int old_seen = 0;
+    int cleared_seen = 0;
+    core_reset_cycles(3);
+    for (int length = 4; length <= 8; length++) begin
+      for (int offset = 30; offset <= 52; offset++) begin
+        logic [63:0] data;
+        logic [63:0] status_before;
+        int dropped = ingress_dropped_count;
+        source.raw_beats(1);
+        while (ingress_dropped_count == dropped) @(negedge clk);
+        status_before = {32'd0, 16'(closes_since_reset), 16'(ingress_dropped_count)};
+        fork
+          ring_access(1'b0, ADDRESS_ENGINE_STATUS, '0, 0, data, 300);
+          begin
+            while (ring_send_queue.size() == 0) @(negedge clk);
+            while (ring_send_queue.size() > 0) @(negedge clk);
+            wait_cycles(offset);
+            core_reset_cycles(length);
+          end
+        join
+        if (data == status_before) old_seen++;
+        else if (data == '0) cleared_seen++;
+        else
+          fail($sformatf("ring read of ENGINE_STATUS with a %0d-cycle core reset at offset %0d returned 0x%016h, neither 0x%016h nor zero",
+                         length, offset, data, status_before));
+      end
+    end
+    $display("note status reads across a core reset: %0d returned the old status, %0d the cleared one", old_seen,
+             cleared_seen);
+  endtask
+
+  // ring master beside jobs, flags shared with the forked process
+  bit ring_traffic = 1'b0;
+  bit ring_traffic_done = 1'b0;
+  int ring_traffic_accesses = 0;
+
+  // Each parent step sends 32 successors to the filter queue of bank 0, so the
+  // pipeline front stalls and repeats its reads while the ring master keeps
+  // reading and rewriting parent and child words. The core clock is slowed to
+  // 13 ns for these jobs, so a ring access comes about every 26 core cycles
+  // instead of every 190, and a repeated read meets one seven times as often.
+  task automatic ring_meets_repeated_reads();
+    localparam int JOBS = 4;
+    localparam int LENGTH = 150;
+    real rated_ns = period_ns;
+    int_queue successors;
+    byte_queue letters;
+    bit [15:0] tags[JOBS];
+    int nodes[$];
+    int lost = 0;
+    int match_total = 0;
+    real first;
+    real slowest = 0.0;
+    real per_byte;
+
+    graph.clear();
+    graph.alphabet = graph.char_range(0, 7);
+    for (int parent = 0; parent < 8; parent++) begin
+      successors.delete();
+      for (int k = 4 * parent; k < 4 * parent + 4; k++) successors.push_back(16 + 8 * k);
+      graph.set_node(8 + parent, ANY_BYTE, 1'b0, 0, successors);
+      graph.start.push_back(8 + parent);
+      nodes.push_back(8 + parent);
+    end
+    for (int k = 0; k < 32; k++) begin
+      successors = '{8 + k % 8};
+      graph.set_node(16 + 8 * k, ANY_BYTE, 1'b1, 12'h400 + k, successors);
+      nodes.push_back(16 + 8 * k);
+    end
+    load_graph();
+    for (int value = 0; value < 8; value++) letters.push_back(8'(value));
+    period_ns = 13.0;
+    watchdog_ns = $realtime + real'(JOBS * LENGTH * 130) * period_ns;
+
+    // one ring access at a time, back to back, a read or a rewrite of the same word
+    ring_traffic = 1'b1;
+    ring_traffic_done = 1'b0;
+    ring_traffic_accesses = 0;
+    fork
+      begin
+        logic [63:0] data;
+        while (ring_traffic) begin
+          int node = nodes[stimulus.below(nodes.size())];
+          if (stimulus.below(2) == 0) begin
+            ring_access(1'b1, 16'(node), model.node_word[node], 0, data);
+          end else begin
+            ring_access(1'b0, 16'(node), '0, 0, data);
+            if (data != model.node_word[node])
+              fail($sformatf("ring read of node %0d returned 0x%016h, loaded 0x%016h", node, data,
+                             model.node_word[node]));
+          end
+          ring_traffic_accesses++;
+        end
+        ring_traffic_done = 1'b1;
+      end
+    join_none
+
+    sink_ready_percent = 90;
+    first_descriptor_cycle = -1;
+    foreach (tags[j]) begin
+      tags[j] = source.new_tag();
+      source.job(j % 2, tags[j], stimulus.bytes(LENGTH, letters), LENGTH, 1'b1);
+    end
+    wait_idle("jobs beside ring traffic", JOBS * LENGTH * 120);
+    ring_traffic = 1'b0;
+    while (!ring_traffic_done) @(negedge ring_clk);
+    sink_ready_percent = 100;
+    period_ns = rated_ns;
+
+    // every match, at a steady rate
+    foreach (tags[j]) begin
+      nfa_job found = job(tags[j]);
+      if (found == null) continue;
+      lost += found.missed;
+      match_total += found.certain_matches();
+    end
+    if (!close_cycle.exists(tags[0])) begin
+      fail("bench: the first job beside ring traffic did not close");
+      return;
+    end
+    first = real'(close_cycle[tags[0]] - first_descriptor_cycle) / real'(LENGTH);
+    for (int j = 2; j < JOBS; j++) begin
+      if (!close_cycle.exists(tags[j]) || !close_cycle.exists(tags[j - 2])) continue;
+      per_byte = real'(close_cycle[tags[j]] - close_cycle[tags[j - 2]]) / real'(LENGTH);
+      if (per_byte > slowest) slowest = per_byte;
+    end
+    $display("note ring beside repeated reads: %0d jobs, %0d ring accesses, %0d of %0d matches lost, %0.1f cycles per byte in the first job, %0.1f in the slowest later one",
+             JOBS, ring_traffic_accesses, lost, match_total, first, slowest);
+    if (slowest > 1.25 * first)
+      fail($sformatf("jobs beside ring traffic slow from %0.1f to %0.1f cycles per byte", first, slowest));
   endtask
 
   // The core clock is slowed to 13 ns, near the slowest that the interface allows, so a core access
@@ -2295,6 +2526,40 @@ module yadkin_nfa_tb;
     sink_ready_percent = 100;
   endtask
 
+  function automatic bit [15:0] fixed_tag(bit [15:0] tag);
+    if (source.used_tags.exists(tag)) $fatal(1, "bench: tag 0x%04h already used", tag);
+    source.used_tags[tag] = 1'b1;
+    return tag;
+  endfunction
+
+  // A beat dropped between a job's segments, or ahead of a segment for a context
+  // with no open job, marks the next job that starts, not the segment after it.
+  task automatic dropped_across_continuation();
+    bit [15:0] first_tag = fixed_tag(16'h0001);
+    bit [15:0] second_tag = fixed_tag(16'h0002);
+    bit [15:0] open_tag = source.new_tag();
+    bit [15:0] stray_tag = source.new_tag();
+    bit [15:0] next_tag = source.new_tag();
+
+    source.segment(0, first_tag, 1'b1, 1'b0, 1'b0, stimulus.text(4, SHORT_LETTERS));
+    source.raw_beats(1);
+    source.segment(0, first_tag, 1'b0, 1'b1, 1'b0, stimulus.text(2, SHORT_LETTERS));
+    source.segment(0, second_tag, 1'b1, 1'b1, 1'b0, stimulus.text(3, SHORT_LETTERS));
+    wait_idle("dropped beat between segments");
+    expect_status(first_tag, 12'h000);
+    expect_status(second_tag, STATUS_DROPPED_BEATS);
+
+    source.segment(0, open_tag, 1'b1, 1'b0, 1'b0, stimulus.text(4, SHORT_LETTERS));
+    source.raw_beats(1);
+    source.segment(1, stray_tag, 1'b0, 1'b1, 1'b0, stimulus.text(2, SHORT_LETTERS));
+    source.segment(1, next_tag, 1'b1, 1'b1, 1'b0, stimulus.text(3, SHORT_LETTERS));
+    source.segment(0, open_tag, 1'b0, 1'b1, 1'b0, stimulus.text(5, SHORT_LETTERS));
+    wait_idle("dropped beat before a segment with no job");
+    expect_status(stray_tag, STATUS_PAYLOAD_ERROR);
+    expect_status(next_tag, STATUS_DROPPED_BEATS);
+    expect_status(open_tag, 12'h000);
+  endtask
+
   task automatic test_segments();
     int_queue successors;
     bit [15:0] tags[18];
@@ -2357,6 +2622,10 @@ module yadkin_nfa_tb;
     expect_status(tags[10], STATUS_DROPPED_BEATS);
     expect_status(tags[11], STATUS_DROPPED_BEATS);
     expect_status(tags[12], 12'h000);
+    check_engine_status();
+
+    // dropped beats stay pending across descriptors that start no job
+    dropped_across_continuation();
     check_engine_status();
 
     // continuation segments with no open job, after a core reset
@@ -2747,6 +3016,12 @@ module yadkin_nfa_tb;
     if (bench_probe::sram_probes > 0)
       $display("note sram test mode: %0d SRAMs watched, %0d SRAM cycles in test mode", bench_probe::sram_probes,
                bench_probe::sram_test_cycles);
+    if (bench_probe::bridge_probes > 0)
+      $display("note bridge response: %0d acks watched until request fell", bench_probe::bridge_acks);
+    if (bench_probe::bank_probes > 0)
+      $display("note bank enable: %0d node banks watched, %0d bank cycles enabled, %0d of them for the ring and %0d beside a worker refused for the ring, %0d cycles in test mode",
+               bench_probe::bank_probes, bench_probe::bank_enables, bench_probe::bank_ring_enables,
+               bench_probe::bank_refused_enables, bench_probe::bank_test_cycles);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, error_count);
     $finish;

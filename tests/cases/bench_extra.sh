@@ -60,7 +60,7 @@ for run in $runs; do
   log=$out/run.$run.log
   timeout 300 $out/obj/bench +verilator+seed+1 $(echo $run | tr ',' ' ') +period_ns=1 > $log 2>&1
   missing=""
-  for note in "expansion bound" "issue order" "filter intake" "sram test mode"; do
+  for note in "expansion bound" "issue order" "filter intake" "sram test mode" "bridge response" "bank enable"; do
     grep -q "^note $note:" $log || missing="$missing, no '$note' note"
   done
   if [ "$(grep -v '^- ' $log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '%Error' $log && [ -z "$missing" ]; then
