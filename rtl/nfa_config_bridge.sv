@@ -78,10 +78,13 @@ module nfa_config_bridge (
   assign core_capture = request_sync & ~core_busy;
   assign core_complete = core_busy & ~core_ack & cfg_done;
 
+  // A core reset keeps an ack that the ring half may already have seen, and
+  // with it the response, until request falls. An access not yet acked is
+  // dropped and captured again, so the response is loaded once per ack.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_busy <= 1'b0;
-      core_ack <= 1'b0;
+      core_busy <= core_ack & request_sync;
+      core_ack <= core_ack & request_sync;
       core_issue <= 1'b0;
     end else begin
       core_issue <= core_capture;

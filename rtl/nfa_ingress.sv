@@ -239,7 +239,7 @@ module nfa_ingress (
 
       if (drop_taken) begin
         pending_dropped <= 1'b1;
-      end else if (descriptor_taken) begin
+      end else if (descriptor_taken & s_axis_tdata[33]) begin
         pending_dropped <= 1'b0;
       end
 

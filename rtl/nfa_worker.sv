@@ -79,7 +79,8 @@ module nfa_worker
     .gated_clk (read_state_clock)
   );
 
-  // a held read loses its data, so it is read again after the hold
+  // A held read loses its data, so it is read again after the hold. A repeat
+  // that the ring refuses keeps its node and is made again in the next cycle.
   always_ff @(posedge read_state_clock) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -91,6 +92,8 @@ module nfa_worker
       read_inflight <= 1'b0;
     end else if (reissue) begin
       read_inflight <= read_valid;
+    end else if (replay) begin
+      read_inflight <= 1'b0;
     end else begin
       read_valid <= 1'b0;
       read_inflight <= 1'b0;

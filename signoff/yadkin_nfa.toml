@@ -127,7 +127,7 @@ reason = "the ring node holds the request until access_done; the core half captu
 scheme = "qualified"
 from = ["u_config_bridge.access_rdata", "u_config_bridge.access_unmapped"]
 to = ["u_ring_node.gen_data[*].data_word", "u_ring_node.response_unmapped"]
-reason = "the response registers change only before core_ack rises and stay stable until request falls; the ring node captures them on access_done, which follows the synchronized ack"
+reason = "the response registers load only on core_complete, which needs core_ack low, and core_ack stays high, through a core reset too, until the synchronized request falls; the ring node captures them on access_done, which follows the synchronized ack"
 
 # Both resets are synchronized on assertion and release. Test mode bypasses
 # the synchronizers, and shift mode is not searched.
