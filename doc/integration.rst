@@ -636,7 +636,10 @@ Static IR drop was analyzed at that full-load power, fed at the bump landings,
 against the specification's 3% at 1.25 times full load, which is 2.4% at the
 full-load workload. It is 1.785% (12.5 mV) on VDD, worst at (62.8, 129.9) um, and
 1.893% (13.3 mV) on VSS, worst at (126.2, 131.2) um. These figures include the SRAM power
-and are estimates. No IR run was made at idle or partial load. The block takes
+and are estimates. At idle the drop is 0.961% (6.7 mV) on VDD and 0.933%
+(6.5 mV) on VSS, and at partial load with the through bus toggling it is 1.669%
+(11.7 mV) and 1.700% (11.9 mV), as the power note gives them (IR drop). The
+partial-load window with the bus quiet was not analysed. The block takes
 the whole drop limit for itself, so any drop in the package or in a top-level
 grid comes on top of it.
 

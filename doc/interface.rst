@@ -204,7 +204,7 @@ descriptor itself for a segment with no payload.
    * - Bits
      - Field
    * - 15:0
-     - job tag, returned in every record of the job
+     - job tag. The first segment's tag is returned in every record of the job, and a later segment's tag is ignored.
    * - 31:16
      - segment length in bytes, 0 to 512
    * - 32
@@ -221,7 +221,8 @@ descriptor itself for a segment with no payload.
 Payload byte ``k`` of a segment is in lane ``k mod 8`` (bits ``8*lane+7`` to
 ``8*lane``) of payload beat ``k / 8``. Every payload beat but the last has
 ``s_axis_tkeep`` all ones. On the last beat the kept lanes are contiguous from
-lane 0. ``s_axis_tkeep`` is ignored on a descriptor.
+lane 0, and there may be none, in which case the beat adds no byte.
+``s_axis_tkeep`` is ignored on a descriptor.
 
 A segment's payload is written to its context's half of the payload buffer (64
 words), starting at a word boundary. A segment is scanned once its last beat
@@ -239,18 +240,20 @@ Each half keeps a count of its free words. The engine accepts a descriptor only
 when the context's half has room for the whole segment, as given by its length
 (all 64 words for a length over 512), and fewer than four segments of the
 context are waiting for or in their scan. Until then ``s_axis_tready`` stays
-low. Accepting the descriptor reserves those words, or none when the descriptor
-carries ``s_axis_tlast``.
+low, and once both hold the descriptor is taken within three cycles. Accepting
+the descriptor reserves those words, or none when the descriptor carries
+``s_axis_tlast``.
 
 Within a segment, ``s_axis_tready`` is high in every cycle for a payload beat
 inside the reservation and for every beat after the segment's 64th, which is
-discarded. Any other payload beat takes one free word, which happens only in a
-segment longer than its length field. For such a beat ``s_axis_tready`` is high
+discarded and sets the payload-error status bit. Any other payload beat takes
+one free word, which happens only in a segment longer than its length field or
+for a last beat without kept lanes. For such a beat ``s_axis_tready`` is high
 exactly when the half has a free word left after every beat accepted in earlier
 cycles. It therefore falls in the cycle after the beat that takes the last free
 word, and stays low until words are freed.
 
-When a segment ends, the reserved words beyond its byte count return to the
+When a segment ends, the words it holds beyond its byte count return to the
 half in time for the context's next segment. All the words of a segment are
 freed once it has been scanned or discarded. The segments of a context are
 freed in arrival order, and those of a job before its close record leaves.
@@ -398,7 +401,8 @@ forwarded. Any other request is forwarded with its hop count decremented.
 Responses and frames of kind 3 are forwarded unchanged. The engine sends a
 response frame of six words for every request it takes, once the access is
 done, with a hop count of zero. A request is taken only whole: a request with
-fewer words than its kind needs is discarded when the next frame starts.
+fewer words than its kind needs is discarded when the next frame starts, and
+words beyond those that its kind needs are ignored.
 
 The ring master keeps at most one access outstanding on the whole ring. It
 sends the next request only after the response to the previous one has come
@@ -415,9 +419,10 @@ the rated clocks.
 
 The handshake needs no fixed ratio of the two clocks. Every rule of the
 ring, including those of a ring reset, holds with ``clk`` anywhere from 75 MHz
-to 1.0 GHz while ``ring_clk`` runs at 100 MHz or less. A slower core clock
-could take a request abandoned by a ring reset while the ring node writes the
-address of the next one.
+to 1.0 GHz while ``ring_clk`` runs at 100 MHz or less. ``ring_clk`` may be
+stopped while no access is in progress, and the core is not affected. A slower
+core clock could take a request abandoned by a ring reset while the ring node
+writes the address of the next one.
 
 Register and memory map
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -451,22 +456,31 @@ Addresses count 64-bit words.
      - ``START_COUNT``
      - read, write
      - clk
-     - bits 5:0: number of start entries in use, 0 to 32 (larger values act as 32)
+     - bits 5:0: number of start entries in use, 0 to 32 (larger values act as 32 and read back as written)
    * - 0x0600
      - ``ENGINE_STATUS``
      - read
      - clk
-     - bits 15:0: dropped beats (saturating), bits 31:16: jobs closed (wrapping), bit 32: context 0 busy, bit 33: context 1 busy
+     - bits 15:0: dropped beats (saturating), bits 31:16: jobs closed (wrapping), bit 32: context 0 busy, bit 33: context 1 busy, bits 63:34: zero
    * - 0x0700
      - ``RING_STATUS``
      - read, write 1 to clear
      - ring_clk
-     - bit 0: ``dropped``, bit 1: ``lost``
+     - bit 0: ``dropped``, bit 1: ``lost``, bits 63:2: zero
 
 Node words, class map words and the start table have no reset value and keep
 their contents through both resets. ``START_COUNT`` also keeps its value through
 both resets. ``ENGINE_STATUS`` clears on a core reset and ``RING_STATUS`` on a
 ring reset. Other addresses are not mapped.
+
+A context is busy while it has an open job, a close record not yet written to
+the result queue, or a received segment waiting for its scan. The jobs-closed
+count includes every close record, also that of a segment without an open job.
+A write to ``ENGINE_STATUS`` is ignored and answered with status 0.
+
+A write of 1 to a ``RING_STATUS`` bit clears it in the ``ring_clk`` cycle after
+the request's last word. A request dropped or a frame lost later in the same
+access sets the bit again.
 
 Loading is meant for a stopped engine (``ENGINE_STATUS`` bits 33:32 zero). A
 job that runs during a write reads either the old or the new word.
@@ -486,7 +500,7 @@ count is in ``clk`` cycles.
      - Outcome
    * - node bank
      - a ring access and a worker
-     - The ring access takes the bank for one cycle, the cycle after the access is presented. E0 gives no newly popped node that bank in the presentation cycle. A worker request that still meets the ring there (a group that stood still at E1, or a read repeated after a stall) is refused. The nodes at E1 request again in the next cycle, E0 waits with them, and nodes already read move on. As built, a repeated read that is refused is dropped in every worker that repeats one, so those nodes are lost and their staging entries stay reserved until a core reset. This is an open fault.
+     - The ring access takes the bank for one cycle, the cycle after the access is presented. E0 gives no newly popped node that bank in the presentation cycle. A worker request that still meets the ring there (a group that stood still at E1, or a read repeated after a stall) is refused. The whole group requests again in the next cycle, a repeated read as well as a first one, E0 waits with it, and nodes already read move on. No node is lost, and issue is not slowed after the access.
    * - node bank
      - several workers
      - Does not occur. A group holds nodes of distinct banks and all workers advance together, so one worker at most requests a bank in a cycle.
@@ -564,7 +578,7 @@ In test mode the synchronizers are bypassed and the pins act directly.
      - After it ends
    * - ``rst_n`` alone
      - ``s_axis_tready`` and ``m_axis_tvalid`` are low. Worklists, queues, jobs, in-flight nodes, staged records and ``ENGINE_STATUS`` clear. Node words, the class map, the start table, ``START_COUNT`` and the ring's state are kept. A ring access waits.
-     - ``s_axis_tready`` may rise in the first cycle. The ingress discards beats until a descriptor arrives. Jobs that were open send no records. A ring access that was waiting, or whose core half was reset, is carried out, so a write may be performed twice.
+     - ``s_axis_tready`` may rise in the first cycle. The ingress discards beats until a descriptor arrives. Jobs that were open send no records. A ring access that was waiting, or whose core half was reset before it answered, is carried out, so a write may be performed twice. An access that the core half had answered before the reset is not carried out again, and its response stays unchanged until the ring half has taken it. A read that meets a core reset therefore returns one whole word, read before the reset or after it.
    * - ``ring_rst_n`` alone
      - ``ring_out_valid`` is low and nothing is forwarded. ``RING_STATUS`` clears and an access in progress is abandoned. The core is not affected.
      - The hop forwards and takes frames from the next word with ``ring_in_start`` high. A core access that was in progress completes, but its response is not sent.

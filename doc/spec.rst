@@ -138,9 +138,8 @@ most one worker request per bank in a cycle. A ring access to a node bank takes
 the bank in the cycle after it is presented. E0 skips that bank in the cycle in
 which the access is presented, so no newly popped node requests it in the cycle
 the ring takes it.
-What happens to a worker request that still meets the ring, including an open
-fault in which a refused repeated read loses its node, is given in the Shared
-resources section of the Yadkin-NFA interface.
+What happens to a worker request that still meets the ring is given in the
+Shared resources section of the Yadkin-NFA interface.
 
 The fixed order decides only the cycle in which a node issues within its step,
 never the step. Every cycle in which E0 issues takes the entry of the lowest
@@ -157,11 +156,14 @@ entries last, at most two per cycle and only while the queue has room. A
 worker keeps the successors that were not taken and offers them again in the
 next cycle, and E0 to E3 stall while the group behind it has successors of its
 own. Holding E0 alone is too late, because up to three groups are already past
-it. The queues drain by one entry per cycle, so the stall always ends. The
-limit of two per cycle delays no check. A slice checks one successor per cycle
-while its queue takes two, so a successor that waits for a write port still
-enters the queue before its turn to be checked. The only cost is the stall
-behind it.
+it. The queues drain by one entry per cycle, so the stall always ends.
+
+A slice checks one queued successor per cycle, and a step cannot end before
+its busiest slice has checked its last one. E3 merges equal successors within
+a group only. A node that succeeds nodes of several groups therefore enters
+its bank's queue once per group, and each copy costs the slice a check, which
+finds the bit set and appends nothing. A step takes at least eight cycles more
+than the checks of its busiest slice.
 
 The reservation covers the staging FIFO alone. E0 reserves ``NUM_WORKERS``
 entries for a group and gives back those of empty workers one cycle later, and
@@ -232,8 +234,10 @@ following adds one more cycle:
   the step would end, which holds the step barrier one cycle.
 
 With both contexts busy at 16 active nodes, each context's step takes *I* + 8
-cycles where the formula gives *I* + 6, and the workload run (``+test=workload``)
-measures 6.04 cycles per byte against the formula's 5. An anchored job on one
+cycles where the formula gives *I* + 6 while no slice has more than *I*
+checks, and the workload run (``+test=workload``) measures 6.04 cycles per byte
+on its first graph against the formula's 5. That graph's sources have two
+successors each and its other nodes none, so no node enters a queue twice. An anchored job on one
 context with one to five nodes in one bank, each its own successor, takes 9, 9,
 11, 11 and 12 cycles per step against 7 to 11. The cycle model issues a step in the cycle after the last one ends, as
 the formula does. The sizing record (``runs/sizing.rst``) compares the two step
@@ -254,9 +258,50 @@ cycles per byte (10,310 cycles in the sizing record's probe run).
 The cycle model (``python3 model/cycle_model.py``) runs this pipeline on two
 interleaved 1,500-byte jobs in 256-byte segments. The rated workload has 16
 active nodes in every step, with one node's successors in distinct banks. The
-loop-heavy workload has ``.*`` and ``x+`` loops whose successors share one bank,
-with the nodes placed at random, and is run on five placements. Its run is kept
-in the sizing record under ``runs/``.
+loop-heavy workload is the unanchored graph of the seven rules below, with one
+node for each position, 21 nodes in all.
+
+.. list-table:: Loop-heavy rules
+   :header-rows: 1
+
+   * - Rule
+     - Positions, loops marked
+   * - ``a.*b``
+     - ``a``, any byte (``*``), ``b``
+   * - ``c.*d``
+     - ``c``, any byte (``*``), ``d``
+   * - ``e.*fg``
+     - ``e``, any byte (``*``), ``f``, ``g``
+   * - ``[0-9]+/``
+     - digit (``+``), ``/``
+   * - ``b[a-z]+e``
+     - ``b``, lower-case letter (``+``), ``e``
+   * - ``h[0-9]+\.``
+     - ``h``, digit (``+``), ``.``
+   * - ``/.*h``
+     - ``/``, any byte (``*``), ``h``
+
+Each distinct set is one class, numbered in order of first use, 13 in all. A
+position's successors are itself when it loops, and the next position, together
+with the one after it when the next is a ``*`` position. The last position of a
+rule has the match flag, and the start table holds the first position of each
+rule. Node IDs are taken in rule and position order from a random permutation
+of 0 to 1,023, except that the position after a loop takes the first unused ID
+of the permutation that lies in the loop's bank. Every loop therefore shares a
+bank with both of its successors. The five placements are the permutations
+drawn by ``random.Random(seed).shuffle`` in Python for seeds 21, 31, 41, 51
+and 61. Each placement runs two 1,500-byte jobs, one per context, interleaved in
+256-byte segments with context 0 first. Their bytes are drawn one at a time
+from ``random.Random(seed + 1)``, context 0's job first, over 15 characters in
+these proportions out of 50: ``a`` 6, ``b`` to ``e`` 4 each, ``f`` 3, ``g`` 2,
+``h`` 3, ``0`` to ``3`` 3 each, space 4, and ``.`` and ``/`` 2 each. The
+loop-heavy columns give the worst of the five placements, and the sizing record
+under ``runs/`` also gives their mean.
+
+The rated and loop-heavy figures come from the cycle model. The testbench's
+loops run (``+test=loops``) uses a graph of its own on two unanchored 768-byte
+jobs. It has six rules with ``*`` and ``+`` loops at fixed IDs, each rule whole
+in its own bank of banks 0 to 5.
 
 .. list-table:: Cycles per byte
    :header-rows: 1
@@ -289,9 +334,64 @@ in the sizing record under ``runs/``.
 
 Three workers miss 7 on two of the five loop-heavy placements with either port
 count. Four, five and six workers all meet it, so the cell count decides, and
-four is the count for which the 48,000 cells were planned. On the loop-heavy graph the cost comes
-from E0, which finds four to six active nodes in one bank, not from the filter.
-Each slice therefore keeps one check port.
+four is the count for which the 48,000 cells were planned. The cycle model,
+like the RTL, merges equal successors within a group only. On the loop-heavy
+graph the cost comes both from E0, which finds four to six active nodes in one
+bank, and from the copies of shared successors that the slices check.
+
+The workload run also scans three graphs in which all 16 nodes are active at
+every byte. Every payload byte and every node is in class 0, and each node's
+four successors are the node itself and three others of the 16, all in
+distinct banks. The start table holds the 16 nodes, and each graph runs two
+anchored 1,500-byte jobs, one per context, in interleaved 256-byte segments.
+
+.. list-table:: Graphs with 16 nodes active at every byte
+   :header-rows: 1
+
+   * - Graph
+     - Nodes
+     - Successors
+   * - A
+     - 100 to 115, two per bank
+     - node 100 + *j*: 100 + *j*, 100 + (*j* + 5) mod 16, 100 + (*j* + 10) mod 16 and 100 + (*j* + 15) mod 16
+   * - B
+     - 8 to 11, 16 to 19, 24 to 27 and 32 to 35, four in each of banks 0 to 3, numbered 0 to 15 in that order
+     - node *i*: the nodes numbered *i* to *i* + 3, mod 16
+   * - C
+     - 0 to 15, two per bank
+     - node *i*: *i* to *i* + 3, mod 16
+
+.. list-table:: Cycles per byte on the 16-node graphs
+   :header-rows: 1
+
+   * - Graph
+     - RTL, 4 workers
+     - RTL, 6 workers
+     - Cycle model, 4 workers
+     - Cycle model, 6 workers
+   * - A
+     - 7.04
+     - 8.05
+     - 5.52
+     - 5.52
+   * - B
+     - 8.05
+     - 8.05
+     - 7.02
+     - 7.02
+   * - C
+     - 6.04
+     - 7.04
+     - 5.02
+     - 4.52
+
+The workload run reports the worst of its four graphs as ``cycles_per_byte``
+(8.05), and ``make bench-six`` gives the six-worker figures. Graphs A and B
+miss the 7.0 of the requirements, and A and C are slower at six workers than
+at four. In graph B the nodes of each group share three successors with the
+group after it and the step's checks reach eight in one slice, so the step
+takes 16 cycles. The miss stands until the filter drops such copies within the
+frozen outline (``runs/run35.rst``).
 
 Clocks and crossings
 --------------------

@@ -159,6 +159,29 @@ def loop_graph(seed):
     return graph
 
 
+# sixteen nodes active at every byte, each with four successors among them in
+# distinct banks
+
+def sixteen_graph(nodes, successors):
+    graph = Graph()
+    every_byte = graph.add_class(range(256))
+    for index, node in enumerate(nodes):
+        graph.node_class[node] = every_byte
+        graph.successors[node] = [nodes[other] for other in successors(index)]
+        graph.match[node] = index == 0
+    graph.start = list(nodes)
+    return graph
+
+
+def sixteen_graphs():
+    return [
+        ("A", sixteen_graph(list(range(100, 116)), lambda j: [j, (j + 5) % 16, (j + 10) % 16, (j + 15) % 16])),
+        ("B", sixteen_graph([8 * row + bank for row in range(1, 5) for bank in range(4)],
+                            lambda i: [(i + k) % 16 for k in range(4)])),
+        ("C", sixteen_graph(list(range(16)), lambda i: [(i + k) % 16 for k in range(4)])),
+    ]
+
+
 # sixteen successors for one bank
 
 def burst_graph():
@@ -553,6 +576,13 @@ def main():
                     name, ports, workers, average(runs, "active"), average(runs, "issue"),
                     average(runs, "held"), max(run["peak_queue"] for run in runs),
                     sum(run["overflows"] for run in runs)))
+    print()
+    print("sixteen nodes with four successors each, 1 port: cycles per byte")
+    print("{:>7}  {:>7}  {:>7}  {:>7}".format("workers", "A", "B", "C"))
+    for workers in WORKER_COUNTS:
+        cells = ["{:.2f}".format(Engine(graph, rated_payload(12), True, workers, 1).run()["cycles_per_byte"])
+                 for _, graph in sixteen_graphs()]
+        print("{:>7}  {:>7}  {:>7}  {:>7}".format(workers, *cells))
     burst = Engine(burst_graph(), rated_payload(12), True, 4, 1).run()
     print()
     print("burst into one bank, 4 workers, 1 port: {:.2f} cycles per byte, held {:.2f} per byte, peak queue {}".format(

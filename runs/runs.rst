@@ -424,6 +424,17 @@ corners after its repair, from estimated wires. Cells are without taps.
      -
      -
      - `Run 33 <run33.rst>`_
+   * - 35
+     - b80a497, and copies of it with each rule
+     - synthesis and global placement of four E4 drop rules for duplicate successors and of the RTL without one (``make ci-flow``, 7 threads); every rule over the outline's 52% at global placement (52.04% at best), the RTL without a rule 51.9%
+     -
+     -
+     -
+     -
+     -
+     - 52,924 synthesized without a rule, 53,770 to 63,041 with one
+     -
+     - `Run 35 <run35.rst>`_
 
 Runs 10 and 11 start from run 9's routed database, and run 17 from run 15's. Their slack is the
 sign-off command's or the flow's with extracted parasitics, as noted, as is run 18's signed figure.

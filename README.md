@@ -30,8 +30,11 @@ signoff` from a clean checkout of that commit on an empty build folder, gave
 SIGNOFF PASS at `yadkin_nfa` (28 checks passed; the lock check, which needs
 the limits beside the checkout, passed on its own), and the project's own
 checks passed except the partial-load power budget. Every figure below comes
-from run 33 unless another run is named. The commits after the release
-commit change no stage's database: they add the stand-alone hand-off SDCs
+from run 33 unless another run is named, and describes the RTL of release
+1.0.1. Commit `b80a497` changes the RTL (a repeated read that the ring
+refuses, the dropped-beats status bit and the bridge's response under a core
+reset, listed in its message), and that RTL has not been laid out yet. The
+commits between the release commit and it change no stage's database: they add the stand-alone hand-off SDCs
 (`scripts/views_sdc.tcl`, made and checked on run 33's database), the extra
 bench and the bench checks, the per-window IR script, and records and
 documents. The sign-off command's release bars (`--release`) passed on run
@@ -95,8 +98,8 @@ an estimate.
 |---|---|---|---|
 | core clock `clk` at SS | 1.0 ns | setup +9.5 ps at SS, +208.4 ps at TT, +254.8 ps at FF (run 30: +9.4 ps) | `signoff` slack |
 | setup and hold at SS, TT and FF, both modes | met with extracted parasitics | met: hold +16.0 ps SS, +10.2 ps TT, +6.1 ps FF (run 30: +2.6 ps at FF) | `signoff` slack |
-| throughput, 16 active nodes per step | at most 7.0 cycles per byte | 6.04 | bench `+test=workload` (`FIGURE cycles_per_byte`) |
-| throughput, loop-heavy graph | at most 7.0 cycles per byte | 6.42 | bench `+test=loops` |
+| throughput, 16 active nodes per step | at most 7.0 cycles per byte | missed: 8.045, the worst of the workload run's graphs (graph B; graph A 7.038, C 6.041, the first graph 6.039), from the sign-off command's bench on the RTL of `b80a497` | bench `+test=workload` (`FIGURE cycles_per_byte`) (open) |
+| throughput, loop-heavy graph | at most 7.0 cycles per byte | 6.419, from the same bench run | bench `+test=loops` |
 | cells | about 48,000 planned, 96,000 at most | 52,556 synthesized, 61,458 at the end | `signoff` size, `scripts/check_gating.tcl` |
 | utilization | 52% starting | 50.8% at the floorplan, 51.4% at placement (run 30, whose placement run 33 repeats); 8,493 um2 of cells and 3,974 um2 of macros at the end | `scripts/check_port_skew.tcl`, `signoff` size |
 | flops behind clock gates | at least 92% | 98.6% (7,889 of 8,000) | `scripts/check_gating.tcl` |
@@ -136,22 +139,36 @@ problems and how they were mended are in the run records (`runs/runs.rst`).
   and an anchored job whose list turns out empty drops that byte unread (7 of
   98 payload-buffer reads in `+test=anchored`). Each such read is a granted
   access, so the SRAM-enable assertion holds.
-- A worker's repeated read after a filter stall is lost when a ring access
-  takes the same bank in that cycle: the node is not expanded and its staging
-  entries stay reserved until a core reset. It was seen only with the ring's
-  bank signals forced in a copy of the bench (`doc/interface.rst`), no bench
-  run reaches it, and the bench has no check for it yet.
+- At 16 active nodes per step with four successors each, graphs A and B of
+  the workload run read 7.04 and 8.05 cycles per byte against 7.0, and with
+  six workers graphs A and C are slower than with four (8.05 and 7.04;
+  `make bench-six` fails). E3 merges equal successors within one group only,
+  so a node that succeeds nodes of several groups takes its slice one check
+  per group, and a step waits for its busiest slice (`doc/spec.rst`,
+  Throughput). Every rule tried that drops such copies at E4 brought the
+  graphs to 6.54 or less, but none fitted the frozen outline at global
+  placement (`runs/run35.rst`, `signoff/pending`).
+- The extra bench's node-bank enable check accepts the enables of a pop
+  group's other workers in a cycle in which the ring refuses one of them, since
+  each serves a real read. Its runs reach no such cycle (0 in `+test=ring`),
+  so that case of the check is not exercised.
+- The bench's reads of `ENGINE_STATUS` across a core reset can see only a
+  whole old or cleared value in zero-delay simulation, so they cannot show
+  the bridge fault they were written for. The extra bench's check that the
+  response register holds from the ack's rise until the request falls is the
+  check that fails on the old bridge.
 - The checks that look inside the engine (the whole expansion bound from E0
   to the E6 append, E0's bank order, E4's two successors per bank, every SRAM
-  enable low in test mode) and the closed-job and match-offset wraps are in
+  enable low in test mode, every node-bank enable served by a worker's
+  request or the ring access) and the closed-job and match-offset wraps are in
   an extra bench (`tb/yadkin_nfa_probes.sv`, `+test=counters`,
   `make bench-extra`), since the sign-off command's bench may not reach
   inside the design and the wraps take about a million cycles. The extra
   bench counts for coverage and mutants but not at a release, and in mutant
-  runs on the flattened netlist only its SRAM checks find their modules.
-  `make check-bound-bad` sees the bound fail at 11 cycles on a copy of the RTL
-  with four stages before the append; one more stage gives 8 cycles, inside
-  the bound.
+  runs on the flattened netlist only its test-mode SRAM checks find their
+  modules. `make check-bound-bad` sees the bound fail at 11 cycles on a copy
+  of the RTL with four stages before the append; one more stage gives 8
+  cycles, inside the bound.
 - A step waits until its match records have moved from the staging FIFO into
   the result queue, so a long stall on the result stream stalls scanning.
 - In test mode the bench checks that payload beats and ring writes leave the
@@ -324,7 +341,7 @@ The project's own checks, for what the sign-off command does not measure:
 | `scripts/power_runs.sh` | idle, partial-load and full-load standard-cell power on the final netlist with its parasitics |
 | `scripts/own_checks.sh` | runs the checks above on the final database and lists each result |
 | `scripts/check_views.py` | the LEF abstract's outline, pin edges and layers against the floorplan, the Liberty views' port timing against the constraints' budgets (`make check-views`, after a sign-off run of the same GDS) |
-| `tests/cases/sram_enable_faults.sh` | the RTL assertions that no SRAM outside the node banks is enabled without an access, clean and with one enable bug at a time |
+| `tests/cases/sram_enable_faults.sh` | the RTL assertions that no SRAM outside the node banks is enabled without an access, and the extra bench's check of the node banks in `+test=ring`, clean and with one enable bug at a time |
 
 Each was seen to fail on a bad input. Those of the floorplan, gating,
 four-state, scan-shift, port-skew, power and view checks are kept under
