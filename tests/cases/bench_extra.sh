@@ -33,26 +33,11 @@ else
 fi
 [ -n "$runs" ] || fail "no runs"
 
-# the kit's clock gate as a latch and an and gate
-cat > $out/clock_gate_cell.sv <<'EOF'
-module ICGx1_ASAP7_75t_L (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-  logic enable_latched;
-  always_latch begin
-    if (!CLK) enable_latched = ENA | SE;
-  end
-  assign GCLK = CLK & enable_latched;
-endmodule
-EOF
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 -j 2 \
   --top-module yadkin_nfa_tb --Mdir $out/obj -o bench \
-  $out/clock_gate_cell.sv tb/macros/*.v $files model/nfa_ref_model.sv tb/yadkin_nfa_tb.sv tb/yadkin_nfa_probes.sv \
+  tb/clock_gate_model.sv tb/macros/*.v $files model/nfa_ref_model.sv tb/yadkin_nfa_tb.sv tb/yadkin_nfa_probes.sv \
   > $out/build.log 2>&1 || fail "build, see $out/build.log"
 
 failed=0

@@ -20,21 +20,6 @@ if text.count(old) != 1:
 open(path, "w").write(text.replace(old, "parameter int NUM_WORKERS = 6"))
 PATCH
 
-# the kit's clock gate as a latch and an and gate
-cat > $out/clock_gate_cell.sv <<'CELL'
-module ICGx1_ASAP7_75t_L (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-  logic enable_latched;
-  always_latch begin
-    if (!CLK) enable_latched = ENA | SE;
-  end
-  assign GCLK = CLK & enable_latched;
-endmodule
-CELL
 
 for workers in 4 6; do
   rtl=rtl
@@ -47,7 +32,7 @@ for name in json.load(open('design.json'))['files']:
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 -j 2 \
     --top-module yadkin_nfa_tb --Mdir $out/obj$workers -o bench \
-    $out/clock_gate_cell.sv tb/macros/*.v $files model/nfa_ref_model.sv tb/yadkin_nfa_tb.sv \
+    tb/clock_gate_model.sv tb/macros/*.v $files model/nfa_ref_model.sv tb/yadkin_nfa_tb.sv \
     > $out/build$workers.log 2>&1 || fail "build with $workers workers, see $out/build$workers.log"
   # the run goes on past a failed check, so that every rated figure is printed
   timeout 300 $out/obj$workers/bench +verilator+seed+1 +verilator+error+limit+100 +test=workload +period_ns=1 \
