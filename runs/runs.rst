@@ -435,6 +435,28 @@ corners after its repair, from estimated wires. Cells are without taps.
      - 52,924 synthesized without a rule, 53,770 to 63,041 with one
      -
      - `Run 35 <run35.rst>`_
+   * - 36
+     - b80a497
+     - ``make signoff`` from a clean checkout of ``b80a497``, stopped in global route's hold step for a setup miss
+     - -381.9 at global route before its repair, -292.0 after it, about -216 when stopped
+     -
+     - +9.49 after the tree (estimates), +3.18 after global route
+     - none
+     -
+     - 52,935 synthesized
+     -
+     - `Run 36 <run36.rst>`_
+   * - 37
+     - b6c3401
+     - ``make grt`` from a clean checkout of ``2485c4c`` beside run 36; the same clock tree and global-route figures as run 33
+     - -71.4 at global route before its repair, +4.73 after the hold step
+     -
+     - 10.01 after global route
+     - none
+     -
+     - 52,567 synthesized
+     -
+     - `Run 36 <run36.rst>`_
 
 Runs 10 and 11 start from run 9's routed database, and run 17 from run 15's. Their slack is the
 sign-off command's or the flow's with extracted parasitics, as noted, as is run 18's signed figure.

@@ -83,6 +83,14 @@ by a full queue stall the front for about 0.001 cycles per byte, although the
 queues do fill to their four entries. A second check port only shortens the
 tail of a step, by 0.1 to 0.2 cycles per byte.
 
+These findings rest on the rated workload's sources with two successors each,
+whose copies never meet in one queue. Graphs of 16 nodes with four shared
+successors each, added to the workload run later, show that copies of a
+successor from several groups each take a check, and that a step then waits
+for its busiest slice (the specification, Throughput; `Run 35 <run35.rst>`_).
+The statement above that the loop-heavy cost does not come from the filter
+was not measured for such copies and does not hold in general.
+
 Decision
 --------
 

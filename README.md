@@ -30,10 +30,15 @@ signoff` from a clean checkout of that commit on an empty build folder, gave
 SIGNOFF PASS at `yadkin_nfa` (28 checks passed; the lock check, which needs
 the limits beside the checkout, passed on its own), and the project's own
 checks passed except the partial-load power budget. Every figure below comes
-from run 33 unless another run is named, and describes the RTL of release
-1.0.1. Commit `b80a497` changes the RTL (a repeated read that the ring
-refuses, the dropped-beats status bit and the bridge's response under a core
-reset, listed in its message), and that RTL has not been laid out yet. The
+from run 33 unless another run or commit is named, and describes the RTL of
+release 1.0.1. Commit `b80a497` changes the RTL (a repeated read that the
+ring refuses, the dropped-beats status bit and the bridge's response under a
+core reset, listed in its message), and that RTL has no routed or signed-off
+database: run 36 (`runs/run36.rst`), `make signoff` from a clean checkout of
+it, missed setup at the slow corner by about 220 ps after global route's
+repair, against run 33's +4.73 ps there, and was stopped before detailed
+routing. The layout, timing and power figures below are therefore those of
+release 1.0.1, not of the RTL on the main branch. The
 commits between the release commit and it change no stage's database: they add the stand-alone hand-off SDCs
 (`scripts/views_sdc.tcl`, made and checked on run 33's database), the extra
 bench and the bench checks, the per-window IR script, and records and
@@ -148,6 +153,13 @@ problems and how they were mended are in the run records (`runs/runs.rst`).
   Throughput). Every rule tried that drops such copies at E4 brought the
   graphs to 6.54 or less, but none fitted the frozen outline at global
   placement (`runs/run35.rst`, `signoff/pending`).
+- The flow's timing closure did not survive the RTL fixes of `b80a497`.
+  Run 36 missed setup by about 220 ps at global route, where run 37, the
+  release commit rebuilt beside it on the same machine, repeated run 33's
+  +4.73 ps. Run 36's clock tree left 346 ps of setup skew, and its hold
+  repair put 18 hold cells (about 580 ps) on the worst setup path, into step
+  control's state register (`runs/run36.rst`). The cause was not traced
+  further, and the mended RTL has no routed database.
 - The extra bench's node-bank enable check accepts the enables of a pop
   group's other workers in a cycle in which the ring refuses one of them, since
   each serves a real read. Its runs reach no such cycle (0 in `+test=ring`),
