@@ -78,9 +78,9 @@ last 714 ps hold 18 hold cells (three ``HB4xp67`` and 15 ``BUFx2``, about
 580 ps) between the logic cells, which the clock tree's and global route's
 hold repair placed for shorter paths that share the end of the cone.
 ``report_clock_skew`` gives 346 ps of setup skew for ``clk`` (473 ps at a
-step-control register against 157 ps at the worklist's candidate gate), so
-early-launched short paths into late registers need the hold cells that the
-long paths then carry. That session read -135.4 ps where the flow read
+step-control register against 157 ps at the worklist's candidate gate). The
+clock-tree stage reported 370 ps of setup skew on run 36 and 333 ps on run
+37 below, so the skew alone does not tell the two apart. That session read -135.4 ps where the flow read
 -225 ps: the two load the global-route parasitics differently, and only the
 flow's figure is the stage's.
 
@@ -128,11 +128,49 @@ the clock tree and the repairs after it came out far apart: run 33's setup
 margin at global route (+4.73 ps) did not survive a small change of the
 netlist.
 
+Both tree databases routed alike
+--------------------------------
+
+Both runs' clock-tree databases (``4_1_cts.odb``) were then routed globally
+in one OpenROAD session each, with the flow's layer adjustments (M2 0.65, M3
+0.5, M4 to M7 0.15), signals on M2 to M7, the clock on M4 to M7 and the
+flow's wire values (``flow/rc.tcl``), but without ``flow/route_pre.tcl``'s
+fanout split and repair, and timed on those routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 37's tree
+     - Run 36's tree
+   * - setup on placement estimates
+     - met
+     - met
+   * - setup on global routes, worst and total
+     - -52.2 ps, -1,096 ps
+     - -437.9 ps, -156,407 ps
+   * - pins over the 320 ps slew limit on global routes
+     - 17
+     - 981
+
+Run 36's worst path there launches from
+``u_step_control.gen_context[1].state_value[1]`` with its clock at 826.4 ps
+and 140.5 ps of slew at the pin (579 ps on placement estimates), and drives
+four nets of 39 to 47 fF on its way into the result queue's entries; the
+worst slews, up to 878 ps, are on the worklist's entry registers. The
+centroids of step control, the result queue, the worklist, the filter and
+the ingress lie within 10 um of run 37's. So the tree database of run 36
+already holds the miss before global route's own repair: its wires and its
+clock arrivals grow far more from placement estimates to global routes than
+run 37's do. Which nets and which tree branches make that difference was not
+traced.
+
 Open
 ----
 
-- The cause of run 36's setup miss was not traced past the figures above.
-  Its hold repair put delay cells on setup-critical paths, and its clock tree
-  leaves the control registers late against the early gates.
+- The cause of run 36's setup miss was not traced past the figures above:
+  its tree database has 981 pins over the slew limit on global routes where
+  run 37's has 17, and the nets and tree branches behind that are not named
+  yet.
 - Detailed routing, the ECOs and sign-off of the mended RTL were not run, so
   the RTL on the main branch has no signed-off layout.

@@ -156,10 +156,12 @@ problems and how they were mended are in the run records (`runs/runs.rst`).
 - The flow's timing closure did not survive the RTL fixes of `b80a497`.
   Run 36 missed setup by about 220 ps at global route, where run 37, the
   release commit rebuilt beside it on the same machine, repeated run 33's
-  +4.73 ps. Run 36's clock tree left 346 ps of setup skew, and its hold
-  repair put 18 hold cells (about 580 ps) on the worst setup path, into step
-  control's state register (`runs/run36.rst`). The cause was not traced
-  further, and the mended RTL has no routed database.
+  +4.73 ps. Routed globally from the clock-tree stage in one session each,
+  run 36's database had 981 pins over the slew limit and -437.9 ps of setup
+  where run 37's had 17 and -52.2 ps, although the units' centroids lie
+  within 10 um of each other, and its hold repair later put 18 hold cells
+  (about 580 ps) on the worst path (`runs/run36.rst`). The nets behind the
+  difference were not traced, and the mended RTL has no routed database.
 - The extra bench's node-bank enable check accepts the enables of a pop
   group's other workers in a cycle in which the ring refuses one of them, since
   each serves a real read. Its runs reach no such cycle (0 in `+test=ring`),
