@@ -2,9 +2,13 @@
 # signal wires on M2, where global route at 0.5 used 52% of the track
 # resource; placement padding did not change them (run 13). Global route
 # keeps more of M2 and M3 free and moves the rest up.
+# M4 to M7 keep their whole capacity. The SRAM column between the west cells
+# and the engine is crossed only above M4, and at 0.15 its crossings spilled
+# into detours round the column's north end, 16% more wire and -382 ps before
+# repair (run 36); at 0 the same tree database read -51 ps (run 38).
 set_global_routing_layer_adjustment M2 0.65
 set_global_routing_layer_adjustment M3 0.5
-set_global_routing_layer_adjustment M4-M7 0.15
+set_global_routing_layer_adjustment M4-M7 0
 
 # test_mode is held by case analysis, so no repair so far has seen its net:
 # after placement its one port buffer drove 20 loads at 510 ps against the
