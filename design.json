@@ -53,7 +53,9 @@
       "tb/yadkin_nfa_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/loop_heavy_workload.txt"
+    ],
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [

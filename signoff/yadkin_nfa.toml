@@ -145,6 +145,11 @@ to = ["u_ring_reset_sync.first_stage"]
 modes = ["func"]
 reason = "ring reset pin into its two-flop synchronizer"
 
+# throughput on the loop-heavy workload, the worst of its five placements in the loops run
+[[goal]]
+figure = "bench_loop_cycles_per_byte"
+max = 7.0
+
 # The bench with the checks that look inside the engine (expansion bound, E0
 # bank order, E4 intake, SRAM enables in test mode), which the bench itself may
 # not, and the counter wraps, which take about a million cycles. In mutant
