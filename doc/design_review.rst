@@ -23,7 +23,7 @@ First review
    * - R1
      - The visited filter took one successor per bank and context in a cycle and had no queue. Nodes 6 and 13 issued together have successors 6 and 14, both for filter bank 6, so one is lost or the pipeline stalls. With random placement this gives 7.6 to 9.7 cycles per byte.
      - high
-     - E4 merges equal IDs and writes into a 4-entry queue per bank and context, and queued successors count as in flight. Each context has its own append port. A second check port was to be added only if the loop-heavy graph missed 7, and it does not (6.35 at four workers on the worst of five placements).
+     - E4 merges equal IDs and writes into a 4-entry queue per bank and context, and queued successors count as in flight. Each context has its own append port. A second check port was to be added only if the loop-heavy graph missed 7. The cycle model gives 6.35 at four workers on the worst of five placements and the RTL 7.036 (the specification, Throughput).
      - ``+test=loops``, and the cycle model's rated and loop-heavy figures in the sizing record
    * - R2
      - The result queue has one write port, but four workers can find matches in one cycle (rules ``cmd\.exe``, ``\.exe``, ``exe`` and ``[a-z]+\.exe`` on "cmd.exe"), and a close record can arrive in the same cycle. Records are lost, or E3 stalls past the 10-cycle bound.

@@ -298,10 +298,43 @@ these proportions out of 50: ``a`` 6, ``b`` to ``e`` 4 each, ``f`` 3, ``g`` 2,
 loop-heavy columns give the worst of the five placements, and the sizing record
 under ``runs/`` also gives their mean.
 
-The rated and loop-heavy figures come from the cycle model. The testbench's
-loops run (``+test=loops``) uses a graph of its own on two unanchored 768-byte
-jobs. It has six rules with ``*`` and ``+`` loops at fixed IDs, each rule whole
-in its own bank of banks 0 to 5.
+The figures in the table below come from the cycle model. The testbench's
+loops run (``+test=loops``) scans the same five placements on the RTL. It
+reads them from ``tests/cases/loop_heavy_workload.txt``, which
+``tests/cases/loop_heavy_workload.py`` writes from the rules above with rule
+IDs 1 to 7 in table order and each byte drawn by ``choices`` over the 15
+characters in the order given. Every match is checked against the rules, and
+the worst placement gives ``FIGURE loop_cycles_per_byte``.
+
+.. list-table:: Loop-heavy workload as built, cycles per byte
+   :header-rows: 1
+
+   * - Placement seed
+     - 4 workers
+     - 6 workers
+   * - 21
+     - 7.036
+     - 6.215
+   * - 31
+     - 6.293
+     - 6.124
+   * - 41
+     - 6.393
+     - 6.233
+   * - 51
+     - 6.293
+     - 6.274
+   * - 61
+     - 6.273
+     - 6.162
+
+Placement 21 misses 7.0 at four workers. Its bank 4 holds the start nodes
+364 and 948, the any-byte position 140 and its successor 836, all active at
+every byte once an ``e`` has been seen, and the positions 228 and 132 as well.
+E0 issues one node of a bank in a cycle, and as built a step takes eight
+cycles more than its issue, where the cycle model counts six. The loops run
+also scans a graph of its own at fixed IDs, six rules each whole in one of
+banks 0 to 5, whose figure is only printed.
 
 .. list-table:: Cycles per byte
    :header-rows: 1

@@ -104,7 +104,7 @@ an estimate.
 | core clock `clk` at SS | 1.0 ns | setup +9.5 ps at SS, +208.4 ps at TT, +254.8 ps at FF (run 30: +9.4 ps) | `signoff` slack |
 | setup and hold at SS, TT and FF, both modes | met with extracted parasitics | met: hold +16.0 ps SS, +10.2 ps TT, +6.1 ps FF (run 30: +2.6 ps at FF) | `signoff` slack |
 | throughput, 16 active nodes per step | at most 7.0 cycles per byte | missed: 8.045, the worst of the workload run's graphs (graph B; graph A 7.038, C 6.041, the first graph 6.039), from the sign-off command's bench on the RTL of `b80a497` | bench `+test=workload` (`FIGURE cycles_per_byte`) (open) |
-| throughput, loop-heavy graph | at most 7.0 cycles per byte | 6.419, from the same bench run | bench `+test=loops` |
+| throughput, loop-heavy workload | at most 7.0 cycles per byte | missed: 7.036 on placement 21, the worst of the five (6.273 to 6.393 on the others; 6.274 at worst with six workers), from the sign-off command's bench on the RTL of `b80a497` | bench `+test=loops` (`FIGURE loop_cycles_per_byte`) (open) |
 | cells | about 48,000 planned, 96,000 at most | 52,556 synthesized, 61,458 at the end | `signoff` size, `scripts/check_gating.tcl` |
 | utilization | 52% starting | 50.8% at the floorplan, 51.4% at placement (run 30, whose placement run 33 repeats); 8,493 um2 of cells and 3,974 um2 of macros at the end | `scripts/check_port_skew.tcl`, `signoff` size |
 | flops behind clock gates | at least 92% | 98.6% (7,889 of 8,000) | `scripts/check_gating.tcl` |
@@ -153,6 +153,15 @@ problems and how they were mended are in the run records (`runs/runs.rst`).
   Throughput). Every rule tried that drops such copies at E4 brought the
   graphs to 6.54 or less, but none fitted the frozen outline at global
   placement (`runs/run35.rst`, `signoff/pending`).
+- On the loop-heavy workload (`doc/spec.rst`, Throughput) placement 21
+  reads 7.036 cycles per byte against 7.0, and the other four placements
+  6.27 to 6.39. Bank 4 holds six of that placement's 21 nodes, among them
+  the start nodes 364 and 948, which are active at every byte, and the
+  any-byte position 140 with its successor 836, active at every byte once an
+  `e` has been seen. E0 issues one node of a bank in a cycle, so each step
+  needs at least four issue cycles, and as built a step takes eight more
+  (`doc/spec.rst`). The cycle model, which counts six, gives 6.35. Six
+  workers read 6.215 on it.
 - The flow's timing closure did not survive the RTL fixes of `b80a497`.
   Run 36 missed setup by about 220 ps at global route, where run 37, the
   release commit rebuilt beside it on the same machine, repeated run 33's
