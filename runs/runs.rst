@@ -457,6 +457,17 @@ corners after its repair, from estimated wires. Cells are without taps.
      - 52,567 synthesized
      -
      - `Run 36 <run36.rst>`_
+   * - 38
+     - b80a497
+     - run 36's tree database routed globally with M4 to M7 at an adjustment of 0, then the flow's global-route steps with the settings of ``f5a0e4e`` (six threads)
+     - -96.1 at global route before its repair, +25.0 after it, +7.05 after the hold step
+     -
+     - +10.00 after global route
+     - none
+     -
+     - 52,935 synthesized
+     -
+     - `Run 38 <run38.rst>`_
 
 Runs 10 and 11 start from run 9's routed database, and run 17 from run 15's. Their slack is the
 sign-off command's or the flow's with extracted parasitics, as noted, as is run 18's signed figure.
