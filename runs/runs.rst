@@ -468,6 +468,17 @@ corners after its repair, from estimated wires. Cells are without taps.
      - 52,935 synthesized
      -
      - `Run 38 <run38.rst>`_
+   * - 40
+     - 7619fe4 with run 35's newest-entry drop rule
+     - placement only (four threads), the through bus's data ports without port buffers
+     - -31.3 on placement estimates
+     -
+     -
+     -
+     -
+     - 53,770 synthesized
+     - 11,644 with macros and taps (51.9%)
+     - `Run 40 <run40.rst>`_
 
 Runs 10 and 11 start from run 9's routed database, and run 17 from run 15's. Their slack is the
 sign-off command's or the flow's with extracted parasitics, as noted, as is run 18's signed figure.
