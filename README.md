@@ -152,7 +152,10 @@ problems and how they were mended are in the run records (`runs/runs.rst`).
   per group, and a step waits for its busiest slice (`doc/spec.rst`,
   Throughput). Every rule tried that drops such copies at E4 brought the
   graphs to 6.54 or less, but none fitted the frozen outline at global
-  placement (`runs/run35.rst`, `signoff/pending`).
+  placement in the default flow (`runs/run35.rst`, `signoff/pending`). The
+  cheapest rule reads 51.9% against 52% once the through bus's data ports
+  take no port buffer (run 40, `runs/run40.rst`), but that RTL and flow have
+  been placed only, not routed, timed or signed off.
 - On the loop-heavy workload (`doc/spec.rst`, Throughput) placement 21
   reads 7.036 cycles per byte against 7.0, and the other four placements
   6.27 to 6.39. Bank 4 holds six of that placement's 21 nodes, among them
