@@ -165,15 +165,14 @@ problems and how they were mended are in the run records (`runs/runs.rst`).
   needs at least four issue cycles, and as built a step takes eight more
   (`doc/spec.rst`). The cycle model, which counts six, gives 6.35. Six
   workers read 6.215 on it.
-- The flow's timing closure did not survive the RTL fixes of `b80a497`.
-  Run 36 missed setup by about 220 ps at global route, where run 37, the
-  release commit rebuilt beside it on the same machine, repeated run 33's
-  +4.73 ps. Routed globally from the clock-tree stage in one session each,
-  run 36's database had 981 pins over the slew limit and -437.9 ps of setup
-  where run 37's had 17 and -52.2 ps, although the units' centroids lie
-  within 10 um of each other, and its hold repair later put 18 hold cells
-  (about 580 ps) on the worst path (`runs/run36.rst`). The nets behind the
-  difference were not traced, and the mended RTL has no routed database.
+- How many nets cross the west SRAM column follows from the placement, and
+  the SRAMs leave them only M5 to M7 above it. With global route's
+  adjustment of 0.15 on M4 to M7, run 36's placement of the mended RTL
+  detoured round the column's north end and missed setup by about 220 ps,
+  where the release's placement closed. The flow now gives global route the
+  whole capacity of M4 to M7, and the same tree database then read +7.05 ps
+  of setup after global route's steps (`runs/run38.rst`), but no check holds
+  the crossings at placement.
 - The extra bench's node-bank enable check accepts the enables of a pop
   group's other workers in a cycle in which the ring refuses one of them, since
   each serves a real read. Its runs reach no such cycle (0 in `+test=ring`),
