@@ -144,4 +144,6 @@ Open
 
 - Run 36's tree database only was routed with the change. Run 39, ``make
   signoff`` from a clean checkout of the commit, builds the whole layout.
-- Detailed routing with the whole capacity of M4 to M7 has not been run yet.
+- Detailed routing with the whole capacity of M4 to M7 was first run in run
+  39 (`Run 39 <run39.rst>`_), which had not finished it when its record was
+  written.

@@ -468,6 +468,17 @@ corners after its repair, from estimated wires. Cells are without taps.
      - 52,935 synthesized
      -
      - `Run 38 <run38.rst>`_
+   * - 39
+     - b80a497
+     - ``make signoff`` from a clean checkout of ``f5a0e4e``, still in detailed routing (fifth iteration) when recorded
+     - -96.1 at global route before its repair, +25.0 after it, +7.05 after the hold step
+     -
+     - +10.00 after global route
+     - none
+     - 85 after the fourth iteration
+     - 52,935 synthesized
+     -
+     - `Run 39 <run39.rst>`_
    * - 40
      - 7619fe4 with run 35's newest-entry drop rule
      - placement only (four threads), the through bus's data ports without port buffers

@@ -33,13 +33,20 @@ checks passed except the partial-load power budget. Every figure below comes
 from run 33 unless another run or commit is named, and describes the RTL of
 release 1.0.1. Commit `b80a497` changes the RTL (a repeated read that the
 ring refuses, the dropped-beats status bit and the bridge's response under a
-core reset, listed in its message), and that RTL has no routed or signed-off
-database: run 36 (`runs/run36.rst`), `make signoff` from a clean checkout of
+core reset, listed in its message), and that RTL has no signed-off
+database. Run 36 (`runs/run36.rst`), `make signoff` from a clean checkout of
 it, missed setup at the slow corner by about 220 ps after global route's
-repair, against run 33's +4.73 ps there, and was stopped before detailed
-routing. The layout, timing and power figures below are therefore those of
-release 1.0.1, not of the RTL on the main branch. The
-commits between the release commit and it change no stage's database: they add the stand-alone hand-off SDCs
+repair, because its nets between the west cells and the engine detoured round
+the west SRAM column (`runs/run38.rst`). Commit `f5a0e4e` gives global route
+the whole capacity of M4 to M7. Run 39 (`runs/run39.rst`), `make signoff` from
+a clean checkout of that commit, reached +7.05 ps of setup and +10.00 ps of
+hold after global route's steps, the same as run 38's trial, and was still in
+detailed routing (85 markers after four iterations) when these documents were
+last written, so it has reached no sign-off. The layout, timing and power
+figures below are therefore those of release 1.0.1, not of the RTL on the
+main branch. Apart from
+`b80a497` and `f5a0e4e`, the commits since the release commit change no
+stage's database: they add the stand-alone hand-off SDCs
 (`scripts/views_sdc.tcl`, made and checked on run 33's database), the extra
 bench and the bench checks, the per-window IR script, and records and
 documents. The sign-off command's release bars (`--release`) passed on run
@@ -172,7 +179,10 @@ problems and how they were mended are in the run records (`runs/runs.rst`).
   where the release's placement closed. The flow now gives global route the
   whole capacity of M4 to M7, and the same tree database then read +7.05 ps
   of setup after global route's steps (`runs/run38.rst`), but no check holds
-  the crossings at placement.
+  the crossings at placement. With that capacity, run 39's detailed route
+  still had 85 markers, most of them on M4 to M6, after four iterations and
+  2 hours 25 minutes, where run 33 had finished in 1 hour 25 minutes
+  (`runs/run39.rst`).
 - The extra bench's node-bank enable check accepts the enables of a pop
   group's other workers in a cycle in which the ring refuses one of them, since
   each serves a real read. Its runs reach no such cycle (0 in `+test=ring`),
