@@ -2960,6 +2960,10 @@ module yadkin_nfa_tb;
     bit [15:0] tag = source.new_tag();
     int waited = 0;
 
+    // node 16, read at the end, is outside the graph: load it first, since an
+    // SRAM word holds whatever it powered up with until it is written
+    config_write(16'h0010, 64'h0A5C_3E00_1234_5678);
+
     // a match waiting on a stalled result stream, and a segment in mid-payload
     sink_ready_percent = 0;
     source.segment(0, tag, 1'b1, 1'b1, 1'b0, stimulus.text_of("abc"));
