@@ -365,7 +365,11 @@ hand-off views (GDS, netlist, SPEF, both SDCs, the abstract LEF and a Liberty
 view for each corner, each written in a session of its own) and then runs
 `signoff run signoff/yadkin_nfa.toml` and `scripts/own_checks.sh` side by
 side on the final database. It takes hours and runs outside CI.
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. The block is flat, so
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, against which the
+sign-off command's record check compares a run's main figures. Its bench
+figures are those of the RTL of main (`signoff run signoff/yadkin_nfa.toml
+--only bench --record` on commit `98f1662`), and its layout figures are
+run 20's. The block is flat, so
 the sign-off command's timing is the block's flat timing.
 
 Sign-off reads the SRAM views through run-time copies that
