@@ -523,6 +523,17 @@ corners after its repair, from estimated wires. Cells are without taps.
      - 52,935 synthesized
      -
      - `Run 43 <run43.rst>`_
+   * - 44
+     - b80a497
+     - ``make signoff`` from a clean clone of ``98f1662``, still in detailed routing (37th iteration) when recorded
+     - -96.1 at global route before its repair, +25.0 after it, +7.05 after the hold step
+     -
+     - +10.00 after global route
+     - none
+     - 1 after the 20th iteration, still 1 after the 36th
+     - 52,935 synthesized
+     -
+     - `Run 44 <run44.rst>`_
 
 Runs 10 and 11 start from run 9's routed database, and run 17 from run 15's. Their slack is the
 sign-off command's or the flow's with extracted parasitics, as noted, as is run 18's signed figure.

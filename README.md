@@ -50,7 +50,22 @@ markers lay where the gaps between the west column's macros end closed at
 the edge on which the west zone stands back to back with the bank column.
 Neither run reached sign-off. Run 43 (`runs/run43.rst`) blocks those channel
 ends below M6 (`CHANNEL_END_BLOCK=1`), which read -17.93 ps of setup after
-global route's steps, and was stopped after the router's first iteration. The layout, timing and power
+global route's steps, and was stopped after the router's first iteration.
+`make signoff` of commit `2006bf4` (the RTL of `b80a497`, the flow of run
+41) from a clean checkout was reported from two other machines, where its
+route finished: the sign-off command failed on setup at SS (-21.0 ps, six
+endpoints, `signoff/pending`), on the record check (the bench figures and
+setup) and on the gate-level runs of `+test=segments`. The last two were
+the project's own faults and are mended: the record file's bench figures are
+renewed, and the segments test loads the node that it reads back at its end.
+Run 44 (`runs/run44.rst`), `make signoff` of the same RTL and flow on this
+machine, repeated run 41 marker for marker through nine router iterations;
+its late iterations then sped up, and it was down to one marker after 20
+iterations and 4 hours 10 minutes of detailed routing, still one after 36
+(4 hours 26 minutes), when it was recorded: a short on M4 between node bank
+0's SRAM and a clock net at the closed channel end at x = 69.36 um, y = 38.1
+um. Its ECOs, finish and sign-off were not reached, so the setup miss has
+not been seen on this machine. The layout, timing and power
 figures below are therefore those of release 1.0.1, not of the RTL on the
 main branch. Apart from
 `b80a497` and `f5a0e4e`, the commits since the release commit change no
