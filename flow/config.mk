@@ -88,6 +88,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # steps (runs/clock_trunk.rst). It is off by default, since its first trial
 # read 26 ps less setup after global route than run 24.
 export TRUNK_SIZING ?= 0
+# useful skew at the worklist's candidate gate (flow/cts_post.tcl), in ps
+export CANDIDATE_SKEW ?= 60
 # Extracted parasitics read 24 to 26 ps worse setup than the flow's estimates
 # after global route (runs 9 and 11). Hold missed by 13 to 15 ps only at one
 # through-bus input, whose register is clocked late; the port registers are
@@ -100,9 +102,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
-# closed channel ends of the west column blocked below M6 (run 43), off by
-# default
-export CHANNEL_END_BLOCK ?= 0
+# Closed channel ends of the west column blocked below M6. Open, they held
+# the router's late markers for hours (runs 41 and 44). Blocked without the
+# candidate skew, setup after global route fell to -17.9 ps (run 43); with
+# it, global route ends at +24.9 ps (run 48).
+export CHANNEL_END_BLOCK ?= 1
 
 # final
 export SKIP_REPORT_METRICS = 1

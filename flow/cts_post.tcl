@@ -759,6 +759,48 @@ for {set round 0} {$round < 2} {incr round} {
 }
 puts "clock tree: $delayed early port registers delayed"
 
+# Useful skew at the worklist's candidate registers. Their inputs come from
+# step-control registers clocked about 250 ps after the candidate gate, and
+# they missed setup by 21 ps at sign-off (run 45), while the paths from them
+# to other registers kept 129 ps on these estimates. Their gate gets BUFx2
+# ahead of its clock pin until it is clocked CANDIDATE_SKEW ps later,
+# measured after each buffer.
+proc paths_out_slack {gate cells} {
+  set own [dict create [$gate getName] 1]
+  foreach cell $cells {
+    dict set own [get_full_name $cell] 1
+  }
+  foreach path [find_timing_paths -from $cells -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {![catch {get_cells -of_objects $endpoint} cell] && [dict exists $own [get_full_name $cell]]} continue
+    return [get_property $path slack]
+  }
+  return ""
+}
+set skew_gate [$block findInst u_worklist.u_candidate_gate.u_icg]
+if {$skew_gate eq "NULL"} {
+  error "no candidate gate for the useful skew"
+}
+set skew_clock [get_pins -of_objects [get_cells [$skew_gate getName]] -filter "name == CLK"]
+set skew_cells [get_cells -of_objects [registers_behind $skew_gate]]
+set mean [mean_clock_arrival clk slow]
+set skew_start [slow_arrival $skew_clock]
+set skew_out [paths_out_slack $skew_gate $skew_cells]
+set skew_buffers 0
+while {$skew_buffers < 6} {
+  set mean [mean_clock_arrival clk slow]
+  if {[slow_arrival $skew_clock] - $skew_start >= $::env(CANDIDATE_SKEW)} break
+  delay_clock_pin $skew_gate "candidate_skew_$skew_buffers"
+  incr skew_buffers
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+puts [format "clock tree: candidate gate %.1f ps later with %d buffers, registers behind it at %.1f ps against the mean %.1f ps, paths out of them %.1f ps before and %.1f ps after" \
+  [expr {[slow_arrival $skew_clock] - $skew_start}] $skew_buffers [lindex [gate_arrivals $skew_gate] 1] $mean \
+  $skew_out [paths_out_slack $skew_gate $skew_cells]]
+
 # trunk buffers sized to their loads (TRUNK_SIZING=1)
 if {$::env(TRUNK_SIZING)} {
   source $::env(FLOW_DIR)/trunk_sizing.tcl
