@@ -102,11 +102,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
-# Closed channel ends of the west column blocked below M6. Open, they held
-# the router's late markers for hours (runs 41 and 44). Blocked without the
-# candidate skew, setup after global route fell to -17.9 ps (run 43); with
-# it, global route ends at +24.9 ps (run 48).
-export CHANNEL_END_BLOCK ?= 1
+# Closed channel ends of the west column blocked below M6 (CHANNEL_END_BLOCK=1).
+# Open, they held the router's last markers for hours (runs 41 and 44), but
+# the route ended clean. Blocked, global route ends at +24.9 ps with the
+# candidate skew (run 48), and the router's markers gather on M6 above the
+# ends instead, 82 after ten iterations against run 44's 7, so it stays off.
+export CHANNEL_END_BLOCK ?= 0
 
 # final
 export SKIP_REPORT_METRICS = 1

@@ -545,6 +545,39 @@ corners after its repair, from estimated wires. Cells are without taps.
      - 52,935 synthesized, 62,514 at the end
      - 8,607
      - `Run 45 <run45.rst>`_
+   * - 46
+     - b80a497
+     - ``make grt`` from a clean clone of ``482067d`` on a newly built machine; run 44's figures
+     - -96.1 at global route before its repair, +25.0 after it, +7.05 after the hold step
+     -
+     - +10.00 after global route
+     - none
+     -
+     - 52,935 synthesized
+     -
+     - `Runs 46 to 48 <run46.rst>`_
+   * - 47
+     - b80a497
+     - run 46's placement, the candidate gate clocked 75.6 ps later, through global route
+     - -90.1 at global route before its repair, +24.7 after it, +15.78 after the hold step
+     -
+     - +10.00 after global route
+     - none
+     -
+     - 52,935 synthesized
+     -
+     - `Runs 46 to 48 <run46.rst>`_
+   * - 48
+     - b80a497
+     - run 47's tree database with the channel ends blocked (the settings of ``317daa0``), then ``make signoff``, stopped in detailed routing
+     - -107.3 at global route before its repair, +25.13 after it, +24.88 after the hold step
+     -
+     - +10.00 after global route
+     - none
+     - 82 after ten iterations, still routing when stopped (2 hours 10 minutes)
+     - 52,935 synthesized
+     -
+     - `Runs 46 to 48 <run46.rst>`_
 
 Runs 10 and 11 start from run 9's routed database, and run 17 from run 15's. Their slack is the
 sign-off command's or the flow's with extracted parasitics, as noted, as is run 18's signed figure.

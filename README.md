@@ -37,10 +37,13 @@ worker's repeated read that the ring refuses is made again instead of
 dropping its node, a descriptor that starts no job keeps the dropped-beats
 flag for the next job, and a core reset during a ring read no longer lets
 the configuration bridge load its response register twice. No layout of
-that RTL has passed sign-off yet. On the latest, run 45 (`runs/run45.rst`),
-the sign-off command fails setup at SS by 21.0 ps and the record check on
-setup and wire length, and passes the other checks of the layout. The open
-items are in `signoff/pending`.
+that RTL has passed sign-off yet. On the last one finished, run 45
+(`runs/run45.rst`, flow of `b6d6685`), the sign-off command fails setup at SS
+by 21.0 ps and the record check on setup and wire length, and passes the
+other checks of the layout. The flow now clocks the worklist's candidate
+registers 60 ps or more later, which takes setup after global route from
++7.05 ps to +15.78 ps (runs 46 and 47, `runs/run46.rst`). No layout with
+that change has been routed yet. The open items are in `signoff/pending`.
 
 Release 1.0 (commit `f50576e`, run 30) passed sign-off once, but did not
 rebuild to a pass: run 31, a clean rebuild of the same content on a second
@@ -171,12 +174,13 @@ problems and how they were mended are in the run records (`runs/runs.rst`).
   whole capacity, global route sends about 200 nets on each of M4 and M5
   into the closed ends of the gaps between the column's macros, where run 41's
   router left most of its late markers and cleared about one in 25 minutes
-  (`runs/run41.rst`). Blocking those ends below M6 cost 25 ps of setup at
-  global route on run 43 (`runs/run43.rst`), and whether it speeds the
-  router is not yet known. Run 45's router reached zero markers only after
+  (`runs/run41.rst`). Run 45's router reached zero markers only after
   46 iterations and 4 hours 27 minutes, with one marker moving about the
   channel end beside node bank 0 from the 20th iteration on
-  (`runs/run45.rst`). No check holds the crossings at placement.
+  (`runs/run45.rst`). Blocking those ends below M6 (`CHANNEL_END_BLOCK=1`)
+  moved the markers onto M6 above them, 82 after ten iterations against
+  run 44's 7 (run 48, `runs/run46.rst`), so the ends stay open. No check
+  holds the crossings at placement.
 - With six workers (`NUM_WORKERS=6`) the extra bench fails on the RTL of
   main: `+test=segments` stops with "worker 0 resolves a node it never
   popped". Whether the probe or the RTL is at fault there has not been
@@ -277,13 +281,19 @@ problems and how they were mended are in the run records (`runs/runs.rst`).
   the threshold-voltage ECO met with 54 swaps (+9.5 ps signed). Run 45 read
   +7.05 ps after global route's steps and -26.18 ps routed, and the
   threshold-voltage ECO left -21.03 ps (`runs/run45.rst`), the sign-off
-  command's -21.0 ps. The worst paths run through ten SLVT gates into the
-  worklist's `candidate_row` registers. Larger drivers reach only -8.55 ps
-  there, and pin swaps, valued without the wire of the swapped pins, read
-  +5.26 ps in the ECO but -12.66 ps once routed. A setup margin of 50 ps at
-  global route gave them no more room than 25 ps. So the setup miss of the
-  mended RTL has to be met in the logic or the placement of these paths,
-  and the flow stops at the timing ECO until it is.
+  command's -21.0 ps. The worst paths run from step-control state
+  registers, clocked about 180 ps after the mean arrival, through ten SLVT
+  gates into the worklist's `candidate_row` registers, clocked at the mean.
+  Larger drivers reach only -8.55 ps there, and pin swaps, valued without
+  the wire of the swapped pins, read +5.26 ps in the ECO but -12.66 ps once
+  routed. The clock-tree stage now clocks the candidate gate 60 ps or more
+  later (75.6 ps on run 47), since the paths out of its registers had
+  125 ps to spare. Global route's steps then end at +15.78 ps on run 47
+  where run 46 read +7.05 ps, and the candidate registers at +25.8 ps, now
+  bound by paths from registers behind the same gate (`runs/run46.rst`).
+  No layout with the skew has been routed, so whether it meets setup once
+  routed is not known. The flow still stops at the timing ECO when setup
+  stays below zero.
 - The timing ECO's detailed route visits the whole die however few nets it
   touches. On run 45, 174 nets left 3,124 markers after its first pass, 870
   of them spacing on M1 and 1,228 on M2, as many as run 19's with ten times
@@ -325,12 +335,14 @@ names the settings file: `flow/barred_cells.mk` (the default,
 buffers sized to their loads) build the partial-load power attempts of
 `runs/power_attempts.rst`; both are off by default. `CHANNEL_END_BLOCK=1`
 blocks the closed channel ends of the west column below M6 for global route
-(`runs/run43.rst`), also off by default.
+(`runs/run43.rst`, `runs/run46.rst`), also off by default.
 The clock-tree stage (`flow/cts_post.tcl`) hangs the SRAM clock pins on the
 register tree, moves clock buffers to their loads, splits clock leaves whose
 registers lie more than 25 um from their driver, balances the port registers
 against the mean arrival (late ones raised or given branches, early ones
-delayed by a buffer at their clock pin) and then repairs timing. Global
+delayed by a buffer at their clock pin), clocks the worklist's candidate
+gate `CANDIDATE_SKEW` (60 ps) later by buffers ahead of it, and then repairs
+timing. Global
 route's repair works to a 20% slew margin (`flow/route_pre.tcl`). `make grt`
 then gives each register clock pin over 45 ps at the slow corner on
 global-route parasitics a buffer of its own (`flow/grt_clock.tcl`) and
