@@ -113,10 +113,11 @@ markers) places most of them above the blocked ends rather than in them:
    42 markers on M6 at x = 60 to 70 um, y = 20 to 40 um (round the west zone's gap at y = 36.19 to 38.35 um)
    46 Lef58EolKeepOut, 44 metal spacing, 39 short, 14 cut spacing, 8 end-of-line spacing, 1 cut short
 
-From the tenth iteration the router worked through guide tiles on one thread,
-as in runs 41 and 44, and the run was still in that iteration, two hours and
-ten minutes into the route, when it was recorded and then stopped. So no
-routed database of run 48 exists, and setup after routing was not measured.
+In the next iteration, the router's "10th guides tiles iteration", it worked
+on one thread, as in runs 41 and 44. That iteration had reached 30% after
+about 50 minutes, two and a half hours into the route, when the run was
+recorded and then stopped. So no routed database of run 48 exists, and
+setup after routing was not measured.
 Blocking the ends moves the crowding to M6 above them without relieving it,
 so ``CHANNEL_END_BLOCK`` goes back to off by default, and the useful skew
 stays. Run 47's global route (skew, ends open) is the flow's configuration

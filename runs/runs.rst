@@ -574,7 +574,7 @@ corners after its repair, from estimated wires. Cells are without taps.
      -
      - +10.00 after global route
      - none
-     - 82 after ten iterations, still routing when stopped (2 hours 10 minutes)
+     - 82 after ten iterations, still routing when stopped (2 hours 30 minutes)
      - 52,935 synthesized
      -
      - `Runs 46 to 48 <run46.rst>`_
